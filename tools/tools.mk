@@ -1,0 +1,24 @@
+# Commands of the tools that the flow uses. Only this folder names them.
+
+SIM          ?= poppy sim
+SIM_VERILATE ?= poppy verilate
+SYNTH        ?= gatesyn
+PNR          ?= laypnr
+EQUIV        ?= eqcheck
+
+SIM_FLAGS    ?= --timescale 1ns/1ps
+SIM_SEED     ?= 1
+SIM_THREADS  ?= 1
+
+ASAP7_CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
+  asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+  asap7sc7p5t_AO_RVT_TT_201020.v \
+  asap7sc7p5t_OA_RVT_TT_201020.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+SIM_CELL_FLAGS := $(addprefix -v ,$(ASAP7_CELL_MODELS))
+
+# sim_unit NAME: a unit bench from tb/unit, file list tb/unit/NAME.f
+define sim_unit
+$(SIM) $(SIM_FLAGS) --threads $(SIM_THREADS) -f tb/unit/$(1).f $(SIM_CELL_FLAGS) --top $(1)_tb --seed $(SIM_SEED)
+endef
