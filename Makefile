@@ -1,0 +1,16 @@
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+
+BUILD := build
+
+.PHONY: help unit-%
+
+help:
+	@echo "targets: unit-NAME"
+
+# unit benches
+unit-%:
+	$(call sim_unit,$*)
