@@ -1,0 +1,540 @@
+Bongora-RSD specification
+=========================
+
+Bongora-RSD (``bongora_rsd``) is the read-path Reed-Solomon decoder of one
+HBM4 channel. Every 64-byte read arrives as one RS(72,64) codeword over
+GF(256), from 32 data pins and 4 check pins over 16 beats. The decoder
+takes one codeword a cycle, corrects a failed pin in line, sends codewords
+with up to four symbol errors to slow-path engines, and releases data to
+the controller in arrival order. It is one flat level on ASAP7, about
+50,000 placed standard cells and eleven ``fakeregfile_128x64`` macros,
+closed at 1.125 GHz in three modes on one layout. The accelerator carries
+256 copies, one per channel.
+
+Ports, registers and the outcome of every collision are given in
+*Bongora-RSD interface*. This document gives the function, the
+microarchitecture, clocking, resets, floorplan and budgets.
+
+Code and symbol order
+---------------------
+
+The field polynomial is x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and alpha is
+0x02. The generator polynomial has the roots alpha^0 to alpha^7, so the
+eight syndromes are S_j = c(alpha^j) for j = 0 to 7. Symbol i (0 to 71) is
+``rd_data[8*i+7:8*i]``. The codeword polynomial is c(x) = sum of
+c_i x^(71-i), so symbol i has the locator alpha^(71-i). Symbols 0 to 63 are
+data and symbols 64 to 71 are checks, and the code is systematic. Pin p (0
+to 35) carries symbols 2p and 2p+1, so a failed pin is a two-symbol burst.
+Pins 32 to 35 carry the check symbols.
+
+Pin checker
+~~~~~~~~~~~
+
+A two-symbol error on pin p has the locators X1 = alpha^(71-2p) and
+X2 = alpha^(70-2p). Its syndromes satisfy
+
+    S_(j+2) = s1(p) S_(j+1) + s2(p) S_j,   j = 0 to 5,
+
+where s1 = X1 + X2 and s2 = X1 X2 are constants of the pin. Each of the 36
+pin checkers is therefore six constant multiply-adds (48 bits of XOR)
+followed by a zero detect. A single symbol error passes the check of its
+own pin only. The minimum distance is 9, so no error of four symbols or
+fewer passes the check of a wrong pin, and at most one checker fires on a
+codeword that the slow path could correct. When every syndrome is zero,
+every checker holds, and the codeword is clean.
+
+Pin error values
+~~~~~~~~~~~~~~~~
+
+With errors e1 on symbol 2p and e2 on symbol 2p+1, S_0 = e1 + e2 and
+S_1 = e1 X1 + e2 X2. Since X2 = X1 alpha^-1,
+
+    S_1 X1^-1 + S_0 = e2 (1 + alpha^-1),
+
+so e2 = (S_1 X1^-1 + S_0) times 0xF5, the inverse of
+1 + alpha^-1 = 0x8F, and e1 = S_0 + e2. A per-pin table holds the
+constant X1^-1 times 0xF5, so the error-value stage needs one variable
+multiply. Dividing by 1 + alpha instead is wrong for every error with a
+nonzero odd symbol. For example one flipped bit at ``rd_data[8]``
+(symbol 1, pin 0) gives S_0 = 0x01 and S_1 = 0x5E, and the wrong divisor
+would release two bad bytes (e2 = 0x8E, e1 = 0x8F) with status 1.
+
+Classes
+~~~~~~~
+
++---------------+--------------------------------------------+------------------------+----------------+
+| class         | condition                                  | path                   | ``rel_status`` |
++===============+============================================+========================+================+
+| clean         | all syndromes zero                         | fast                   | 0              |
++---------------+--------------------------------------------+------------------------+----------------+
+| pin           | exactly one checker fires                  | fast, corrected in line| 1              |
++---------------+--------------------------------------------+------------------------+----------------+
+| symbol        | no checker or several fire, and the slow   | slow                   | 2              |
+|               | path corrects 1 to 4 symbols               |                        |                |
++---------------+--------------------------------------------+------------------------+----------------+
+| uncorrectable | the slow path finds no valid locator       | slow, re-read          | 3              |
+|               |                                            | requested              |                |
++---------------+--------------------------------------------+------------------------+----------------+
+
+A slow codeword is uncorrectable unless the Berlekamp-Massey register
+length L is at most 4 and equals both the degree of the error locator and
+the number of its roots among the 72 valid positions. A test of degree
+against root count alone is not enough. The syndromes
+S_0 to S_7 = 01, 00, CE, 7D, B1, AD, A3, 19 (hex) end with L = 5, yet the
+locator 1 + B8 x + CE x^2 + 77 x^4 has degree 4 and four roots (symbols
+47, 56, 67 and 71). A real four-symbol error with this locator would need
+S_4 = C6, so the word is uncorrectable. Such words occur in roughly one
+random uncorrectable word in a million, so this case is a directed test.
+
+Corrected data is always checked against the data as sent, never against
+a model's correction. Decoding is bounded-distance: a word with more than
+four symbol errors can pass a pin checker or yield a valid locator and be
+released as corrected to another codeword.
+
+Pipeline and latency
+--------------------
+
++-------+-----------------------+-------------------------------------------------------------+
+| stage | unit                  | registered at the end of the stage                          |
++=======+=======================+=============================================================+
+| S0    | ``rsd_ingress``       | ``rd_valid``, ``rd_tag``, ``rd_data`` and the entry index   |
++-------+-----------------------+-------------------------------------------------------------+
+| S1    | ``rsd_syndrome``      | partial syndromes; codeword written to the codeword RAMs    |
++-------+-----------------------+-------------------------------------------------------------+
+| S2    | ``rsd_syndrome``      | the 64 syndrome bits                                        |
++-------+-----------------------+-------------------------------------------------------------+
+| S3    | ``rsd_locator``       | one-hot pin match and the zero flag; syndromes written to   |
+|       |                       | the syndrome RAM                                            |
++-------+-----------------------+-------------------------------------------------------------+
+| S4    | ``rsd_error_value``   | class, e1 and e2; tag, class, pin, e1 and e2 written to the |
+|       |                       | tag RAM                                                     |
++-------+-----------------------+-------------------------------------------------------------+
+| S5    | ``rsd_release``       | head entry read from the codeword and tag RAMs              |
++-------+-----------------------+-------------------------------------------------------------+
+| S6    | ``rsd_release``       | corrected data, tag and status on the ``rel_`` ports        |
++-------+-----------------------+-------------------------------------------------------------+
+
+Latency counts clk_core cycles from the cycle in which ``rd_valid`` is
+presented to the cycle in which the matching ``rel_valid`` is presented.
+With nothing pending it is exactly 7, which is the limit that the
+controller's read return assumes. A stage added anywhere must be paid for
+elsewhere. The locator is fixed at one cycle, from the syndrome registers
+to the registered pin match. The pin match is kept one-hot, and the pin
+index is encoded in S4.
+
+The fast path accepts and releases one codeword a cycle: 64 data bytes at
+1.125 GHz is 72 GB/s, against 64 GB/s for both pseudo-channels at 8 Gb/s
+a pin.
+
+Replay buffer
+-------------
+
+``rsd_replay_buffer`` owns the eleven RAMs and the pointers. Each RAM is a
+``fakeregfile_128x64`` (128 words of 64 bits, one write and one read port)
+behind the wrapper ``rsd_sram_2p``, with the write mask tied high, so
+writes overwrite whole words. Nine RAMs hold the codeword in 64-bit slices
+(RAM k holds symbols 8k to 8k+7), one holds the syndromes and one holds
+the tag RAM word below. Read data is registered in the RAM and holds while
+no read is made. The design never reads an entry in the cycle in which it
+is written.
+
++--------+---------------------------------------------------+
+| bits   | tag RAM word                                      |
++========+===================================================+
+| 11:0   | tag                                               |
++--------+---------------------------------------------------+
+| 13:12  | class (0 clean, 1 pin, 2 slow)                    |
++--------+---------------------------------------------------+
+| 19:14  | pin index, for class pin                          |
++--------+---------------------------------------------------+
+| 27:20  | e1, for class pin                                 |
++--------+---------------------------------------------------+
+| 35:28  | e2, for class pin                                 |
++--------+---------------------------------------------------+
+| 63:36  | zero                                              |
++--------+---------------------------------------------------+
+
+The buffer holds up to 128 codewords in arrival order. The ingress gives
+each accepted read the next entry (the tail). The known pointer advances
+as S4 classifies an entry, and a slow flag per entry records whether it
+went to the slow path. The head entry is released when its class is known
+and, if it is slow, when its engine has finished. Each release frees one
+entry and returns one credit.
+
+Credits
+~~~~~~~
+
+Four cycles after the core domain leaves reset, the decoder starts to
+return all 128 credits on ``sch_credit``, one a cycle, so that a scheduler
+whose reset releases a cycle later still sees every one. A credit-owed
+counter merges these initial credits with one credit for each release,
+and ``sch_credit`` carries at most one credit a cycle. The ingress counts
+the credits granted since reset and not yet used, and accepts a read only
+against one of them. Any other read (a read left in flight across a
+reset, or a scheduler fault) is dropped, counted, and sets a sticky
+overflow bit, so the buffer can never hold more than 128 entries.
+
+At every cycle boundary the credits held by the scheduler, the reads in
+flight, the entries occupied and the credits owed add up to 128. This
+invariant needs two rules of the channel, which the integration notes
+repeat:
+
+- ``rst_n`` is the channel reset. It must also clear the scheduler's
+  credits and the controller's outstanding reads.
+- ``rst_n`` must stay asserted until every read issued before it has
+  returned, and the ingress discards every read while the core is in
+  reset. Otherwise a read that returns after the reset is accepted
+  against a fresh credit, returns its stale data under a tag that a new
+  read may use, and its release returns a 129th credit. The minimum
+  length of ``rst_n`` below covers a read return of up to 150 ns.
+
+Slow path
+---------
+
+``rsd_slow_dispatch`` walks the classified entries in order, one a cycle,
+and skips fast ones. For a slow entry it reads the syndromes from the
+syndrome RAM and hands them to engine ``rr`` when that engine is idle,
+then advances ``rr`` round robin over ``NUM_ENGINES`` engines. Release
+consumes engine results in the same round-robin order, so the two stay in
+step without a tag.
+
+Each ``rsd_slow_engine`` runs the reformulated inversionless
+Berlekamp-Massey algorithm in eight iterations, tracks the register
+length L, runs the Chien search over the 72 valid positions with eight
+evaluators in parallel, and computes the error values by Forney's formula
+e_k = X_k Omega(X_k^-1) / Lambda'(X_k^-1). The factor X_k appears because
+the first root is alpha^0. An engine takes at most 24 cycles from start to
+a held result, and holds up to four positions and values until release
+takes them.
+
+Engine count
+~~~~~~~~~~~~
+
+``NUM_ENGINES`` (1 to 4) is set after the first synthesis to the count
+that brings the design nearest 50,000 placed cells, but never below the
+count that the worst-case rate of slow codewords needs. That rate is one
+slow codeword in 16 reads, sustained, at 64 GB/s. At 1.125 GHz, 64 GB/s
+is 0.889 codewords a cycle, so slow codewords arrive at 0.0556 a cycle.
+N engines serve N/24 a cycle, so at least two engines are needed (1.33
+rounds up). Longer bursts of slow codewords are absorbed by the 128
+entries. The count chosen and the cell counts behind it are recorded in
+the run records.
+
+Re-read queue
+-------------
+
+An uncorrectable codeword is released in order with status 3, and its tag
+is pushed into a four-entry queue that drives ``sch_reread_valid`` and
+``sch_reread_tag``. ``rel_`` has no ready, so a full queue can only be
+avoided before release. Release therefore reserves a slot when it decides
+to release a status-3 codeword in S5, counting pushes still in flight, and
+waits while queued and reserved tags reach four. The scheduler must accept
+re-read requests without waiting for a credit, because release would
+otherwise wait for the scheduler while the scheduler waits for a credit.
+
+Replay model
+~~~~~~~~~~~~
+
+The replay order, credits and re-read rules were model-checked before the
+buffer RTL was written. What the two models check, what they leave out
+and what they found is described in *Replay model*.
+
+Registers and counters
+----------------------
+
+``rsd_apb`` holds the pclk registers: identification, clock select and
+clock status. Other addresses are carried to the core domain by
+``rsd_apb_bridge``, a request and acknowledge toggle pair whose address
+and data are held stable while the request is open. ``rsd_counters``
+holds saturating 32-bit counters for each status, 36 saturating 8-bit
+per-pin counters, a saturating count of dropped reads with a sticky
+overflow bit, and an error log. The log captures the tag, status and raw
+576-bit codeword of the first uncorrectable codeword until it is cleared,
+and it is the only reader of the check-symbol RAM.
+
+Clocks
+------
+
++--------------+----------------+------------+---------------------------------------------+
+| clock        | source         | period     | domain                                      |
++==============+================+============+=============================================+
+| ``clk_hbm``  | memory PLL     | 0.8889 ns  | hbm side of the clock mux                   |
++--------------+----------------+------------+---------------------------------------------+
+| ``clk_soc``  | fabric PLL     | 1.3334 ns  | soc side of the clock mux                   |
++--------------+----------------+------------+---------------------------------------------+
+| ``clk_core`` | ``rsd_clock_   | either     | every datapath register and all eleven RAMs |
+|              | mux`` output   |            |                                             |
++--------------+----------------+------------+---------------------------------------------+
+| ``pclk``     | APB            | 10 ns      | ``rsd_apb`` and the pclk half of the bridge |
++--------------+----------------+------------+---------------------------------------------+
+| ``scan_clk`` | tester         | 10 ns      | every scan flop in shift                    |
++--------------+----------------+------------+---------------------------------------------+
+
+The source clocks and pclk are asynchronous to each other.
+
+Clock mux
+~~~~~~~~~
+
+``rsd_clock_mux`` is built from library cells. Each source has an ICG
+enabled by a flop in that source's domain, the two gated clocks are ORed,
+and a test mux (AO22) selects ``scan_clk`` when ``test_mode`` is 1. A
+second test mux moves pclk onto ``scan_clk`` in test mode. The select bit
+(CLOCK_SELECT) is a pclk register, synchronized into both source domains.
+
+Each side (``rsd_clock_mux_side``) is off, claiming or on. The other
+side's claim, on state and grant are synchronized into each side's own
+clock. The rules are:
+
+1. An off side claims the clock when it sees itself selected, unless it
+   sees the other side claiming. A claim therefore proves that its source
+   runs.
+2. An off side grants when it sees the other side claiming. The grant
+   register rises a cycle after the side turned off, after its last gated
+   pulse has ended.
+3. A claiming side turns on when it sees the other side's grant.
+4. An on side turns off only when it is no longer selected and sees the
+   other side claiming.
+5. A claim is completed whatever the select does next. Only the soc side
+   gives up a claim, and only when it sees the hbm side claiming too,
+   which breaks the tie when both claim at once.
+
+The gated clocks therefore never overlap, and each starts and stops on
+whole pulses. A select toward a stopped source is never claimed, so
+clk_core stays on the current source and CLOCK_STATUS shows the switch as
+pending. A select that is withdrawn after the target side has claimed
+cannot enable both sides. The target completes its switch, and the
+restored select is then served by a second switch back. With a plain
+"turn on when the other is off" rule this case produced a 0.14 ns low
+phase.
+
+After power-on both sides are off, and each side's view of the other
+resets to "off and granting", so the first claim needs no answer from a
+source that may be stopped. The selected side after power-on is clk_hbm.
+If the memory PLL is off, clk_core stays stopped until software selects
+clk_soc. The source clocks must not start or stop within the first 100 ns
+after the power-on reset ends, so that the hbm side's first claim and a
+first select of clk_soc cannot race.
+
+The bench measures every clk_core phase at ``clk_core_out`` in its
+switch-over run, in both directions under traffic, against 444 ps.
+This is run on RTL and on netlists with zero-delay cells. With cell
+delays, the duty-cycle distortion of the combine stage alone is several
+picoseconds (SS Liberty rise-minus-fall delays of ICGx1 +1.6 ps, OR2x2
+-7.9 ps, AO22x2 -6.6 ps give a 431.5 ps low phase), so the distortion of
+the mux and tree at SS, TT and FF is reported from the timed layout in the
+integration notes instead. No cell pair cancels within 0.4 ps at every
+corner. The mux and root gates use SLVT cells for insertion delay.
+
+Clock gating
+~~~~~~~~~~~~
+
+Root clock gates (``rsd_clock_gate``, an ICG with SE on ``scan_en``) sit
+right after the mux, one for each register group: ingress, datapath
+(syndrome, locator and error value), release, each engine, and counters
+with the log. Each gate is enabled while its group holds a valid or takes
+one, and during reset. The replay buffer, dispatch, RAM clocks and
+synchronizers run on the ungated clk_core. Idle standard-cell power (clocks
+on, no reads) must be at most 15% of full load. The workload run marks a
+full-load window and an idle window for that comparison.
+
+Modes
+-----
+
++-----------+-----------------------------------------+--------------------------------------------+
+| mode      | case analysis                           | active clocks                              |
++===========+=========================================+============================================+
+| ``full``  | ``test_mode`` 0, ``scan_en`` 0, soc     | clk_hbm, clk_core from clk_hbm, clk_soc,   |
+|           | branch of the mux disabled              | pclk                                       |
++-----------+-----------------------------------------+--------------------------------------------+
+| ``low``   | ``test_mode`` 0, ``scan_en`` 0, hbm     | clk_soc, clk_core from clk_soc, clk_hbm,   |
+|           | branch disabled                         | pclk                                       |
++-----------+-----------------------------------------+--------------------------------------------+
+| ``shift`` | ``test_mode`` 1, ``scan_en`` 1          | scan_clk, and clk_hbm and clk_soc for the  |
+|           |                                         | mux control flops                          |
++-----------+-----------------------------------------+--------------------------------------------+
+
+Low rate serves stacks at 5.6 Gb/s or below with the memory PLL off. Both
+source clocks are defined in ``full`` and ``low``, since each side's
+control flops run. In ``shift`` both test muxes bring every scan flop onto
+scan_clk, so the chains need no lockup latches. The mux control flops and
+their reset synchronizers stay on their source clocks, which are defined
+in ``shift`` as asynchronous to scan_clk. Leaving test mode requires a
+power-on reset, because the clock select register is in a chain.
+
+Resets
+------
+
+Each domain has its own synchronizer (``rsd_reset_sync``, asynchronous
+assertion, two-stage release). Datapath flops use a synchronous reset
+from it, so that they can be scan flops. A reset that crosses into the
+other domain's half of the bridge goes through a plain two-flop
+synchronizer (``rsd_sync``) instead, so that it asserts and releases on
+an edge of that clock and never changes bridge logic or APB outputs
+between edges.
+
++---------------------+---------------------------------------------------+-------------+
+| reset               | effect                                            | minimum     |
+|                     |                                                   | length      |
++=====================+===================================================+=============+
+| ``rst_n`` alone     | Resets the core domain: pipeline, replay buffer,  | 200 ns      |
+|                     | credits, engines, release, re-read queue,         |             |
+|                     | counters and error log. Holds both halves of the  |             |
+|                     | bridge in reset. Does not touch the clock select, |             |
+|                     | the clock mux or the APB registers.               |             |
++---------------------+---------------------------------------------------+-------------+
+| ``presetn`` alone   | Resets the APB registers other than CLOCK_SELECT  | 50 ns       |
+|                     | and holds both halves of the bridge in reset.     |             |
+|                     | Does not touch the core domain or the clock mux.  |             |
++---------------------+---------------------------------------------------+-------------+
+| both (power-on)     | All of the above, and the clock select (to        | 200 ns      |
+|                     | clk_hbm) and both sides of the clock mux (off).   |             |
++---------------------+---------------------------------------------------+-------------+
+
+The lengths cover every clock, pipeline and handshake that each reset
+must clear:
+
+- ``rst_n``: 150 ns for the longest read return (a read issued before the
+  reset must land while the ingress discards), plus margin for the pclk
+  half of the bridge to see the reset through its synchronizer (three
+  pclk cycles, 30 ns) and for the core pipeline to take at least four
+  clk_core edges at low rate (5.3 ns).
+- ``presetn``: three pclk cycles for the APB registers and the pclk
+  synchronizer, plus the two-stage synchronizer into clk_core (3 ns at low
+  rate), rounded up to 50 ns.
+- power-on: as ``rst_n``, which also covers the two-stage reset
+  synchronizers in both source domains.
+
+Neither reset alone changes the clock source, so clk_core and the
+neighbours keep running through a reset of either domain. A core-domain
+register access while the core half of the bridge is in reset completes
+at once with ``apb_pslverr``. No port accepts a transfer while the logic
+behind it is in reset: reads are discarded and counted as nothing, and
+``rel_``, ``sch_credit`` and ``sch_reread_valid`` are low.
+
+The two resets must not move in opposite directions within 10 ns of each
+other, since the power-on reset is taken as their AND and a crossing pair
+could pulse it.
+
+Port timing
+-----------
+
+Ingress and release are valid-only interfaces. Read inputs arrive 400 ps
+(full) or 600 ps (low) after the clock, because the PHY sits across the
+base die. Release and scheduler outputs must leave 355 ps or 535 ps
+before it, and ``sch_reread_ready`` takes the read-input budget. APB has
+5 ns each way against pclk.
+
+Budgets count from the mean clk_core arrival at the registers, since the
+neighbours share clk_core. ``clk_core_out`` on the south edge is taken
+from the clk_core tree ahead of the root gates and leaves earlier than the
+mean register arrival. A neighbour balances its own tree so that its
+registers clock at this block's mean arrival. The delay to
+``clk_core_out`` and the mean arrival at each corner are reported from the
+timed layout in the integration notes, and the neighbour's tree must make
+up their difference within 20 ps. The constraints add those 20 ps to every
+clk_core port budget (input and output delays 20 ps larger, and minimum
+delays 20 ps below zero), so that the block is signed off with the
+residual skew included.
+
+Floorplan
+---------
+
+The core is sized for 53% utilization, counting cells, taps and macros
+over the core, in a 3:2 outline with the long side west to east. Counted
+by cell type with SDFH scan flops (about 2,930 um2 of XOR logic, 1,312 um2
+of 3,600 scan flops, 1,700 um2 of other cells and 80 um2 of taps, so
+6,100 um2 of cells, plus 3,090 um2 of RAM), the core is about 162 by
+108 um. An outline of 159 by 106 um from a cell-count estimate would give
+54 to 55%, and the swap to scan flops adds 1.6 points late, so the outline
+is computed from cell areas and fixed from the first placed run after the
+scan swap.
+
+The eleven RAMs (8.36 by 33.6 um, all pins on one long edge in M4,
+obstructions M1 to M4) stand in one row along the north edge, flush with
+it, in facing pairs (S and FS) that share a pin channel of about 10 um,
+with the back sides abutted. S and FS put the clock, enable and address
+pins at the row's lower edge, nearest the clock root, and the read data at
+its top, where it has slack. From west to east they are codeword slices 0
+to 8, then the syndrome RAM and the tag RAM, so that the tag RAM lies near
+release. Read inputs enter on the west edge below the RAM row, in symbol
+order, and the ingress and first syndrome stage sit along that edge. The
+locator and error values take the middle, the engines and dispatch the
+south middle, release and its output registers the east, where ``rel_``
+and ``sch_`` leave. APB, counters and log sit near the south edge. The
+clock pins are at the middle of the south edge, and a short trunk takes
+the sources up to the mux and root gates at the centre of the sinks.
+
+The power grid uses M1 and M2 rails, M5 and M6 straps across the RAMs to
+reach their M4 pins, and M8 and M9 straps as the block's supply pins.
+Signals use M1 to M7. The static drop on each rail is at most 3% at the
+workload's power, with 3 mW for each accessed RAM. At the accelerator
+level this 3% is the block's share, and the drop of the levels above adds
+to it.
+
+Clock tree budget
+-----------------
+
+clk_core insertion is at most 350 ps from the source port at SS, mux and
+root gates included, and skew is at most 80 ps. With the row in N and FN
+all 22 RAM clock pins would sit about 104 um up, 175 um of wire from the
+south clock pins: repeated clock wire at SS costs 137 to 152 ps, RVT mux
+and root gates 158 ps and the leaf 45 ps, which is 340 to 355 ps before
+fan-out levels, skew padding and derate. The mux and root gates are
+therefore SLVT (about 40 ps saved), and the RAM pairs are S and FS so the
+clock pins sit 1.8 um above the row's lower edge (about 23 ps saved). The
+mux and root gates are placed at the centre of the sinks, and the trunk is
+routed on M5 and M6 with LVT or SLVT buffers. SLVT cells are at most 35%
+of all cells.
+
+Critical paths
+--------------
+
+The locator is the critical path: 64 syndrome flops fan out to some 1,700
+XOR trees of about nine inputs, then 36 zero detects of 48 bits, in
+889 ps less 27 ps uncertainty and 5% derate. The syndrome fan-out needs
+planned buffer trees. Second is release: RAM clock-to-output (218 ps
+typical, derated 10%), pin decode, correction XOR and the wire to the east
+edge. The Berlekamp-Massey update is third. Long paths are fixed in the
+RTL, not in the flow.
+
+Scan
+----
+
+Sixteen chains are stitched by location after the first global placement.
+Flops are swapped to SDFH after the floorplan by script, since ASAP7's
+scan flops have QN only and no asynchronous reset. The reset
+synchronizers, the other synchronizers and the mux control flops stay out
+of the chains, and no chain ends on a synchronizer's first stage. In the
+RTL the scan ports stand unconnected, with ``scan_out`` tied low. A shift
+simulation runs every chain on the final netlist.
+
+Size
+----
+
++-----------------------------------------+-------------------+
+| unit                                    | cells (estimate)  |
++=========================================+===================+
+| ingress                                 | 1,000             |
++-----------------------------------------+-------------------+
+| syndrome, two stages                    | 12,000            |
++-----------------------------------------+-------------------+
+| locator                                 | 12,000            |
++-----------------------------------------+-------------------+
+| error value                             | 600               |
++-----------------------------------------+-------------------+
+| replay buffer control, dispatch         | 2,000             |
++-----------------------------------------+-------------------+
+| release, re-read queue                  | 5,000             |
++-----------------------------------------+-------------------+
+| slow engines, 2 of about 5,000          | 10,000            |
++-----------------------------------------+-------------------+
+| APB, bridge, counters, error log        | 3,500             |
++-----------------------------------------+-------------------+
+| clocks, resets                          | 200               |
++-----------------------------------------+-------------------+
+| buffers and repair                      | 4,000             |
++-----------------------------------------+-------------------+
+| total                                   | about 50,000      |
++-----------------------------------------+-------------------+
+
+Measured counts by unit are recorded in the run records.
