@@ -1,0 +1,106 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+by working concrete cases through it. Each row gives the failing case,
+its severity, the fix taken or the reason for none, and the test or run
+that covers it. Rows DR1 to DR11 come from the first review of the plan,
+rows SR1 to SR5 from a second one. Bench runs are named as in
+*Verification plan*, and each row's present result is in the run records.
+
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| id   | severity | failing case                           | fix, or reason for none                | covered by                             |
++======+==========+========================================+========================================+========================================+
+| DR1  | high     | One flipped bit at ``rd_data[8]``      | e2 = (S_1 X1^-1 + S_0) times 0xF5 and  | model tests (every bit, all 65,535     |
+|      |          | (symbol 1, pin 0) gives S_0 = 0x01,    | e1 = S_0 + e2, with X1^-1 times 0xF5   | pairs on one pin, bursts on every      |
+|      |          | S_1 = 0x5E. Dividing by 1 + alpha      | in the per-pin table; Forney carries   | pin); datapath unit bench (all         |
+|      |          | gives e2 = 0x8E, e1 = 0x8F: one bad    | the factor X_k.                        | 65,535 pairs); bench run ``errors``    |
+|      |          | bit leaves as two bad bytes with       |                                        |                                        |
+|      |          | status 1.                              |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| DR2  | high     | Low rate, memory PLL off, ``rst_n``    | The select and the mux control reset   | bench run ``switchover`` (clk_hbm      |
+|      |          | pulsed: a plan that reset the select   | only at power-on; the running side     | stopped throughout; ``rst_n`` at 10 ps |
+|      |          | to clk_hbm stopped clk_core for good.  | turns off only after the target side   | steps across a clk_soc high phase)     |
+|      |          | With clk_hbm running, ``rst_n`` 100 ps | has claimed; a select toward a stopped |                                        |
+|      |          | into a clk_soc high phase gave a 33 ps | source leaves clk_core on the current  |                                        |
+|      |          | low phase.                             | one, with the switch pending.          |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| DR3  | high     | After one completed access,            | Both halves of the bridge are held in  | register unit bench; bench run         |
+|      |          | ``presetn`` alone resets the pclk      | reset while either reset is asserted,  | ``resets`` (one and two accesses, each |
+|      |          | request toggle while the core half     | each through a synchronizer in its own | reset alone, then a write and read in  |
+|      |          | holds 1; the next write completes at   | clock; an access while the core half   | the first cycle after)                 |
+|      |          | once and is never performed.           | is in reset fails with pslverr.        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| DR4  | high     | Scheduler holds 60 credits, 28         | ``rst_n`` is the channel reset and     | message model with a reset event;      |
+|      |          | entries occupied, 40 reads in flight;  | clears the scheduler's credits and the | bench run ``slow`` and ``resets``      |
+|      |          | ``rst_n`` alone returns 128 credits    | controller's reads; credits restart    | (credit invariant, scheduler released  |
+|      |          | and the scheduler holds 188 against    | four cycles after reset; reads without | 0 or 1 cycle after the decoder)        |
+|      |          | 128 entries.                           | a credit are dropped and counted.      |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| DR5  | high     | Ready low, three tags queued, two      | Release reserves a slot when it        | pipeline model with ready free;        |
+|      |          | uncorrectable codewords finish one     | decides, counting pushes in flight,    | bench run ``reread``                   |
+|      |          | cycle apart: a check in S5 with the    | and waits while queued and reserved    |                                        |
+|      |          | push a cycle later loses a re-read.    | tags reach four.                       |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| DR6  | medium   | The kit's model of the RAM is          | A project-written two-port model with  | bench run ``workload`` (128 entries    |
+|      |          | single-port and ORs writes, so a       | the Liberty pin names, overwrite       | filled twice with complementary data); |
+|      |          | netlist with the two-port pins does    | writes, read data held while not       | gate simulation of the netlists        |
+|      |          | not elaborate, and a first write reads | reading, and an assertion against a    |                                        |
+|      |          | back unknown.                          | read of the entry being written.       |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| DR7  | medium   | SS rise-minus-fall delays of the mux   | The switch-over run measures phases on | bench run ``switchover``               |
+|      |          | cells give a 431.5 ps low phase, so a  | RTL and zero-delay netlists; the       | (min_core_phase_ps); duty-cycle        |
+|      |          | simulation with cell delays fails the  | distortion of mux and tree at SS, TT   | distortion in the integration notes    |
+|      |          | 444 ps limit in every cycle.           | and FF is reported from the timed      |                                        |
+|      |          |                                        | layout. No cell pair cancels within    |                                        |
+|      |          |                                        | 0.4 ps at every corner.                |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| DR8  | medium   | RAM row in N and FN puts 22 clock pins | Mux and root gates in SLVT; RAM pairs  | clock-tree run: SS latency to the 22   |
+|      |          | 104 um up: 340 to 355 ps of insertion  | in S and FS put the clock pins at the  | RAM clock pins and the corner register |
+|      |          | before fan-out, padding and derate,    | row's lower edge.                      | groups against 350 ps                  |
+|      |          | against 350.                           |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| DR9  | low      | Shift mode left the mux control flops  | clk_hbm and clk_soc are defined in     | the flow's unconstrained-endpoint      |
+|      |          | unclocked; ``scan_en`` was free in     | shift as asynchronous to scan_clk;     | check and the early sign-off run in    |
+|      |          | full and low.                          | ``test_mode`` and ``scan_en`` are 0 by | all three modes                        |
+|      |          |                                        | case analysis in full and low.         |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| DR10 | low      | A 159 by 106 um outline from the       | The outline is computed from cell      | the floorplan check's utilization on   |
+|      |          | estimate gives 54 to 55% utilization,  | areas by type with scan flops and      | the first placed run after the swap    |
+|      |          | and the scan swap adds 1.6 points.     | fixed from the first placed run.       |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| DR11 | low      | The size rule alone picks one engine   | The count is the one nearest 50,000    | bench run ``slow`` (bursts of slow     |
+|      |          | when other units run over, halving     | placed cells but never below the       | codewords, peak occupancy and          |
+|      |          | slow-path throughput.                  | worst-case slow rate's need (two).     | throughput)                            |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| SR1  | high     | A read in flight across ``rst_n``      | ``rst_n`` must stay asserted until     | message model (the rule as a           |
+|      |          | returns 20 cycles after reset, is      | every earlier read has returned (at    | parameter, counterexample without it); |
+|      |          | accepted against a fresh credit,       | most 150 ns, within the 200 ns         | bench run ``resets`` (late return      |
+|      |          | releases stale data under a reused tag | minimum), and the ingress discards     | inside the reset)                      |
+|      |          | and returns a 129th credit.            | reads while in reset. An integration   |                                        |
+|      |          |                                        | rule.                                  |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| SR2  | high     | A pending switch to a starting         | A claim is completed whatever the      | bench run ``switchover`` (withdrawal   |
+|      |          | clk_hbm is withdrawn after hbm         | select does next; an off side does not | at many phases while the target clock  |
+|      |          | acknowledged: both sides turn on, and  | claim while it sees the other side     | starts)                                |
+|      |          | a 0.14 ns low phase follows.           | claiming; a side turns on only on the  |                                        |
+|      |          |                                        | other side's grant.                    |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| SR3  | medium   | Syndromes 01 00 CE 7D B1 AD A3 19: BM  | Uncorrectable unless L is at most 4    | model tests; engine unit bench; bench  |
+|      |          | ends with L = 5, the locator has       | and equals the locator degree and the  | run ``errors``                         |
+|      |          | degree 4 and four roots, and the word  | root count.                            |                                        |
+|      |          | is released as corrected.              |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| SR4  | medium   | ``rst_n`` alone asserts the pclk half  | The other domain's reset reaches each  | crossings check of the sign-off run;   |
+|      |          | of the bridge asynchronously near a    | half of the bridge through a plain     | bench run ``resets``                   |
+|      |          | pclk edge: the master can take         | synchronizer in that half's clock, so  |                                        |
+|      |          | pready high with pslverr low and       | it asserts on an edge; own resets keep |                                        |
+|      |          | invalid data.                          | asynchronous assertion.                |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| SR5  | medium   | ``clk_core_out`` has no specified      | The neighbour balances its tree to     | constraints (port budgets with the     |
+|      |          | phase: a neighbour tree of 300 ps      | this block's mean register arrival     | residual skew); delays to              |
+|      |          | after a 200 ps output clocks 150 ps    | within 20 ps; the delay to             | ``clk_core_out`` in the integration    |
+|      |          | late, and a release output fails hold  | ``clk_core_out`` and the mean arrival  | notes                                  |
+|      |          | by 130 ps.                             | are reported for each corner, and the  |                                        |
+|      |          |                                        | 20 ps are added to every port budget.  |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
