@@ -69,8 +69,8 @@ Classes
 +---------------+--------------------------------------------+------------------------+----------------+
 | pin           | exactly one checker fires                  | fast, corrected in line| 1              |
 +---------------+--------------------------------------------+------------------------+----------------+
-| symbol        | no checker or several fire, and the slow   | slow                   | 2              |
-|               | path corrects 1 to 4 symbols               |                        |                |
+| symbol        | no checker fires, and the slow path        | slow                   | 2              |
+|               | corrects 1 to 4 symbols                    |                        |                |
 +---------------+--------------------------------------------+------------------------+----------------+
 | uncorrectable | the slow path finds no valid locator       | slow, re-read          | 3              |
 |               |                                            | requested              |                |
@@ -83,8 +83,18 @@ against root count alone is not enough. The syndromes
 S_0 to S_7 = 01, 00, CE, 7D, B1, AD, A3, 19 (hex) end with L = 5, yet the
 locator 1 + B8 x + CE x^2 + 77 x^4 has degree 4 and four roots (symbols
 47, 56, 67 and 71). A real four-symbol error with this locator would need
-S_4 = C6, so the word is uncorrectable. Such words occur in roughly one
-random uncorrectable word in a million, so this case is a directed test.
+S_4 = C6, so the word is uncorrectable. No such word turned up in
+400,000 random words of five to eight errors in the reference model's
+probe, so this case is a directed test. A second directed case has five
+errors at symbols 0, 1, 2, 5 and 33 (syndromes 00 00 00 00 D2 20 06 48).
+Berlekamp-Massey finds the true locator of degree 5 with all five roots
+in the code, so only the limit L <= 4 makes it uncorrectable.
+
+Two checkers never fire together on nonzero syndromes. If they did, two
+single-pin error patterns would share their syndromes, and their sum would
+be a codeword of weight 4 or less. The reference model's tests confirm
+this for all 630 pairs of pins. The error-value stage still sends a word
+with several matches to the slow path.
 
 Corrected data is always checked against the data as sent, never against
 a model's correction. Decoding is bounded-distance: a word with more than
