@@ -14,3 +14,5 @@ help:
 # unit benches
 unit-%:
 	$(call sim_unit,$*)
+
+-include murphi/model.mk
