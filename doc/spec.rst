@@ -209,13 +209,30 @@ consumes engine results in the same round-robin order, so the two stay in
 step without a tag.
 
 Each ``rsd_slow_engine`` runs the reformulated inversionless
-Berlekamp-Massey algorithm in eight iterations, tracks the register
-length L, runs the Chien search over the 72 valid positions with eight
-evaluators in parallel, and computes the error values by Forney's formula
-e_k = X_k Omega(X_k^-1) / Lambda'(X_k^-1). The factor X_k appears because
-the first root is alpha^0. An engine takes at most 24 cycles from start to
-a held result, and holds up to four positions and values until release
-takes them.
+Berlekamp-Massey algorithm (riBM) in eight iterations, runs the Chien
+search over the 72 valid positions with eight evaluators in parallel, and
+computes the error values by Forney's formula. With the classic error
+evaluator the formula is e_k = X_k Omega(X_k^-1) / Lambda'(X_k^-1), where
+the factor X_k appears because the first root is alpha^0. riBM leaves
+Omega as the coefficients of x^8 to x^11 of Lambda(x) S(x), which carries
+a further factor X^-8, so the engine evaluates x^8 Omega(x) and
+x Lambda'(x) at x = alpha^(i-71) and takes their ratio. The common
+scaling of riBM cancels in that ratio. The inverse is computed through
+GF(16) pairs.
+
+The register length is L = (8 - k) / 2, where k is riBM's own counter at
+the end, so L is at most 4 exactly when k is not negative. The engine
+reports uncorrectable unless k is not negative and the root count equals
+L. The degree condition then holds too, because the locator's degree is
+at most L and its constant term is nonzero. An uncorrectable result has
+error count 0 and zero positions and values. All-zero syndromes, which
+never reach an engine, give a correctable result with count 0.
+
+An engine takes exactly 23 cycles from start to a held result, against
+the limit of 24. It holds up to four positions and values, in increasing
+symbol order with unused slots zero, until release takes them. A start
+is taken only while the engine is idle, and a release acknowledge only
+while it holds a result.
 
 Engine count
 ~~~~~~~~~~~~
