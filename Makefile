@@ -6,6 +6,8 @@ include tools/tools.mk
 
 BUILD := build
 
+include flow/flow.mk
+
 .PHONY: help unit-%
 
 help:

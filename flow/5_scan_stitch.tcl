@@ -1,0 +1,165 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+load_stage 4_global_place
+
+set block [ord::get_db_block]
+
+# scan flops by location
+set flops {}
+foreach inst [$block getInsts] {
+  if {![is_scan_flop $inst]} {
+    continue
+  }
+  if {[scan_excluded [$inst getName]]} {
+    error "[$inst getName] is a scan flop but must stay out of the chains"
+  }
+  set enable [[$inst findITerm SE] getNet]
+  if {$enable eq "NULL" || ![driven_from $enable scan_en]} {
+    error "SE of [$inst getName] is not on scan_en"
+  }
+  set box [$inst getBBox]
+  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set flop_count [llength $flops]
+if {$flop_count < 2 * $scan_chain_count} {
+  error "$flop_count scan flops for $scan_chain_count chains"
+}
+
+proc new_net {name} {
+  set block [ord::get_db_block]
+  set net [odb::dbNet_create $block $name]
+  if {$net eq "NULL"} {
+    error "net $name exists already"
+  }
+  return $net
+}
+
+# repeaters and tie cells left with no load go, back along their inputs
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    set inst [$iterm getInst]
+    if {![is_repeater $inst] && ![string match TIE* [[$inst getMaster] getName]]} {
+      return
+    }
+    lappend drivers $inst
+  }
+  set inputs {}
+  foreach inst $drivers {
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_unloaded $input
+  }
+}
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [new_net $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Chains take equal shares of the flops in vertical strips from west to
+# east. Each runs up the west half of its strip and down the east half, so
+# both ends lie near its scan ports on the south edge.
+set flops [lsort -integer -index 1 $flops]
+set chains {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set first [expr {$chain * $flop_count / $scan_chain_count}]
+  set last [expr {($chain + 1) * $flop_count / $scan_chain_count - 1}]
+  set strip [lrange $flops $first $last]
+  set half [expr {[llength $strip] / 2}]
+  set up [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+  set down [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+  lappend chains [concat $up $down]
+}
+
+# stitch
+set order_file [open $flow_dir/scan_chains.tsv w]
+puts $order_file "# Names are as in the netlist, without escapes. Each SDFH stage shifts out QN and so inverts."
+puts $order_file "chain\tposition\tinstance"
+puts "scan chains: chain, flops, wire between flops (um)"
+set lengths {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set previous [port_net scan_in\[$chain\]]
+  set position 0
+  set wire 0
+  set last_xy {}
+  foreach flop [lindex $chains $chain] {
+    lassign $flop inst x y
+    set scan_input [$inst findITerm SI]
+    set parked [$scan_input getNet]
+    $scan_input connect $previous
+    if {$parked ne "NULL"} {
+      remove_unloaded $parked
+    }
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [new_net scan_chain_${chain}_$position]
+      $output connect $previous
+    }
+    if {[llength $last_xy]} {
+      set wire [expr {$wire + abs($x - [lindex $last_xy 0]) + abs($y - [lindex $last_xy 1])}]
+    }
+    set last_xy [list $x $y]
+    puts $order_file "$chain\t$position\t[string map {\\ {}} [$inst getName]]"
+    incr position
+  }
+
+  # no chain may end on a synchronizer's first stage
+  if {[scan_excluded [$inst getName]]} {
+    error "chain $chain ends on [$inst getName]"
+  }
+
+  # The chain's last QN takes over scan_out, through the port's buffer where
+  # synthesis left one on the tied-off output.
+  set port [[ord::get_db_block] findBTerm scan_out\[$chain\]]
+  set old [$port getNet]
+  set buffer ""
+  if {$old ne "NULL"} {
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+  }
+  if {$buffer ne ""} {
+    set buffer_input [$buffer findITerm A]
+    set tied [$buffer_input getNet]
+    $buffer_input connect $previous
+    remove_unloaded $tied
+  } else {
+    $port disconnect
+    $port connect $previous
+    if {$old ne "NULL"} {
+      remove_unloaded $old
+    }
+  }
+  lappend lengths $position
+  puts [format "  %2d %5d %8.1f" $chain $position [dbu_to_um $wire]]
+}
+close $order_file
+puts "chain lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $flop_count flops"
+
+save_stage 5_scan_stitch
