@@ -483,7 +483,10 @@ with the back sides abutted. S and FS put the clock, enable and address
 pins at the row's lower edge, nearest the clock root, and the read data at
 its top, where it has slack. From west to east they are codeword slices 0
 to 8, then the syndrome RAM and the tag RAM, so that the tag RAM lies near
-release. Read inputs enter on the west edge below the RAM row, in symbol
+release. The pairs are slices 0 and 1, 2 and 3, 4 and 5, 6 and 7, and
+slice 8 with the syndrome RAM. The tag RAM stands alone at the east end
+in S, back to back with the syndrome RAM, with its pins facing east
+toward release. Read inputs enter on the west edge below the RAM row, in symbol
 order, and the ingress and first syndrome stage sit along that edge. The
 locator and error values take the middle, the engines and dispatch the
 south middle, release and its output registers the east, where ``rel_``
@@ -491,9 +494,11 @@ and ``sch_`` leave. APB, counters and log sit near the south edge. The
 clock pins are at the middle of the south edge, and a short trunk takes
 the sources up to the mux and root gates at the centre of the sinks.
 
-The power grid uses M1 and M2 rails, M5 and M6 straps across the RAMs to
-reach their M4 pins, and M8 and M9 straps as the block's supply pins.
-Signals use M1 to M7. The static drop on each rail is at most 3% at the
+The power grid uses M1 and M2 rails, M5 and M6 straps across the core,
+M5 straps at 1.344 um pitch across each RAM to reach its M4 pins, and M8
+and M9 straps (1.6 um wide at 10.8 um pitch) as the block's supply pins.
+M6 and M8 run in the same direction, so sparse M7 straps join them. They
+take about 10% of the M7 tracks from signals. Signals use M1 to M7. The static drop on each rail is at most 3% at the
 workload's power, with 3 mW for each accessed RAM. At the accelerator
 level this 3% is the block's share, and the drop of the levels above adds
 to it.
