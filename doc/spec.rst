@@ -171,11 +171,21 @@ went to the slow path. The head entry is released when its class is known
 and, if it is slow, when its engine has finished. Each release frees one
 entry and returns one credit.
 
+The head's class and slow flag are registered a cycle ahead, so that the
+128-way flag select stays off the release decision. An entry that S4
+classifies in the cycle in which it becomes the head is taken by a bypass
+of the S4 registers, which is what gives the latency of 7. Occupancy
+counts an entry from its S0 register to its release decision in S5. A
+credit leaves on ``sch_credit`` two cycles after the release decision at
+the earliest. Dispatch spends two cycles on a slow entry and one on a fast
+one, and may trail the head by one entry.
+
 Credits
 ~~~~~~~
 
-Four cycles after the core domain leaves reset, the decoder starts to
-return all 128 credits on ``sch_credit``, one a cycle, so that a scheduler
+Four cycles after the core domain leaves reset (``sch_credit`` is first
+high after the fourth rising edge that samples the reset released), the
+decoder starts to return all 128 credits on ``sch_credit``, one a cycle, so that a scheduler
 whose reset releases a cycle later still sees every one. A credit-owed
 counter merges these initial credits with one credit for each release,
 and ``sch_credit`` carries at most one credit a cycle. The ingress counts
