@@ -100,7 +100,10 @@ APB (south edge)
 All APB ports are in the pclk domain, with 5 ns of input and output delay.
 Registers at 0x000 to 0x0FF answer with no wait state. Registers from
 0x100 up are in the core domain and answer after the bridge's round trip,
-two synchronizer stages each way plus a few cycles.
+two synchronizer stages each way. That takes three wait states at either
+rate, and up to five as the synchronizers resolve. A read returns the
+value from before any event in the cycle in which the access reaches the
+core, and STATUS shows occupancy and credits as they are in that cycle.
 
 Clocks, resets and test (south edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -179,7 +182,8 @@ are 8 bits and saturate at 0xFF. Any other address completes with
 ignored without error. CLOCK_STATUS.pending is set while the selected
 side is not on, which includes a select toward a stopped source. The
 log captures the first status-3 release after it was last cleared or
-reset and holds it.
+reset and holds it. LOG_STATUS and LOG_DATA read 0 while the log is not
+valid. A dropped read is counted in the cycle after it was presented.
 
 Reset values: every counter, the log and STATUS are 0 after ``rst_n``.
 CLOCK_SELECT is 0 after a power-on reset, when ``rst_n`` and ``presetn``
@@ -212,9 +216,16 @@ Requests that meet
 | reserved re-reads at four              | codewords behind it wait too                     |
 +----------------------------------------+--------------------------------------------------+
 | a core-domain APB access and ``rst_n`` | an access that starts while the core half is in  |
-| or ``presetn``                         | reset completes at once with ``apb_pslverr``; an |
-|                                        | access already waiting when the reset asserts    |
-|                                        | completes with ``apb_pslverr``                   |
+|                                        | reset completes at once with ``apb_pslverr``; an |
+|                                        | access already waiting completes normally if the |
+|                                        | core had answered, otherwise with                |
+|                                        | ``apb_pslverr``; a write that ends in            |
+|                                        | ``apb_pslverr`` may or may not have been         |
+|                                        | performed                                        |
++----------------------------------------+--------------------------------------------------+
+| a core-domain APB access and           | the transfer is dropped (the master is in reset  |
+| ``presetn``                            | too); a write already carried to the core may    |
+|                                        | still land                                       |
 +----------------------------------------+--------------------------------------------------+
 | a CLOCK_SELECT write while a switch    | the switch in progress completes, and the new    |
 | is in progress                         | select is served by a further switch             |
@@ -234,7 +245,11 @@ is the one presented in the cycle after the first credit. While
 ``presetn`` is asserted, ``apb_pready`` and ``apb_pslverr`` are low and
 pclk-domain registers other than CLOCK_SELECT return to their reset
 values. An access may start in the first pclk cycle after ``presetn``
-ends. Minimum reset lengths are 200 ns for ``rst_n`` and for power-on,
+ends, but core-domain registers answer ``apb_pslverr`` without performing
+the access until the bridge's synchronizers have seen the reset end: four
+to six pclk cycles after ``presetn`` and two to three after ``rst_n``. An
+access that starts while ``presetn`` or the power-on reset is asserted
+waits until both have ended. Minimum reset lengths are 200 ns for ``rst_n`` and for power-on,
 and 50 ns for ``presetn``. ``rst_n`` must also stay asserted until every
 read issued before it has returned (at most 150 ns), and it must clear the
 scheduler's credits and the controller's outstanding reads.
