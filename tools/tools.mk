@@ -22,3 +22,8 @@ SIM_CELL_FLAGS := $(addprefix -v ,$(ASAP7_CELL_MODELS))
 define sim_unit
 $(SIM) $(SIM_FLAGS) --threads $(SIM_THREADS) -f tb/unit/$(1).f $(SIM_CELL_FLAGS) --top $(1)_tb --seed $(SIM_SEED)
 endef
+
+# sim_netlist TOP, FILES, PLUSARGS: a testbench on a netlist with the kit's cell models, without delays
+define sim_netlist
+$(SIM) $(SIM_FLAGS) --threads $(SIM_THREADS) -nospecify $(SIM_CELL_FLAGS) $(2) --top $(1) --seed $(SIM_SEED) $(3)
+endef
