@@ -7,6 +7,7 @@ include tools/tools.mk
 BUILD := build
 
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: help unit-%
 
