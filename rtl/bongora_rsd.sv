@@ -1,5 +1,5 @@
 module bongora_rsd #(
-  parameter int NUM_ENGINES = 2
+  parameter int NUM_ENGINES = 4
 ) (
   input  logic         clk_hbm,
   input  logic         clk_soc,
