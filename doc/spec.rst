@@ -331,16 +331,22 @@ clock. The rules are:
 3. A claiming side turns on when it sees the other side's grant.
 4. An on side turns off only when it is no longer selected and sees the
    other side claiming.
-5. A claim is completed whatever the select does next. Only the soc side
-   gives up a claim, and only when it sees the hbm side claiming too,
-   which breaks the tie when both claim at once.
+5. Once the other side has turned off, a claim is completed whatever the
+   select does next.
+6. A claim is dropped while the other side still runs and the select has
+   gone back to it. A claim left standing there would later turn the
+   running side off even if the claiming source had stopped meanwhile.
+7. The soc side also gives up a claim when it sees the hbm side claiming
+   too, which breaks the tie when both claim at once.
 
 The gated clocks therefore never overlap, and each starts and stops on
 whole pulses. A select toward a stopped source is never claimed, so
 clk_core stays on the current source and CLOCK_STATUS shows the switch as
 pending. A select that is withdrawn after the target side has claimed
-cannot enable both sides. The target completes its switch, and the
-restored select is then served by a second switch back. With a plain
+cannot enable both sides. If the running side has already turned off,
+the target completes its switch, and the restored select is then served
+by a second switch back. If it has not, the claim is dropped. A source
+must keep running until CLOCK_STATUS shows a switch toward it complete. With a plain
 "turn on when the other is off" rule this case produced a 0.14 ns low
 phase.
 

@@ -40,10 +40,13 @@ module rsd_clock_mux_side #(
   assign selected = SIDE_IS_SOC ? select_soc_seen : !select_soc_seen;
   assign other_ready = other_want_seen && !other_on_seen;
 
-  // A side that has claimed the clock completes the switch whatever the
-  // select does next, so a withdrawn select can never enable both gates.
-  // Only the soc side gives up a claim, and only to a claiming hbm side,
-  // which breaks the tie when both claim at once after power-on.
+  // A side that has claimed the clock completes the switch once the other
+  // side has let go, whatever the select does next, so a withdrawn select
+  // can never enable both gates. A claim is dropped only while the other
+  // side still runs and the select has gone back to it, because a claim
+  // left standing would turn the other side off later even if this source
+  // had stopped meanwhile. The soc side also gives up a claim to a
+  // claiming hbm side, which breaks the tie when both claim at once.
   always_comb begin
     state_next = state;
     case (state)
@@ -55,6 +58,8 @@ module rsd_clock_mux_side #(
       SIDE_READY: begin
         if (other_grant_seen) begin
           state_next = SIDE_ON;
+        end else if (!selected && other_on_seen) begin
+          state_next = SIDE_OFF;
         end else if (SIDE_IS_SOC && other_ready) begin
           state_next = SIDE_OFF;
         end
