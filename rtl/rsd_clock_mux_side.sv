@@ -20,6 +20,7 @@ module rsd_clock_mux_side #(
 
   side_state_t state;
   side_state_t state_next;
+  logic grant_state;
   logic select_soc_seen;
   logic selected;
   logic other_want_seen;
@@ -78,14 +79,18 @@ module rsd_clock_mux_side #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SIDE_OFF;
-      grant <= 1'b1;
+      grant_state <= 1'b1;
     end else begin
       state <= state_next;
-      grant <= (state == SIDE_OFF) && other_want_seen;
+      grant_state <= (state == SIDE_OFF) && other_want_seen;
     end
   end
 
-  assign want = state[1];
-  assign on = state[0];
+  // The outputs also follow the reset level, so that a side whose source
+  // is stopped shows off and granting during power-on even where its
+  // registers never see a reset edge or a clock edge.
+  assign want = state[1] & rst_n;
+  assign on = state[0] & rst_n;
+  assign grant = grant_state | ~rst_n;
 
 endmodule
