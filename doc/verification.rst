@@ -1,0 +1,384 @@
+Verification plan
+=================
+
+The top-level testbench checks ``bongora_rsd`` at its ports against
+*Bongora-RSD specification* and *Bongora-RSD interface*. It feeds the read
+input from a model of the scheduler and the memory, checks every release
+against the data as sent, keeps the credit count of the whole channel,
+drives the APB registers and measures every phase of ``clk_core_out``. Each
+run ends with ``BENCH PASS`` when every check passed and with ``BENCH FAIL``
+otherwise, and a watchdog ends a run that hangs. The bench touches only the
+design's ports, keeps its default parameters and uses no DPI and no file,
+so the same runs serve sign-off on RTL and on netlists.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/bongora_rsd_tb.sv``
+     - top module: clock sources, the design, scheduler and memory model,
+       APB master, register checks and the runs
+   * - ``tb/rsd_tb_code.sv``
+     - GF(256) arithmetic, the systematic RS(72,64) encoder, syndromes,
+       error shapes and the random number generator
+   * - ``tb/rsd_tb_scoreboard.sv``
+     - the read record and the scoreboard of releases, re-reads, counters
+       and log
+   * - ``tb/rsd_tb_traffic.sv``
+     - the queue of reads waiting for the scheduler, and traffic mixes
+   * - ``tb/rsd_tb_clock.sv``
+     - a clock source that starts and stops on whole pulses
+   * - ``tb/rsd_tb_phase_monitor.sv``
+     - the phase monitor of ``clk_core_out``
+   * - ``tb/bench.f``
+     - file list: the RTL, the two-port RAM model and the bench
+   * - ``tb/xcheck_tb.sv``
+     - a short four-state simulation of the control outputs after reset
+
+A run is chosen with ``+test=NAME`` and seeded with ``+seed=N``. The bench
+draws its numbers from its own generator, so a run repeats exactly in
+every simulator. ``+period_ns`` sets the clk_hbm period (0.8889 ns when it
+is absent). clk_soc runs at 1.3334 ns, pclk and scan_clk at 10 ns. With the
+simulator named in ``tools/tools.mk``, from the project's root::
+
+    $(SIM) $(SIM_FLAGS) -f tb/bench.f $(SIM_CELL_FLAGS) --top bongora_rsd_tb +test=workload +seed=1
+
+Sign-off builds the bench in Verilator with ``--binary --timing`` and runs
+each entry of the bench's list in ``design.json`` with ``+period_ns``
+added. There the RAM model comes from the macro entry of the sign-off
+configuration, so that list holds only the ``tb/`` files of the bench.
+
+Models
+------
+
+**Code.** The encoder follows the section Code and symbol order of the
+specification: symbol i is ``rd_data[8i+7:8i]`` with locator
+alpha^(71-i), and the checks are d(x) x^8 mod g(x). The bench checks
+itself on the specification's example: one flipped bit at ``rd_data[8]``
+gives S_0 = 0x01 and S_1 = 0x5E. Every error is a 576-bit pattern added to
+a codeword, and its shape sets the expected release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - error
+     - expected status
+     - expected data
+   * - none
+     - 0
+     - data as sent
+   * - one symbol, or two symbols of one pin
+     - 1
+     - data as sent
+   * - two to four symbols not on one pin
+     - 2
+     - data as sent
+   * - the directed uncorrectable words
+     - 3
+     - data as received
+   * - five symbols or more
+     - any
+     - consistent with the status (below)
+
+Beyond four symbols the decoder may correct to another codeword, so the
+release is checked for consistency. Status 0 needs a received word that is
+a codeword with that data. Status 1 needs the received word to differ from
+the encoded release in one pin only. Status 2 needs one to four symbols of
+difference, not on one pin. Status 3 needs the data as received.
+
+The directed uncorrectable words are errors solved on eight random symbols
+for the syndromes 01 00 CE 7D B1 AD A3 19, and the five-symbol error at
+symbols 0, 1, 2, 5 and 33 with syndromes 00 00 00 00 D2 20 06 48, each
+scaled by a random nonzero value. A nonzero multiple of an uncorrectable
+word is uncorrectable too, so these give status 3 with varied data.
+
+**Scheduler.** It counts ``sch_credit``, issues a read only against a credit
+held before the cycle, and takes re-read requests without waiting for a
+credit: at once, at random, or after the run has held them off. Its own
+reset follows ``rst_n`` through two or three flops of clk_core, so it
+leaves reset in the same cycle as the decoder or one cycle later. A fault
+mode sends reads without a credit.
+
+**Memory.** Each read returns after a delay of its own, up to 150 ns less a
+margin, and one read a cycle reaches ``rd_valid``. Reads issued before a
+reset still return during it. A read can also be held back by hand, to
+return after the reset ends.
+
+Checks
+------
+
+Inputs are driven and outputs sampled at the falling edge of
+``clk_core_out``, half a cycle from the edges that launch and capture them.
+The checks below run in every cycle of every run. The rules are sections of
+*Bongora-RSD specification* (specification) and *Bongora-RSD interface*
+(interface).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - every release in order: tag, status and data against the data as sent
+     - specification, Classes; interface, Release and scheduler
+   * - latency exactly 7 for a fast release with no slow codeword ahead,
+       never under 7
+     - specification, Pipeline and latency
+   * - one re-read for each status-3 release, in release order, held until
+       taken
+     - specification, Re-read queue
+   * - credits held, reads in flight and entries occupied never exceed 128,
+       and all 128 credits are back at every quiet point
+     - specification, Credits
+   * - the first credit after a reset is presented after the sixth rising
+       edge of clk_core that follows the end of ``rst_n`` (two through the
+       synchronizer, then four), and none comes before the scheduler leaves
+       reset
+     - specification, Credits
+   * - ``rel_valid``, ``sch_credit`` and ``sch_reread_valid`` low and known
+       from the first clk_core edge of a reset
+     - interface, Resets at the ports
+   * - a read during the core reset is discarded, and a read with no credit
+       granted before its cycle is dropped and counted
+     - interface, Read input
+   * - every phase of ``clk_core_out`` at least 444 ps (or the applied
+       clk_hbm half period less 1 ps, if ``+period_ns`` makes that shorter),
+       and every pulse one whole pulse of one source, which also rules out
+       an overlap
+     - specification, Clock mux
+   * - no clk_core pulse during a power-on reset
+     - specification, Resets
+   * - APB accesses below 0x100 take no wait state, and every access ends
+       within 200 pclk cycles
+     - interface, APB
+
+At quiet points the bench reads every register and compares it with its
+own counts: STATUS (occupancy, credits at the ingress, log valid,
+overflow), DROP_COUNT, the four class counters, the 36 pin counters, and
+LOG_STATUS with LOG_DATA while the log is valid.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - rules, review cases of *Design review* and cases of *Replay model*
+   * - ``workload``, seed 1
+     - 24 codewords that each meet an empty buffer; 256 codewords that
+       write every entry twice with complementary data; 2,400 clean and
+       pin-error codewords at one a cycle; a full-load and a 1 us idle
+       window
+     - specification: Pipeline and latency, Replay buffer; DR6;
+       ``pipeline_late_tag_write``
+   * - ``errors``, seed 2
+     - ``rd_data[8]``; every bit of all 72 symbols; three bursts on every
+       pin (e1 = 0, e2 = 0, both nonzero), twice; 120 words of two to four
+       symbols among fast traffic; two whole pins; 48 words of 5 to 16
+       symbols; both directed uncorrectable words; slow words that reach an
+       empty head; log clear and capture
+     - specification: Classes, Pin error values; DR1, SR3;
+       ``pipeline_fault_slow_bypass``
+   * - ``slow``, seed 3
+     - 320 slow words (one in ten uncorrectable) at one a cycle, to a full
+       buffer with no credit left; the worst-case rate (8 reads in 9
+       cycles, one in 16 slow); three bursts of 32 slow words
+     - specification: Credits, Engine count; DR4, DR11;
+       ``messages_reread_waits_for_credit``, ``pipeline_fault_stale_flag``
+   * - ``reread``, seed 4
+     - ready low with three tags queued, two uncorrectable words back to
+       back and six clean ones behind, with STATUS read while release waits;
+       twelve in a row with ready high; 160 words with ready at random
+     - specification: Re-read queue; DR5; ``pipeline_no_reservation``
+   * - ``switchover``, seed 5
+     - power-on with clk_hbm stopped, select clk_soc, traffic, ``rst_n`` alone
+       and an access in the first cycle after; two round trips between the
+       sources under traffic; ``rst_n`` at 10 ps steps across a clk_soc high
+       phase with clk_hbm running; a pending select withdrawn while the
+       target clock starts, at 40 phases, toward each source
+     - specification: Clock mux; DR2, DR7, SR2
+   * - ``resets``, seed 6
+     - ``rst_n`` alone at about 1 ns steps across a core-domain access, in
+       random traffic, with an access in the first pclk cycle after and the
+       scheduler released 0 or 1 cycle late; ``presetn`` alone the same way,
+       with a log clear and read-back in the first cycle after; counters
+       kept through ``presetn``; both together at eight steps; reads in
+       flight across ``rst_n``; a late read before and after the first
+       credit
+     - specification: Resets; interface: Resets at the ports; DR3, DR4,
+       SR1, SR4; ``messages_late_return``,
+       ``messages_late_return_accepted``, ``messages_late_return_released``,
+       ``messages_late_return_credits``, ``messages_early_credit``
+   * - ``apb``, seed 7
+     - reset values; 24 unmapped addresses read and written; writes to
+       read-only registers; counts on every pin; a pin counter saturated;
+       each clear bit alone; clears against events; a full buffer with a
+       dropped read; access while the core is in reset; CLOCK_SELECT
+     - interface: Registers, Requests that meet
+   * - ``low``, seed 8
+     - clk_soc selected and clk_hbm stopped; the workload at low rate
+     - specification: Modes
+
+In ``resets`` the last case breaks the integration rule on purpose. A read
+issued before ``rst_n`` is held until the first credits have come back. The
+bench expects the decoder to take it against a fresh credit and to release
+it to a scheduler that no longer owns it, and expects its own credit check
+to see 129 credits. It then fills the buffer and expects exactly one read
+to be dropped, which brings the count back to 128. The case fails if any of
+these steps is not seen.
+
+The counterexamples of *Replay model* that name the top level are all among
+the cases above. The others are covered by the data, credit and re-read
+checks of every run.
+
+Figures
+-------
+
+Each run prints figures as ``FIGURE name value``. Those below come from the
+runs listed in Verilator, as sign-off builds the bench, with clk_hbm at
+0.8889 ns, on the RTL with four engines. Figures that depend on a clock
+crossing can differ by a cycle in the four-state simulator, where two
+synchronizers resolve the other way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - value
+   * - ``fast_path_gbps``
+     - ``workload``, seed 1
+     - 71.999
+   * - ``fast_path_latency_cycles``
+     - ``workload``, seed 1
+     - 7
+   * - ``full_start_ns``, ``full_end_ns``
+     - ``workload``, seed 1
+     - 910.3, 2915.7
+   * - ``idle_start_ns``, ``idle_end_ns``
+     - ``workload``, seed 1
+     - 3208.1, 4208.1
+   * - ``slow_all_codewords_per_cycle``
+     - ``slow``, seed 3
+     - 0.165
+   * - ``slow_all_peak_entries``
+     - ``slow``, seed 3
+     - 128
+   * - ``slow_rate_gbps``
+     - ``slow``, seed 3
+     - 63.94
+   * - ``slow_rate_peak_entries``
+     - ``slow``, seed 3
+     - 28
+   * - ``slow_burst_peak_entries``
+     - ``slow``, seed 3
+     - 128
+   * - ``min_core_phase_ps``
+     - ``switchover``, seed 5
+     - 444
+   * - ``low_rate_gbps``
+     - ``low``, seed 8
+     - 47.998
+   * - ``low_rate_latency_cycles``
+     - ``low``, seed 8
+     - 7
+
+The throughput counts released data bytes between two releases 200
+codewords from either end of the stream, over the time between their
+clock edges. The full-load window spans the same releases.
+
+Four-state check
+----------------
+
+``tb/xcheck_tb.sv`` runs the design in four states from unknown registers:
+a power-on reset at its minimum length, one read against the first credit,
+two register reads, then ``rst_n`` alone and ``presetn`` alone. It checks
+that ``rel_valid``, ``sch_credit`` and ``sch_reread_valid`` are known from
+the first edge of ``clk_core_out``, that ``apb_pready`` and ``apb_pslverr``
+are known from the first pclk edge after the power-on reset, and that
+``clk_core_out`` is never unknown once it has started. It prints
+``XCHECK PASS`` or ends with an error::
+
+    $(SIM) $(SIM_FLAGS) -f tb/bench.f tb/xcheck_tb.sv $(SIM_CELL_FLAGS) --top xcheck_tb
+
+It was seen to fail on a copy of the replay buffer whose credit-owed
+counter has no reset: ``sch_credit`` reads unknown from the first clk_core
+edge on.
+
+Open failures
+-------------
+
+This check fails and stays in the bench until the design changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - failure
+   * - ``switchover``, seed 5
+     - After a power-on with clk_hbm stopped, the registers of the hbm side
+       of the clock mux keep their start values. They take their reset
+       value only on an edge of their asynchronous reset or of clk_hbm, and
+       a reset synchronizer that starts low gives no edge. In Verilator,
+       which starts from zero, the select of clk_soc is then never served
+       (CLOCK_STATUS still reads 0x4 3 us later). From a random two-state
+       start in the four-state simulator (one of three starts tried), the
+       hbm side reads on with its clock stopped and CLOCK_STATUS reads 0x3
+       once clk_soc is selected. From unknown values the run passes.
+
+Not checked
+-----------
+
+* The 32-bit counters and DROP_COUNT are not driven to saturation, which
+  takes 2^32 events. Saturation is checked on one 8-bit pin counter only.
+* A clear and an event in the same cycle. The bench cannot see the cycle in
+  which a write reaches the core, and a clear that wins over a same-cycle
+  event looks, at the ports, like a correct clear one cycle later. The bench
+  checks instead that registers which share an event agree: PIN_COUNT with
+  the pin counter under a release every cycle, the log with
+  UNCORRECTABLE_COUNT under status-3 releases in close succession, and the
+  overflow bit with DROP_COUNT around a single dropped read.
+* A word of five or more symbol errors that lies within four symbols of
+  another codeword but is released with status 3. The bench has no decoder
+  of its own and checks such words for consistency only.
+* Test mode, scan shift and ``scan_out``. ``test_mode`` and ``scan_en`` stay
+  0.
+* Power. The workload run only marks the windows for the idle-power
+  comparison.
+* Phases with cell delays. The phase monitor sees zero-delay edges, so it
+  measures switching, not duty-cycle distortion.
+* Engine counts other than the default parameter (four).
+* A source clock that starts or stops within 100 ns of the power-on reset
+  ending, and so the tie of two claims after power-on.
+* Unaligned APB addresses, and reserved bits written with ones.
+* A random start state of the RTL, beyond three random two-state starts of
+  ``resets`` and ``switchover`` in the four-state simulator. The RTL runs
+  otherwise start from zero in Verilator and from unknown values in the
+  four-state simulator. Sign-off's netlist runs add random starts.
+* A write of the codeword RAMs half a cycle late is not visible at the
+  ports, since no entry is read in the cycle in which it is written.
+* ``presetn`` that fails to reach the core half of the bridge. With this
+  bridge the first access after the reset still completes correctly, and a
+  write in flight may or may not land, as the interface allows.
+
+Assumptions
+-----------
+
+* The latency rule "longer only behind an older codeword in the slow path"
+  is taken to hold through a chain: a fast codeword behind fast ones that
+  waited for a slow codeword may wait too.
+* Bits that the register tables do not list read 0.
+* The bits of one CONTROL write act in the same core cycle.
+* "Completes at once" for an access while the core half is in reset means
+  no wait state.
+* A core-domain access in the first pclk cycle after a reset may end with
+  ``apb_pslverr``, as the interface says, and is repeated until it succeeds.
+* Entries occupied count, at the ports, from ``rd_valid`` to ``rel_valid``.
+  Since a credit leaves at least two cycles after the release decision,
+  the bench's sum of credits, reads in flight and entries is never above
+  128 in a correct design.
