@@ -181,7 +181,7 @@ module bongora_rsd_tb;
   endfunction
 
   function automatic longint now_ps();
-    return longint'(now_ns() * 1000.0 + 0.5);
+    return longint'($rtoi(now_ns() * 1000.0 + 0.5));
   endfunction
 
   function automatic void figure(string name, real value);
@@ -1885,10 +1885,10 @@ module bongora_rsd_tb;
     rng_seed(seed);
     sb = new();
 
-    // the limit is the specification's, or the applied clk_hbm phase if that is shorter
+    // the limit is the specification's, or the applied clk_hbm high phase if that is shorter
     phase_limit_ps = 444;
-    if (longint'(hbm_period_ns * 500.0) - 1 < phase_limit_ps) begin
-      phase_limit_ps = longint'(hbm_period_ns * 500.0) - 1;
+    if (longint'($rtoi(hbm_period_ns * 1000.0 + 0.5)) / 2 < phase_limit_ps) begin
+      phase_limit_ps = longint'($rtoi(hbm_period_ns * 1000.0 + 0.5)) / 2;
     end
 
     engine_on = 1'b0;

@@ -9,10 +9,13 @@ module rsd_tb_clock (
   timeunit 1ns;
   timeprecision 1ps;
 
-  real next_edge;
+  longint period_ps;
+  longint high_ps;
+  longint low_ps;
 
-  // read into a variable first: one simulator takes $realtime in an
-  // expression as whole time units
+  // Read into a variable first, because one simulator takes $realtime in an
+  // expression as whole time units. The cast to an integer rounds in one
+  // simulator and truncates in another, so $rtoi truncates explicitly.
   function automatic real now_ns();
     real value;
     value = $realtime;
@@ -20,28 +23,28 @@ module rsd_tb_clock (
   endfunction
 
   function automatic longint now_ps();
-    return longint'(now_ns() * 1000.0 + 0.5);
+    return longint'($rtoi(now_ns() * 1000.0 + 0.5));
   endfunction
 
-  // Edges are placed on an exact real-time grid and rounded to 1 ps, so the
-  // mean period is exact. A stop or start always falls on a whole pulse.
+  // Each phase is a whole number of picoseconds, the high phase the shorter
+  // one when the period is odd (444 and 445 ps for 0.8889 ns, a period
+  // 0.01% long). A stop or start always falls on a whole pulse.
   initial begin
     clk = 1'b0;
     rise_ps = -1;
     fall_ps = -1;
-    next_edge = 0.0;
     forever begin
       wait (run === 1'b1);
-      next_edge = now_ns();
+      period_ps = longint'($rtoi(period_ns * 1000.0 + 0.5));
+      high_ps = period_ps / 2;
+      low_ps = period_ps - high_ps;
       while (run === 1'b1) begin
         rise_ps = now_ps();
         clk = 1'b1;
-        next_edge += period_ns / 2.0;
-        #(next_edge - now_ns());
+        #(real'(high_ps) / 1000.0);
         fall_ps = now_ps();
         clk = 1'b0;
-        next_edge += period_ns / 2.0;
-        #(next_edge - now_ns());
+        #(real'(low_ps) / 1000.0);
       end
     end
   end

@@ -28,7 +28,7 @@ module rsd_tb_phase_monitor (
   endfunction
 
   function automatic longint now_ps();
-    return longint'(now_ns() * 1000.0 + 0.5);
+    return longint'($rtoi(now_ns() * 1000.0 + 0.5));
   endfunction
 
   initial begin
