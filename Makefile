@@ -6,6 +6,7 @@ include tools/tools.mk
 
 BUILD := build
 
+include tools/synth.mk
 include flow/flow.mk
 include scripts/checks.mk
 
