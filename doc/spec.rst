@@ -479,6 +479,39 @@ clk_core port budget (input and output delays 20 ps larger, and minimum
 delays 20 ps below zero), so that the block is signed off with the
 residual skew included.
 
+Constraints
+-----------
+
+The constraints are written for each mode in ps and fF, and arranged by
+clock and interface. clk_core is a generated clock at the test mux output
+in ``full`` and ``low``, with the idle branch of the mux disabled by case
+analysis. In ``shift`` scan_clk reaches every scan flop through both test
+muxes. ``clk_core_out`` is a forwarded clock, against which nothing is
+timed. Every port has a BUFx4 driver and a 10 fF load.
+
++---------------------------------+-----------------------+-----------------------+
+| ports                           | full, low             | shift                 |
++=================================+=======================+=======================+
+| ``rd_*``, ``sch_reread_ready``  | 420 / 620 ps after    | 3.0 ns after scan_clk |
+|                                 | clk_core, -20 ps min  |                       |
++---------------------------------+-----------------------+-----------------------+
+| ``rel_*``, ``sch_credit``,      | 375 / 555 ps before   | 3.0 ns before         |
+| ``sch_reread_*``                | clk_core, -20 ps min  | scan_clk              |
++---------------------------------+-----------------------+-----------------------+
+| ``apb_*``                       | 5 ns against pclk     | 3.0 ns against        |
+|                                 |                       | scan_clk              |
++---------------------------------+-----------------------+-----------------------+
+| ``scan_in``, ``scan_out``       | bounded at 888.9 ps   | 3.0 ns                |
++---------------------------------+-----------------------+-----------------------+
+
+The tester's budget in shift is 30% of the scan_clk period on every data
+port. Every crossing between asynchronous clocks, and ``rst_n`` and
+``presetn``, are bounded by ``set_max_delay -ignore_clock_latency`` at one
+clk_hbm period (888.9 ps) with hold cut, since each lands in a two-flop
+synchronizer or is held stable by the bridge until its synchronized
+toggle is seen. There are no clock groups, no multicycle paths and no
+false paths inside a clock.
+
 Floorplan
 ---------
 

@@ -152,3 +152,9 @@ scheme = "qualified"
 from = ["u_apb_bridge.response_read_data", "u_apb_bridge.response_error"]
 to = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
 reason = "loaded with the acknowledge toggle; the APB block takes them only on request_done, which follows from the synchronized acknowledge"
+
+# no writable register is wider than four bits
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata"]
+reason = "the writable registers (CLOCK_SELECT, CONTROL) use bits 3:0 of the write data; bits 31:4 are read by nothing"
