@@ -10,10 +10,36 @@ include tools/synth.mk
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: help unit-%
+.PHONY: help ci bench xcheck unit-%
 
 help:
-	@echo "targets: unit-NAME"
+	@echo "ci            what continuous integration runs (the test command)"
+	@echo "unit-NAME     a unit bench: datapath engine replay ingress regs"
+	@echo "bench         every run of the top-level testbench in the simulator"
+	@echo "xcheck        four-state reset check of the control outputs"
+	@echo "model         the Murphi models of the replay rules"
+	@echo "synth equiv   synthesis, and its equivalence with the RTL"
+	@echo "flow          floorplan through detailed placement"
+	@echo "signoff       every stage to GDS, then the sign-off run and the project checks"
+
+ci:
+	bash scripts/ci.sh
+
+BENCH_RUNS := workload:1 errors:2 slow:3 reread:4 switchover:5 resets:6 apb:7 low:8
+
+bench:
+	@for run in $(BENCH_RUNS); do \
+	  $(SIM) $(SIM_FLAGS) -f tb/bench.f $(SIM_CELL_FLAGS) --top bongora_rsd_tb \
+	    +test=$${run%%:*} +seed=$${run##*:} > $(BUILD)/bench_$${run%%:*}.log 2>&1; \
+	  tail -1 $(BUILD)/bench_$${run%%:*}.log | grep -qx 'BENCH PASS' \
+	    && echo "$${run%%:*}: pass" || { echo "$${run%%:*}: FAIL, log $(BUILD)/bench_$${run%%:*}.log"; exit 1; }; \
+	done
+
+xcheck:
+	$(SIM) $(SIM_FLAGS) -f tb/bench.f tb/xcheck_tb.sv $(SIM_CELL_FLAGS) --top xcheck_tb > $(BUILD)/xcheck.log 2>&1 \
+	  || { tail -20 $(BUILD)/xcheck.log; exit 1; }
+	tail -1 $(BUILD)/xcheck.log | grep -qx 'XCHECK PASS' || { tail -20 $(BUILD)/xcheck.log; exit 1; }
+	@echo "xcheck: pass"
 
 # unit benches
 unit-%:

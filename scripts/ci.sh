@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# the steps of continuous integration, each counted, every step run
+set -u
+cd "$(dirname "$0")/.."
+
+CI_DIR=build/ci
+FLOW_DIR=${FLOW_DIR:-build/flow}
+SIGNOFF_CONFIG=signoff/bongora_rsd.toml
+mkdir -p "$CI_DIR"
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start
+  start=$(date +%s)
+  echo "== $name"
+  if "$@" > "$CI_DIR/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "== $name: pass in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    tail -30 "$CI_DIR/$name.log"
+    echo "== $name: FAIL in $(( $(date +%s) - start )) s, log $CI_DIR/$name.log"
+  fi
+}
+
+# models and unit benches
+step model python3 -m unittest discover -s model
+step vectors python3 model/gen_vectors.py --check
+for unit in datapath engine replay ingress regs; do
+  step "unit-$unit" make --no-print-directory "unit-$unit"
+done
+
+# sign-off on the sources: lock, design, bench and mutants
+step function signoff run "$SIGNOFF_CONFIG" -j 4 --only lock,design,bench,mutants --out "$CI_DIR/function"
+
+# four-state reset check
+step xcheck make --no-print-directory xcheck
+
+# synthesis and its proof, placement, the placed netlist's proof, early
+# sign-off on the placed DEF, floorplan and scan targets
+step synthesis make --no-print-directory equiv
+step placement make --no-print-directory flow FLOW_DIR="$FLOW_DIR"
+step equivalence make --no-print-directory equiv-placed PLACED_DB="$FLOW_DIR/6_detail_place.odb"
+step early signoff run "$SIGNOFF_CONFIG" -j 4 --early "$FLOW_DIR/6_detail_place.def" --out "$CI_DIR/early"
+step floorplan make --no-print-directory check-floorplan FLOW_DIR="$FLOW_DIR"
+
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
