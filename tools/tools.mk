@@ -27,3 +27,6 @@ endef
 define sim_netlist
 $(SIM) $(SIM_FLAGS) --threads $(SIM_THREADS) -nospecify $(SIM_CELL_FLAGS) $(2) --top $(1) --seed $(SIM_SEED) $(3)
 endef
+
+# clock tree builder options of the router
+CTS_ARGS ?= -max_skew 60
