@@ -8,6 +8,7 @@ BUILD := build
 
 include tools/synth.mk
 include flow/flow.mk
+include flow/backend.mk
 include scripts/checks.mk
 
 .PHONY: help ci bench xcheck unit-%
