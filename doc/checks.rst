@@ -4,8 +4,9 @@ Project checks
 Several targets of the specification are not measured by the sign-off
 run: the clk_core tree budget, the duty cycle at ``clk_core_out``, the
 share of SLVT cells, idle standard-cell power and the scan chains in
-shift. Five checks in ``scripts/`` cover them. Each prints one line that
-starts with PASS or FAIL and gives its figure, and exits nonzero on FAIL.
+shift. Five scripts in ``scripts/`` cover them. Each prints one line that
+starts with PASS or FAIL (REPORTED for the duty cycle) and gives its
+figure, and exits nonzero on FAIL.
 A check that cannot run fails as well: a missing database, netlist, dump
 or chain file, a report section that is absent, a line that does not
 parse, a failed tool session or a testbench that does not pass.
@@ -16,8 +17,8 @@ parse, a failed tool session or a testbench that does not pass.
 | ``check-clock-tree`` | clk_core skew at most 80 ps and     | *Bongora-RSD specification*, Clock tree      |
 |                      | insertion at most 350 ps at SS      | budget                                       |
 +----------------------+-------------------------------------+----------------------------------------------+
-| ``check-duty-cycle`` | no clk_core phase under 444 ps at   | *Bongora-RSD specification*, Clock mux       |
-|                      | ``clk_core_out``                    |                                              |
+| ``check-duty-cycle`` | reported, not judged: the 444 ps    | *Bongora-RSD specification*, Clock mux       |
+|                      | limit binds the switch-over run     |                                              |
 +----------------------+-------------------------------------+----------------------------------------------+
 | ``check-slvt``       | SLVT cells at most 35% of all cells | *Bongora-RSD specification*, Clock tree      |
 |                      |                                     | budget                                       |
@@ -100,13 +101,15 @@ Duty cycle
 delays from the clk_hbm port to ``clk_core_out`` in full mode at SS, TT and
 FF, both from late arrivals. The distortion is the rise delay minus the
 fall delay. The high phase at ``clk_core_out`` is half the period less the
-distortion, and the low phase is half the period plus it. The check fails
-when the shorter phase is under 444 ps at any corner.
+distortion, and the low phase is half the period plus it. The script
+prints the table and a line that starts with REPORTED, and fails only when
+it cannot measure (a missing database, no clock tree, a failed session).
 
-Half the clk_hbm period is 444.45 ps, so any distortion over 0.45 ps fails.
-The specification expects several picoseconds from the cell delays alone,
-so this check is expected to fail on every timed layout, and its table is
-the figure that the integration notes report.
+Half the clk_hbm period is 444.45 ps, so any distortion over 0.45 ps takes
+a phase under 444 ps. The specification expects several picoseconds from
+the cell delays alone and sets the 444 ps limit on the switch-over
+simulation, which runs without cell delays. The table is therefore the
+figure that the integration notes report, not a pass or a fail.
 
 Not checked: the duty cycle of the source clock (taken as exactly 50%), the
 low mode, the phases at the registers, jitter, and the spread between early
