@@ -48,7 +48,7 @@ check-scan-shift check-idle-power: SIM_THREADS = $(CHECK_THREADS)
 
 check-scan-shift: check-netlist
 	@test -n '$(value sim_netlist)' || { echo "FAIL scan shift: tools/tools.mk defines no sim_netlist"; exit 1; }
-	@set -o pipefail; timeout $(CHECK_TIMEOUT) $(call sim_netlist,scan_shift_tb,sim/fakeregfile_128x64.sv \
+	@set -o pipefail; timeout $(CHECK_TIMEOUT) $(call sim_netlist,scan_shift_tb,scripts/scan_shift_ram.sv \
 	  $(CHECK_SIM_NETLIST) scripts/scan_shift_tb.sv,+chains=$(CHECK_CHAINS)) 2>&1 | tee $(CHECKS_DIR)/scan_shift.log \
 	  || { echo "FAIL scan shift: the simulation failed or ran past $(CHECK_TIMEOUT) s"; exit 1; }
 	@grep -q '^PASS scan shift' $(CHECKS_DIR)/scan_shift.log \
