@@ -24,3 +24,18 @@ the RAMs (3,090 um2).
 
 r01 and r04 figures are the tools' estimates before routing. r05's come
 from the sign-off run's own extraction.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 009ab70, the RTL of r05. The runs since then
+called for no RTL change: their misses are in the flow (shift-mode hold,
+the low-mode clock insertion) or in the run record. Coverage over the
+eight bench runs in r05 was 99.3% of lines (581 of 585) and 98.4% of
+branches (249 of 253), and continuous integration checks coverage from
+here on. The lines not reached are the soc side's tie-break when both
+sides of the clock mux claim at once and the default of its state
+decode; the branches add one arm in the counters and one in the engine.
+The outline that 53% utilization gives is fixed from r04: a die of
+167.778 by 114.480 um, 19,207 um2. A later RTL change needs a reason from
+a report, a review or a failing test.

@@ -36,8 +36,8 @@ for unit in datapath engine replay ingress regs; do
   step "unit-$unit" make --no-print-directory "unit-$unit"
 done
 
-# sign-off on the sources: lock, design, bench and mutants
-step function signoff run "$SIGNOFF_CONFIG" -j 4 --only lock,design,bench,mutants --out "$CI_DIR/function"
+# sign-off on the sources: lock, design, bench, mutants and coverage
+step function signoff run "$SIGNOFF_CONFIG" -j 4 --only lock,design,bench,mutants,coverage --out "$CI_DIR/function"
 
 # four-state reset check
 step xcheck make --no-print-directory xcheck
