@@ -47,3 +47,10 @@ unit-%:
 	$(call sim_unit,$*)
 
 -include murphi/model.mk
+
+# README pictures from the final routed DEF
+.PHONY: pictures
+pictures:
+	FLOW_DIR=$(FLOW_DIR) PICTURE_DEF=$(BACKEND_DIR)/11_eco.def PICTURE_DIR=doc/figures QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init scripts/doc_pictures.tcl > $(BUILD)/pictures.log 2>&1 || { tail -5 $(BUILD)/pictures.log; exit 1; }
+	test -s doc/figures/layout.png && test -s doc/figures/congestion.png
