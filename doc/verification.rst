@@ -253,7 +253,7 @@ synchronizers resolve the other way.
      - value
    * - ``fast_path_gbps``
      - ``workload``, seed 1
-     - 71.999
+     - 71.991
    * - ``fast_path_latency_cycles``
      - ``workload``, seed 1
      - 7
@@ -310,26 +310,36 @@ It was seen to fail on a copy of the replay buffer whose credit-owed
 counter has no reset: ``sch_credit`` reads unknown from the first clk_core
 edge on.
 
-Open failures
--------------
+Faults found
+------------
 
-This check fails and stays in the bench until the design changes.
+The runs found these faults in the design and in the bench. Each run
+that showed one stays in the bench unchanged.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - failure
+     - fault
+     - fix
    * - ``switchover``, seed 5
-     - After a power-on with clk_hbm stopped, the registers of the hbm side
-       of the clock mux keep their start values. They take their reset
-       value only on an edge of their asynchronous reset or of clk_hbm, and
-       a reset synchronizer that starts low gives no edge. In Verilator,
-       which starts from zero, the select of clk_soc is then never served
-       (CLOCK_STATUS still reads 0x4 3 us later). From a random two-state
-       start in the four-state simulator (one of three starts tried), the
-       hbm side reads on with its clock stopped and CLOCK_STATUS reads 0x3
-       once clk_soc is selected. From unknown values the run passes.
+     - A select withdrawn before the running soc side turned off left the
+       hbm side claiming. When clk_hbm later stopped and the select moved
+       to it again, the soc side turned off for a claim that could never
+       complete, and clk_core stopped (CLOCK_STATUS 0x4).
+     - a claim is dropped while the other side still runs and the select
+       has returned to it (*Bongora-RSD specification*, Clock mux)
+   * - ``switchover``, seed 5
+     - After a power-on with clk_hbm stopped, the hbm side's registers kept
+       their start values in Verilator and from random starts, because a
+       reset synchronizer that starts low gives them no reset edge and no
+       clock edge. The select of clk_soc was never served.
+     - the side's claim, on and grant outputs follow its reset level
+   * - every run
+     - The bench measured a 443 ps phase in Verilator: time was rounded
+       twice, so an edge could land a picosecond late.
+     - clock phases are whole picoseconds (444 and 445 ps for 0.8889 ns)
+       and every time reading truncates explicitly
 
 Not checked
 -----------
