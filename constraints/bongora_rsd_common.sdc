@@ -119,10 +119,12 @@ if {$mode eq "shift"} {
 set_input_delay {*}$core_edge 0 [get_ports rst_n]
 set_input_delay {*}$apb_edge 0 [get_ports presetn]
 
-# clk_core_out carries the clock itself, which no data path reaches. A zero
-# delay marks the port as constrained for the timer's own check, and the
-# forwarded clock above is what sign-off judges.
-set_output_delay {*}$core_edge 0 [get_ports clk_core_out]
+# clk_core_out is taken from the mux output, ahead of the root gates, and
+# leaves earlier than the mean register arrival by design, so it counts
+# from the source edge of the core clock instead. A budget from the mean
+# arrival would ask it to leave after that arrival, which no neighbour
+# needs.
+set_output_delay -clock $core_clock 0 [get_ports clk_core_out]
 
 # Every crossing and asynchronous input is held to one clk_hbm period, the
 # shortest in the design.
