@@ -8,18 +8,9 @@ file mkdir $backend_dir/reports
 if {![info exists finish_stage]} {
   set finish_stage 10_finish
 
-  # slow and fast corners, the rams' only view in both
-  define_corners slow fast
   read_db $backend_dir/9_detail_route.odb
-  suppress_message STA 1122
-  suppress_message STA 1140
-  foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-    read_liberty -corner fast [string map {_SS_ _FF_} $lib]
-  }
   set ::clock_tree_built 1
-  read_timing
-  set_propagated_clock [all_clocks]
+  read_all_timing
 }
 
 # fill, each threshold voltage with its own
@@ -65,23 +56,21 @@ write_verilog -remove_cells [concat $tap_cell $fill_cells] $backend_dir/$finish_
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $backend_dir/$finish_stage.spef
 read_spef $backend_dir/$finish_stage.spef
-foreach scene {slow fast} {
-  foreach side {max min} {
-    set corner [sta::find_corner $scene]
-    puts [format "%s %s %s: worst %.1f ps, total %.1f ps" $finish_stage $scene \
-      [expr {$side eq "max" ? "setup" : "hold"}] \
-      [expr {1e12 * [sta::worst_slack_scene $corner $side]}] \
-      [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner $side]}]]
-  }
-}
+scene_slacks $finish_stage
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_clock_latency -clocks clk_core
-report_clock_skew -clocks clk_core
+foreach mode {full low} {
+  set_mode $mode
+  report_clock_latency -clocks clk_core
+  report_clock_skew -clocks clk_core
+}
+set_mode full
 report_design_area
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-  > $backend_dir/reports/$finish_stage.setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-  > $backend_dir/reports/$finish_stage.hold.rpt
+foreach mode $modes {
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -scenes [list ${mode}_slow ${mode}_fast] > $backend_dir/reports/$finish_stage.$mode.setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -scenes [list ${mode}_slow ${mode}_fast] > $backend_dir/reports/$finish_stage.$mode.hold.rpt
+}
 
 # GDS from the routed DEF and the cells' own layouts, by KLayout
 set merge_script $backend_dir/$finish_stage.merge.py

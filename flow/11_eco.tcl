@@ -3,32 +3,15 @@ set_thread_count $thread_count
 set backend_dir $::env(BACKEND_DIR)
 file mkdir $backend_dir/reports
 
-# slow and fast corners, the rams' only view in both
-define_corners slow fast
 read_db $backend_dir/10_finish.odb
-suppress_message STA 1122
-suppress_message STA 1140
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
-}
 set ::clock_tree_built 1
-read_timing
-set_propagated_clock [all_clocks]
+read_all_timing
 set_routing_layers -signal [join $signal_layers -] -clock M5-M6
 read_spef $backend_dir/10_finish.spef
 
-# negative slack at either corner, or a broken limit
+# negative slack in any scene, or a broken limit
 proc remaining_faults {} {
-  set faults {}
-  foreach scene {slow fast} {
-    foreach side {max min} {
-      set worst [expr {1e12 * [sta::worst_slack_scene [sta::find_corner $scene] $side]}]
-      if {$worst < 0} {
-        lappend faults [format "%s %s %.1f ps" $scene [expr {$side eq "max" ? "setup" : "hold"}] $worst]
-      }
-    }
-  }
+  set faults [scene_slacks 11_eco]
   tee -quiet -variable limits "report_check_types -max_slew -max_capacitance -max_fanout -violators"
   if {[string trim $limits] ne ""} {
     puts $limits

@@ -3,26 +3,22 @@ set_thread_count $thread_count
 set backend_dir $::env(BACKEND_DIR)
 file mkdir $backend_dir/reports
 
-# Slow and fast corners, the rams' only view in both. The fast corner's RVT
-# XOR cells have one arc more than the slow ones (STA-1122), which the timer
-# leaves out, and the ram view is read twice (STA-1140). Either warning
-# would stop the constraint reader's check.
-define_corners slow fast
+# The tree is built in full mode alone. With the other modes' scenes
+# defined, even empty, the tree builder spent about 20 ps more insertion on
+# skew on purpose.
 read_db $flow_dir/6_detail_place.odb
-suppress_message STA 1122
-suppress_message STA 1140
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
-}
-read_timing
+read_corner_libs
+add_mode full
+source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock M5-M6
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 
+# Synthesis writes flat names with a dot between levels, the database a
+# slash; both read the same here.
 proc plain_name {inst} {
-  return [string map {\\ ""} [$inst getName]]
+  return [string map {\\ "" . /} [$inst getName]]
 }
 
 proc output_net {inst} {
@@ -81,10 +77,30 @@ proc swap_to_slvt {inst} {
   $inst swapMaster $master
 }
 
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# a tree buffer whose only sink has been moved away
+proc remove_unloaded {inst} {
+  set net [output_net $inst]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
 # Every port that switches meets a buffer first, or an inverter at an
 # output. An input with a lone buffer keeps it, others get one beside the
-# pin, clocks in SLVT. The repairs took out 20 of these buffers until they
-# were marked to be left alone.
+# pin. A clock port gets an SLVT BUFx12f, which drives the trunk to the mux
+# on its own and took 9 ps off the insertion against a BUFx4. The repairs
+# took out 20 of these buffers until they were marked to be left alone.
 suppress_message RSZ 69
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -114,7 +130,7 @@ foreach bterm [$block getBTerms] {
   }
   set cell BUFx2_ASAP7_75t_R
   if {$name in $clock_ports} {
-    set cell BUFx4_ASAP7_75t_SL
+    set cell BUFx12f_ASAP7_75t_SL
   }
   lassign [$bterm getFirstPinLocation] found x y
   set location [list [dbu_to_um $x] [dbu_to_um $y]]
@@ -187,7 +203,7 @@ foreach inst $clock_cells {
 }
 foreach inst [$block getInsts] {
   foreach pattern $copies {
-    if {[string match $pattern [plain_name $inst]]} {
+    if {[string match $pattern [string map {/ _} [plain_name $inst]]]} {
       lappend clock_cells $inst
     }
   }
@@ -197,19 +213,75 @@ foreach inst $clock_cells {
   $inst setDoNotTouch 1
 }
 
+# The tree builder balances clk_core from clk_hbm alone. It moved the hbm
+# gate beside the mux, on the clk_hbm port buffer's net, but left the soc
+# gate at the centre of the sinks behind a leaf of the clk_soc control
+# flops' tree, which clocked low mode 65 ps later than full, over the
+# insertion limit. The soc gate therefore takes the hbm gate's cell, a
+# place beside it and the clk_soc port buffer's net.
+foreach inst $mux_cells {
+  set gate_name [plain_name $inst]
+  if {$gate_name eq "u_clock_mux/u_hbm_gate"} {
+    set hbm_gate $inst
+  } elseif {$gate_name eq "u_clock_mux/u_soc_gate"} {
+    set soc_gate $inst
+  }
+}
+set soc_port_net [[$block findBTerm clk_soc] getNet]
+set soc_port_buffers [$soc_port_net getITerms]
+if {[llength $soc_port_buffers] != 1 || ![is_repeater [[lindex $soc_port_buffers 0] getInst]]} {
+  error "clk_soc has no port buffer of its own"
+}
+$soc_gate setDoNotTouch 0
+$soc_gate swapMaster [$hbm_gate getMaster]
+$soc_gate setLocation {*}[$hbm_gate getLocation]
+set soc_clock_pin [$soc_gate findITerm CLK]
+set soc_leaf [driver_inst [$soc_clock_pin getNet]]
+$soc_clock_pin disconnect
+$soc_clock_pin connect [output_net [[lindex $soc_port_buffers 0] getInst]]
+$soc_gate setDoNotTouch 1
+remove_unloaded $soc_leaf
+
+# The tree builder hangs the clk_core_out buffer on a leaf, so that
+# clk_core_out left after the mean register arrival. The buffer is moved
+# onto the mux output, ahead of the root gates and the tree's own buffers,
+# beside the mux, and drives the wire to a port buffer at the pin.
+set forward_buffer [$block findInst u_clk_core_out]
+if {$forward_buffer eq "NULL"} {
+  error "no clk_core_out buffer"
+}
+set forward_input [$forward_buffer findITerm A]
+set forward_leaf [driver_inst [$forward_input getNet]]
+$forward_input disconnect
+$forward_input connect [output_net $core_mux]
+remove_unloaded $forward_leaf
+$forward_buffer setLocation {*}[$core_mux getLocation]
+swap_to_slvt $forward_buffer
+$forward_buffer setDoNotTouch 1
+lassign [[$block findBTerm clk_core_out] getFirstPinLocation] found x y
+set forward_port_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL \
+  -load_pins [get_ports clk_core_out] -location [list [dbu_to_um $x] [dbu_to_um $y]] \
+  -buffer_name port_buffer -net_name port_net]
+set_dont_touch $forward_port_buffer
+lappend clock_cells $forward_buffer [$block findInst [get_full_name $forward_port_buffer]]
+detailed_placement
+
 # Port budgets count from the mean register arrival once the tree is built.
 set ::clock_tree_built 1
-read_timing
+read_mode_timing full
+add_mode low
+add_mode shift
+set_mode full
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# latency at the slow corner, late edge, from the source port
-proc clock_latency {pin} {
-  tee -quiet -variable text "report_arrival -scene slow [get_full_name $pin]"
-  if {![regexp {\(clk_core \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    error "no clk_core arrival at [get_full_name $pin]"
+# early and late latency of a clock at a pin, from the source port
+proc clock_latency {scene pin {clock clk_core}} {
+  tee -quiet -variable text "report_arrival -scene $scene [get_full_name $pin]"
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no $clock arrival at [get_full_name $pin] in $scene"
   }
-  return $late
+  return [list $early $late]
 }
 
 proc pin_location {pin} {
@@ -217,8 +289,11 @@ proc pin_location {pin} {
   return [list [dbu_to_um $x] [dbu_to_um $y]]
 }
 
-proc clock_report {stage} {
+# insertion and skew of clk_core at the slow corner, late edge, in one mode
+proc clock_report {stage mode} {
   global backend_dir ram_master insertion_limit skew_limit ram_tolerance
+  set_mode $mode
+  set scene ${mode}_slow
   set register_pins {}
   foreach pin [all_registers -clock_pins -rise_clock clk_core] {
     if {[get_property [get_property $pin instance] ref_name] ne $ram_master} {
@@ -228,13 +303,13 @@ proc clock_report {stage} {
   set ram_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $ram_master} {
-      set name [string map {[ \\[ ] \\]} [plain_name $inst]]
+      set name [string map {[ \\[ ] \\]} [string map {\\ ""} [$inst getName]]]
       lappend ram_pins [get_pins $name/rclk] [get_pins $name/wclk]
     }
   }
   set latencies {}
   foreach pin [concat $register_pins $ram_pins] {
-    dict set latencies [get_full_name $pin] [clock_latency $pin]
+    dict set latencies [get_full_name $pin] [lindex [clock_latency $scene $pin] 1]
   }
   set values [dict values $latencies]
   set low [tcl::mathfunc::min {*}$values]
@@ -244,7 +319,7 @@ proc clock_report {stage} {
   set register_high [tcl::mathfunc::max {*}$register_values]
   set apart {}
   set lines {}
-  lappend lines "clk_core at the slow corner, late edge, from the clk_hbm port (ps)"
+  lappend lines "clk_core in $mode mode at the slow corner, late edge, from the source port (ps)"
   lappend lines [format "insertion %.1f, skew %.1f over %d register and %d ram clock pins" \
     $high [expr {$high - $low}] [llength $register_pins] [llength $ram_pins]]
   lappend lines "" "ram clock pins:"
@@ -276,37 +351,49 @@ proc clock_report {stage} {
     lappend lines [format "  %-10s %7.1f %7.1f %7.1f" $corner [tcl::mathfunc::min {*}$group] \
       [expr {[tcl::mathop::+ {*}$group] / [llength $group]}] [tcl::mathfunc::max {*}$group]]
   }
+
+  # clk_core_out against the mean register arrival, midway between early
+  # and late as the port budgets count it
+  lappend lines "" "clk_core_out and the mean register arrival, rising edge (ps):"
+  foreach corner {slow fast} {
+    set sum 0.0
+    foreach pin $register_pins {
+      set sum [expr {$sum + [tcl::mathop::+ {*}[clock_latency ${mode}_$corner $pin]] / 2.0}]
+    }
+    set mean [expr {$sum / [llength $register_pins]}]
+    set forward [expr {[tcl::mathop::+ {*}[clock_latency ${mode}_$corner [get_ports clk_core_out] clk_core_out]] / 2.0}]
+    lappend lines [format "  %-5s clk_core_out %6.1f, mean register arrival %6.1f, difference %6.1f" \
+      $corner $forward $mean [expr {$mean - $forward}]]
+  }
   set report [join $lines \n]
   puts $report
-  set file [open $backend_dir/reports/$stage.clock.rpt w]
+  set file [open $backend_dir/reports/$stage.$mode.clock.rpt w]
   puts $file $report
   close $file
-  report_clock_skew -scenes slow >> $backend_dir/reports/$stage.clock.rpt
-  report_clock_skew -scenes fast >> $backend_dir/reports/$stage.clock.rpt
+  report_clock_skew -scenes ${mode}_slow >> $backend_dir/reports/$stage.$mode.clock.rpt
+  report_clock_skew -scenes ${mode}_fast >> $backend_dir/reports/$stage.$mode.clock.rpt
+  set_mode full
+  set faults {}
   if {$high > $insertion_limit || $high - $low > $skew_limit} {
-    error [format "clk_core insertion %.1f ps, skew %.1f ps" $high [expr {$high - $low}]]
+    lappend faults [format "clk_core in %s mode: insertion %.1f ps, skew %.1f ps" $mode $high [expr {$high - $low}]]
   }
   if {[llength $apart]} {
-    error [format "ram clock pins outside the registers' %.1f to %.1f ps: %s" \
-      $register_low $register_high [join $apart]]
+    lappend faults [format "ram clock pins in %s mode outside the registers' %.1f to %.1f ps: %s" \
+      $mode $register_low $register_high [join $apart]]
   }
+  return $faults
 }
 
 proc timing_summary {stage} {
-  global backend_dir
-  foreach scene {slow fast} {
+  global backend_dir modes
+  scene_slacks $stage
+  foreach mode $modes {
     foreach side {max min} {
-      set corner [sta::find_corner $scene]
-      puts [format "%s %s %s: worst %.1f ps, total %.1f ps" $stage $scene \
-        [expr {$side eq "max" ? "setup" : "hold"}] \
-        [expr {1e12 * [sta::worst_slack_scene $corner $side]}] \
-        [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner $side]}]]
+      report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded \
+        -scenes [list ${mode}_slow ${mode}_fast] \
+        > $backend_dir/reports/$stage.$mode.[expr {$side eq "max" ? "setup" : "hold"}].rpt
     }
   }
-  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-    > $backend_dir/reports/$stage.setup.rpt
-  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-    > $backend_dir/reports/$stage.hold.rpt
   report_design_area
 }
 
@@ -315,9 +402,11 @@ proc timing_summary {stage} {
 set insertion_limit 350.0
 set skew_limit 80.0
 set ram_tolerance 10.0
-clock_report 7_tree_built
+foreach mode {full low} {
+  clock_report 7_tree_built $mode
+}
 
-# setup at the slow corner and hold at both, together
+# setup and hold in every mode, at both corners together
 repair_timing -setup_margin 0 -hold_margin 5
 repair_design
 detailed_placement
@@ -330,7 +419,13 @@ foreach inst $clock_cells {
 }
 
 estimate_parasitics -placement
-clock_report 7_clock_tree
+set tree_faults {}
+foreach mode {full low} {
+  lappend tree_faults {*}[clock_report 7_clock_tree $mode]
+}
 timing_summary 7_clock_tree
 
 write_db $backend_dir/7_clock_tree.odb
+if {[llength $tree_faults]} {
+  error [join $tree_faults "\n"]
+}

@@ -3,18 +3,9 @@ set_thread_count $thread_count
 set backend_dir $::env(BACKEND_DIR)
 file mkdir $backend_dir/reports
 
-# slow and fast corners, the rams' only view in both
-define_corners slow fast
 read_db $backend_dir/7_clock_tree.odb
-suppress_message STA 1122
-suppress_message STA 1140
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
-}
 set ::clock_tree_built 1
-read_timing
-set_propagated_clock [all_clocks]
+read_all_timing
 set_wire_rc -clock -layer M5
 set_routing_layers -signal [join $signal_layers -] -clock M5-M6
 
@@ -48,7 +39,7 @@ if {$antenna_violations != 0} {
   error "$antenna_violations antenna violations, and no diode to repair them"
 }
 
-# repair on the routes, then route what changed
+# repair in every mode on the routes, then route what changed
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup_margin 0 -hold_margin 5
@@ -58,19 +49,13 @@ global_route -end_incremental
 check_placement -verbose
 
 estimate_parasitics -global_routing
-foreach scene {slow fast} {
-  foreach side {max min} {
-    set corner [sta::find_corner $scene]
-    puts [format "8_global_route %s %s: worst %.1f ps, total %.1f ps" $scene \
-      [expr {$side eq "max" ? "setup" : "hold"}] \
-      [expr {1e12 * [sta::worst_slack_scene $corner $side]}] \
-      [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner $side]}]]
-  }
+scene_slacks 8_global_route
+foreach mode $modes {
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -scenes [list ${mode}_slow ${mode}_fast] > $backend_dir/reports/8_global_route.$mode.setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -scenes [list ${mode}_slow ${mode}_fast] > $backend_dir/reports/8_global_route.$mode.hold.rpt
 }
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-  > $backend_dir/reports/8_global_route.setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-  > $backend_dir/reports/8_global_route.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 

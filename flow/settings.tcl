@@ -230,3 +230,81 @@ proc ram_row_order {} {
 }
 
 file mkdir $flow_dir/reports
+
+# back end: every mode at the slow and fast corners, one scene each
+set modes {full low shift}
+
+# Both corners' libraries are read into one session, so every fast cell
+# repeats a slow one (STA-9719) and the ram view is read twice (STA-1140).
+# The fast corner's RVT XOR cells have one arc more than the slow ones
+# (STA-1122), which the timer leaves out, and a mode with two scenes warns
+# on each command that names none (STA-1556). Any of these would stop the
+# constraint check.
+proc read_corner_libs {} {
+  global slow_libs
+  suppress_message STA 1122
+  suppress_message STA 1140
+  suppress_message STA 1556
+  suppress_message STA 9719
+  foreach lib [concat $slow_libs [fast_libs]] {
+    read_liberty $lib
+  }
+}
+
+proc fast_libs {} {
+  global slow_libs
+  return [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+}
+
+# a mode and its scenes at the slow and fast corners, then its constraints
+proc add_mode {mode} {
+  global slow_libs
+  set_mode $mode
+  define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+  define_scene ${mode}_fast -mode $mode -liberty [fast_libs]
+  read_mode_timing $mode
+}
+
+proc read_mode_timing {mode} {
+  set sdc [file join [file dirname $::env(FLOW_SDC)] bongora_rsd_$mode.sdc]
+  tee -quiet -variable messages "read_sdc -mode $mode $sdc"
+  puts -nonewline $messages
+  if {[regexp -nocase {warning|error} $messages]} {
+    error "$sdc does not read cleanly"
+  }
+  set_mode $mode
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+proc read_all_timing {} {
+  global modes platform_dir
+  read_corner_libs
+  foreach mode $modes {
+    add_mode $mode
+  }
+  set_mode [lindex $modes 0]
+  source $platform_dir/setRC.tcl
+}
+
+# worst and total slack of every scene in ps, and the misses
+proc scene_slacks {stage} {
+  global modes
+  set faults {}
+  foreach mode $modes {
+    foreach corner {slow fast} {
+      set scene [sta::find_scene ${mode}_$corner]
+      foreach side {max min} {
+        set worst [expr {1e12 * [sta::worst_slack_scene $scene $side]}]
+        set total [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]
+        set check [expr {$side eq "max" ? "setup" : "hold"}]
+        puts [format "%s %s %s %s: worst %.1f ps, total %.1f ps" $stage $mode $corner $check $worst $total]
+        if {$worst < 0} {
+          lappend faults [format "%s %s %s %.1f ps" $mode $corner $check $worst]
+        }
+      }
+    }
+  }
+  return $faults
+}
