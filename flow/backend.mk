@@ -84,10 +84,13 @@ TOP_MAKEFILE = $(firstword $(MAKEFILE_LIST))
 # run (make -n) prints it rather than running the checks and the sign-off.
 CHECK_MAKE = $(MAKE)
 
+# --record renews runs/signoff.csv, which a change that moves the figures needs
+SIGNOFF_ARGS ?=
+
 signoff:
 	$(MAKE) -f $(TOP_MAKEFILE) $(SIGNOFF_SYNTH)
 	$(MAKE) -f $(TOP_MAKEFILE) backend
 	@status=0; \
 	$(CHECK_MAKE) -f $(TOP_MAKEFILE) -k $(SIGNOFF_CHECKS) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
