@@ -94,3 +94,19 @@ signoff:
 	$(CHECK_MAKE) -f $(TOP_MAKEFILE) -k $(SIGNOFF_CHECKS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
+
+# hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
+HANDOFF_DIR ?= $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: backend
+	mkdir -p $(HANDOFF_DIR)
+	for corner in SS TT FF; do \
+	  BACKEND_DIR=$(BACKEND_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner \
+	    $(PNR) -threads $(BACKEND_THREADS) -exit -no_init flow/12_handoff.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BACKEND_DIR)/11_eco.gds $(HANDOFF_DIR)/bongora_rsd.gds
+	cp $(BACKEND_DIR)/11_eco.spef $(HANDOFF_DIR)/bongora_rsd.spef
+	cp constraints/bongora_rsd_*.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
