@@ -21,9 +21,14 @@ the RAMs (3,090 um2).
 | r05 | full RTL, 4 engines     | GDS, whole        | +28.2     | 0       | -131.3    | 0        | 0         | 6,614     |
 |     |                         | sign-off          | (shift)   |         | (shift)   |          |           |           |
 +-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
+| r06 | full RTL, 4 engines     | GDS, whole        | +24.4     | 0       | +7.1      | 0        | 0         | 6,616     |
+|     |                         | sign-off, PASS    | (full)    |         | (FF)      |          |           |           |
++-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
 
-r01 and r04 figures are the tools' estimates before routing. r05's come
-from the sign-off run's own extraction.
+r01 and r04 figures are the tools' estimates before routing. r05's and
+r06's come from the sign-off run's own extraction. ``runs/signoff.csv``
+holds the main figures of r06's whole run, written by the sign-off
+command with ``--record``.
 
 RTL freeze
 ----------

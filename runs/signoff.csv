@@ -1,0 +1,35 @@
+name,figure,value
+bongora_rsd,bench_apb_core_wait_states_max,3
+bongora_rsd,bench_errors_codewords,1129
+bongora_rsd,bench_fast_path_gbps,71.991
+bongora_rsd,bench_fast_path_latency_cycles,7
+bongora_rsd,bench_full_end_ns,2916.02
+bongora_rsd,bench_full_start_ns,910.436
+bongora_rsd,bench_idle_end_ns,4208.49
+bongora_rsd,bench_idle_start_ns,3208.49
+bongora_rsd,bench_low_rate_gbps,48.012
+bongora_rsd,bench_low_rate_latency_cycles,7
+bongora_rsd,bench_min_core_phase_ps,444
+bongora_rsd,bench_rereads_taken,75
+bongora_rsd,bench_slow_all_codewords_per_cycle,0.165
+bongora_rsd,bench_slow_all_peak_entries,128
+bongora_rsd,bench_slow_burst_peak_entries,128
+bongora_rsd,bench_slow_latency_max_cycles,575
+bongora_rsd,bench_slow_rate_gbps,63.932
+bongora_rsd,bench_slow_rate_peak_entries,28
+bongora_rsd,bench_withdraw_steps_served_by_hbm,14
+bongora_rsd,bench_withdraw_steps_served_by_soc,15
+bongora_rsd,bench_workload_codewords,2680
+bongora_rsd,cell_area_um2,6616.23
+bongora_rsd,core_area_um2,18289.2
+bongora_rsd,die_area_um2,19207.2
+bongora_rsd,excepted_endpoints,4956
+bongora_rsd,exceptions,21
+bongora_rsd,hold_slack_ns,0.007079
+bongora_rsd,max_delays_ns,0.8889
+bongora_rsd,period_ns,0.8889
+bongora_rsd,power_mw,108.413
+bongora_rsd,setup_slack_ns,0.024413
+bongora_rsd,synth_cells,44162
+bongora_rsd,timed_endpoints,30924
+bongora_rsd,wire_length_um,435705

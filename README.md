@@ -10,42 +10,53 @@ about 50,000 standard cells and eleven 128x64 register-file macros, closed
 in three modes (full rate on clk_hbm, low rate on clk_soc, scan shift) on
 one layout.
 
-![Routed layout, run r05](doc/figures/layout.png)
+![Routed layout, run r06](doc/figures/layout.png)
 
-The picture is the routed layout of run r05 (167.8 by 114.5 um, RAM row
-along the north edge), written by `scripts/doc_pictures.tcl`.
+The picture is the routed layout of run r06 (167.8 by 114.5 um, RAM row
+along the north edge under the routing); its congestion map is
+`doc/figures/congestion.png`. Both are written by `scripts/doc_pictures.tcl`
+(`make pictures`).
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run (r05, on
-commit 9fb2878) ended SIGNOFF FAIL: 27 checks passed, and hold in shift
-mode and the run record failed. Two project checks miss their limits.
-Every open item stands in `signoff/pending` with its figure.
+The design passes sign-off: the whole sign-off run on the layout of r06
+ended **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt,
+levels and faults not applicable, and the record written), and every
+project check passed. The stages of that layout were rebuilt by
+`make signoff` from commit d65d93d, whose project checks all passed; its
+sign-off run was stopped to correct a stale row of the pending list and
+was then repeated on its own, on the same layout, at commit a2af5d8.
+That commit only wraps the driving cells of the constraints for the
+hand-off views, so a fresh `make signoff` will place and route again from
+the changed constraints. That rebuild has not been run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, full rate | 888.9 ps at SS, 5% OCV, 27 ps uncertainty | setup +35.4 ps, hold +10.0 ps (FF) | r05 sign-off |
-| clock, low rate | 1333.4 ps, 40 ps uncertainty | setup +119.6 ps, hold +10.0 ps (FF) | r05 sign-off |
-| scan shift | 10 ns, 300 ps uncertainty | setup +28.2 ps, **hold -131.3 ps** | r05 sign-off |
+| clock, full rate | 888.9 ps at SS, 5% OCV, 27 ps uncertainty | setup +24.4 ps (SS), hold +7.1 ps (FF) | r06 sign-off |
+| clock, low rate | 1333.4 ps, 40 ps uncertainty | setup +46.6 ps (SS), hold +7.1 ps (FF) | r06 sign-off |
+| scan shift | 10 ns, 300 ps uncertainty | setup +49.7 ps (SS), hold +7.1 ps (FF) | r06 sign-off |
 | fast-path throughput | at least 71.9 GB/s | 71.99 GB/s | bench, workload |
 | fast-path latency | at most 7 cycles | 7 | bench, workload |
 | clk_core phase at switch-over | at least 444 ps | 444 ps | bench, switchover |
-| clk_core skew | at most 80 ps | 16.3 ps (full), 16.3 ps (low) | r05 project check |
-| clk_core insertion, mux included | at most 350 ps at SS | 329.7 ps (full), **390.5 ps (low)** | r05 project check |
-| idle standard-cell power | at most 15% of full load | 7.8% | r05 project check |
-| SLVT cells | at most 35% | 5.4% | r05 project check |
-| utilization | 53% | 53.3% | r05 sign-off |
+| clk_core skew | at most 80 ps | 28.0 ps (full and low) | r06 project check |
+| clk_core insertion, mux included | at most 350 ps at SS | 325.7 ps (full), 329.9 ps (low) | r06 project check |
+| idle standard-cell power | at most 15% of full load | 7.5% (1.39 against 18.45 mW) | r06 project check |
+| SLVT cells | at most 35% | 5.3% | r06 project check |
+| utilization | 53% | 53.3% | r06 sign-off |
 | outline | 3:2, long side west to east | 167.8 by 114.5 um die | r04 |
-| static IR drop | at most 3% per rail | 1.75% | r05 sign-off |
-| signal routing | M1 to M7 | M2 to M7 | r05 sign-off |
-| DRC, LVS | clean | 0 violations, LVS passed | r05 sign-off |
-| cells | about 50,000 | 50,364 placed | r05 sign-off |
+| static IR drop | at most 3% per rail | 1.75% (12.2 mV) | r06 sign-off |
+| signal routing | M1 to M7 | M2 to M7 | r06 sign-off |
+| DRC, LVS | clean | 0 violations, LVS passed | r06 sign-off |
+| cells | about 50,000 | 50,696 placed | r06 sign-off |
 
-Closed: function (bench, coverage, mutants, gate simulation), logic
-(equivalence, RTL match, structure, crossings), layout (placement, grid,
-routing, power, IR drop), DRC and LVS, and setup and hold in full and
-low mode. Open: hold in shift mode, the low-mode clock insertion delay,
-and the run record. The RTL is not frozen yet.
+The figures come from the layout of r06 (commit d65d93d) and its sign-off run at commit a2af5d8. Every run is in `runs/runs.rst`,
+with a record of each that decided something. The duty-cycle distortion
+of clk_core at the port (the shortest phase is 432.7 ps at SS with cell
+delays) is reported for integration in `doc/integration.rst`; the 444 ps
+limit binds the switch-over simulation, which the bench meets. Two items
+of `signoff/pending` note where the locked limits misstate the
+specification (the planned cell count and the budget of
+`sch_reread_ready`). The RTL is frozen at commit 009ab70.
 
 ## Using the repository
 
