@@ -547,7 +547,10 @@ The power grid uses M1 and M2 rails, M5 and M6 straps across the core,
 M5 straps at 1.344 um pitch across each RAM to reach its M4 pins, and M8
 and M9 straps (1.6 um wide at 10.8 um pitch) as the block's supply pins.
 M6 and M8 run in the same direction, so sparse M7 straps join them. They
-take about 10% of the M7 tracks from signals. Signals use M1 to M7. The static drop on each rail is at most 3% at the
+take about 10% of the M7 tracks from signals. Signals use M1 to M7. An M5
+keep-out of 72 nm at each RAM pin edge keeps signal vias off the ends of
+the supply straps there, where they broke spacing rules. Every switching
+port has its own buffer at the pin, SLVT at the clock ports. The static drop on each rail is at most 3% at the
 workload's power, with 3 mW for each accessed RAM. At the accelerator
 level this 3% is the block's share, and the drop of the levels above adds
 to it.
@@ -564,7 +567,12 @@ fan-out levels, skew padding and derate. The mux and root gates are
 therefore SLVT (about 40 ps saved), and the RAM pairs are S and FS so the
 clock pins sit 1.8 um above the row's lower edge (about 23 ps saved). The
 mux and root gates are placed at the centre of the sinks, and the trunk is
-routed on M5 and M6 with LVT or SLVT buffers. SLVT cells are at most 35%
+routed on M5 and M6 with LVT or SLVT buffers. The soc gate stands beside the hbm gate, fed
+straight from the clk_soc port buffer, so that both sources take the same
+path through the mux. The RAM clock pins stay on the register tree, and
+the tree is built in full mode, with low and shift added for the repair
+that follows. Setup and hold are repaired in all three modes at the slow
+and fast corners together. SLVT cells are at most 35%
 of all cells.
 
 Critical paths
