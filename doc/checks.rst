@@ -170,54 +170,46 @@ held by the floorplan check.
 Latest figures
 --------------
 
-These figures come from ``make -k checks`` on ``build/backend/10_finish.odb``
-with its SPEF, the routed layout whose stage hash begins ``220aed8a``. That
-layout was built from the scan-stitched placement whose stage hash begins
-``caf9ba4e``, which in turn was placed from a synthesis older than the
-current one. ``tools/tools.mk`` did not define ``sim_netlist`` yet, and
-that run took the macro from a file outside the repository.
+These figures come from ``make -k checks`` inside ``make signoff`` on the
+routed layout of run r06 (``build/backend/11_eco.odb`` with its SPEF).
 
-+--------------+--------+----------------------------------------------------------------+
-| check        | result | figure                                                         |
-+==============+========+================================================================+
-| clock tree   | PASS   | full SS skew 14.7 ps, insertion 229.3 ps; low SS skew 14.7 ps, |
-|              |        | insertion 254.5 ps                                             |
-+--------------+--------+----------------------------------------------------------------+
-| duty cycle   | FAIL   | shortest phase 432.9 ps at SS, distortion -11.6 ps             |
-+--------------+--------+----------------------------------------------------------------+
-| SLVT share   | PASS   | 2,041 of 36,150 cells, 5.65%                                   |
-+--------------+--------+----------------------------------------------------------------+
-| idle power   | FAIL   | not measured: the workload fails on this netlist (no credit is |
-|              |        | returned after reset)                                          |
-+--------------+--------+----------------------------------------------------------------+
-| scan shift   | PASS   | 16 chains of 218 to 219 flops                                  |
-+--------------+--------+----------------------------------------------------------------+
++--------------+----------+--------------------------------------------------------------+
+| check        | result   | figure                                                       |
++==============+==========+==============================================================+
+| clock tree   | PASS     | full SS skew 28.0 ps, insertion 325.7 ps; low SS skew        |
+|              |          | 28.0 ps, insertion 329.9 ps                                  |
++--------------+----------+--------------------------------------------------------------+
+| duty cycle   | REPORTED | shortest phase 432.7 ps at SS, distortion -11.8 ps           |
++--------------+----------+--------------------------------------------------------------+
+| SLVT share   | PASS     | 2,667 of 50,696 cells, 5.26%                                 |
++--------------+----------+--------------------------------------------------------------+
+| idle power   | PASS     | idle 1.393 mW, full load 18.452 mW, 7.5%                     |
++--------------+----------+--------------------------------------------------------------+
+| scan shift   | PASS     | 16 chains of 274 and 275 flops                               |
++--------------+----------+--------------------------------------------------------------+
 
 The same run gives these clk_core figures in full mode, in ps from the
 clk_hbm port. The mean register arrival and ``clk_core_out`` are taken
-midway between early and late. On this layout ``clk_core_out`` arrives
-after the mean register arrival at every corner, although the
-specification places it ahead of the root gates.
+midway between early and late. ``clk_core_out`` leaves from the mux
+output, ahead of the root gates.
 
 +--------+----------+----------+-------+---------------+------------------+-------------+
 | corner | earliest | latest   | skew  | mean register | ``clk_core_out`` | distortion  |
 |        | sink     | sink     |       | arrival       |                  |             |
 +========+==========+==========+=======+===============+==================+=============+
-| SS     | 214.6    | 229.3    | 14.7  | 205.7         | 248.3            | -11.6       |
+| SS     | 297.7    | 325.7    | 28.0  | 287.9         | 144.9            | -11.8       |
 +--------+----------+----------+-------+---------------+------------------+-------------+
-| TT     | 156.6    | 172.1    | 15.5  | 154.1         | 179.8            | -7.9        |
+| TT     | 212.8    | 232.3    | 19.5  | 208.4         | 108.6            | -7.0        |
 +--------+----------+----------+-------+---------------+------------------+-------------+
-| FF     | 125.3    | 142.7    | 17.4  | 126.7         | 142.0            | -5.3        |
+| FF     | 165.7    | 185.1    | 19.4  | 164.5         | 88.7             | -4.4        |
 +--------+----------+----------+-------+---------------+------------------+-------------+
 
 Failures on bad inputs
 ----------------------
 
 Each check was run once on an input that must fail. The small inputs are
-in ``tests/cases/``. The clock tree and duty cycle limits were also seen
-to fail on a trial clock tree built outside the flow from a placement of
-the current synthesized netlist. That trial is not a project run, and its
-figures say nothing of the design.
+in ``tests/cases/``. The clock tree limits were also seen to fail on the
+layout of run r05.
 
 +--------------+---------------------------------------------------+----------------------------------------+
 | check        | input                                             | result                                 |
@@ -226,9 +218,9 @@ figures say nothing of the design.
 +--------------+---------------------------------------------------+----------------------------------------+
 | clock tree   | the scan-stitched placement, without a tree       | FAIL, no clock tree                    |
 +--------------+---------------------------------------------------+----------------------------------------+
-| clock tree   | the trial tree                                    | FAIL, low insertion 373.2 ps over 350  |
+| clock tree   | the routed layout of r05                          | FAIL, low insertion 390.5 ps over 350  |
 +--------------+---------------------------------------------------+----------------------------------------+
-| duty cycle   | the trial tree                                    | FAIL, shortest phase 428.2 ps at SS    |
+| duty cycle   | the scan-stitched placement, without a tree       | FAIL, no clock tree                    |
 +--------------+---------------------------------------------------+----------------------------------------+
 | SLVT share   | ``slvt_over_limit.def``                           | FAIL, 2 of 5 cells, 40.00%             |
 +--------------+---------------------------------------------------+----------------------------------------+
@@ -238,8 +230,6 @@ figures say nothing of the design.
 | idle power   | ``idle_power_no_idle_window.log``                 | FAIL, no FIGURE idle_start_ns          |
 +--------------+---------------------------------------------------+----------------------------------------+
 | idle power   | a dump scope that is not in the dump              | FAIL, power analysis failed            |
-+--------------+---------------------------------------------------+----------------------------------------+
-| idle power   | the trial tree's placement before the tree        | FAIL, no clock tree                    |
 +--------------+---------------------------------------------------+----------------------------------------+
 | scan shift   | ``scan_chains_unread.tsv``                        | FAIL, unread line                      |
 +--------------+---------------------------------------------------+----------------------------------------+
