@@ -95,7 +95,10 @@ synchronizer of presetn into the core stuck at 1; neither is visible at
 the ports with this bridge and a zero-delay simulation, as the
 verification plan lists.
 
-Not run: a fresh ``make signoff`` from a clean checkout at the final
-commit (the constraints changed after the layout was built, with no
-change in effect), and ``make handoff`` in full (its script was run for
-the SS views only).
+A fresh ``make signoff`` from a clean checkout of commit cc942dc then
+rebuilt every stage, passed every project check and ended SIGNOFF PASS
+with 29 checks passed, the record among them. Its synthesized netlist and
+routed DEF were byte for byte those of this run.
+
+Not run: ``make handoff`` in full (its script was run for the SS views
+only).

@@ -19,16 +19,11 @@ along the north edge under the routing); its congestion map is
 
 ## Status
 
-The design passes sign-off: the whole sign-off run on the layout of r06
-ended **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt,
-levels and faults not applicable, and the record written), and every
-project check passed. The stages of that layout were rebuilt by
-`make signoff` from commit d65d93d, whose project checks all passed; its
-sign-off run was stopped to correct a stale row of the pending list and
-was then repeated on its own, on the same layout, at commit a2af5d8.
-That commit only wraps the driving cells of the constraints for the
-hand-off views, so a fresh `make signoff` will place and route again from
-the changed constraints. That rebuild has not been run.
+The design passes sign-off. `make signoff`, run from a clean checkout of
+commit cc942dc, rebuilt every stage from the RTL to GDS, passed every project
+check and ended **SIGNOFF PASS** (29 checks passed, the run record among
+them; frozen, antenna, rebuilt, levels and faults not applicable). Its
+netlist and routed DEF were byte for byte those of run r06.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -49,7 +44,7 @@ the changed constraints. That rebuild has not been run.
 | DRC, LVS | clean | 0 violations, LVS passed | r06 sign-off |
 | cells | about 50,000 | 50,696 placed | r06 sign-off |
 
-The figures come from the layout of r06 (commit d65d93d) and its sign-off run at commit a2af5d8. Every run is in `runs/runs.rst`,
+The figures come from run r06, rebuilt unchanged by `make signoff` at commit cc942dc. Every run is in `runs/runs.rst`,
 with a record of each that decided something. The duty-cycle distortion
 of clk_core at the port (the shortest phase is 432.7 ps at SS with cell
 delays) is reported for integration in `doc/integration.rst`; the 444 ps
