@@ -110,6 +110,21 @@ input_ns = [0.0, 0.600]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# re-read ready from the scheduler, on the read-input budget
+[[timing.port]]
+name = "sch_reread_ready"
+modes = ["full"]
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "sch_reread_ready"
+modes = ["low"]
+input_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # release and scheduler outputs to the controller
 [[timing.port]]
 name = "rel_*"
@@ -188,3 +203,8 @@ max = 7
 [[goal]]
 figure = "bench_min_core_phase_ps"
 min = 444
+
+# outline at 53% utilization in 3:2, fixed at RTL freeze (die 167.778 x 114.480 um)
+[[goal]]
+figure = "die_area_um2"
+max = 19210

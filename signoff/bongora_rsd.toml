@@ -30,20 +30,6 @@ reason = "flops are swapped to scan flops after the floorplan and the chains are
 
 # ports that the specification's limits leave out
 [[timing.port]]
-name = "sch_reread_ready"
-modes = ["full"]
-input_ns = [0.0, 0.400]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "sch_reread_ready"
-modes = ["low"]
-input_ns = [0.0, 0.600]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
 name = "clk_hbm"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
