@@ -30,3 +30,8 @@ endef
 
 # clock tree builder options of the router
 CTS_ARGS ?= -max_skew 60
+
+# The router's hold repair pads by default every end that meets the hold
+# margin narrowly as well, which took 996 buffers at global routing in r06
+# for 5 ends under the margin. Only ends under the margin are repaired.
+HOLD_REPAIR_ARGS ?= -hold_missed_only
