@@ -9,9 +9,18 @@ read_all_timing
 set_routing_layers -signal [join $signal_layers -] -clock M5-M6
 read_spef $backend_dir/10_finish.spef
 
-# negative slack in any scene, or a broken limit
+# negative slack in any scene, hold under the repair margin, or a broken limit
 proc remaining_faults {} {
+  global modes hold_margin
   set faults [scene_slacks 11_eco]
+  foreach mode $modes {
+    foreach corner {slow fast} {
+      set worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ${mode}_$corner] min]}]
+      if {$worst >= 0 && $worst < $hold_margin} {
+        lappend faults [format "%s %s hold %.1f ps, under the %.0f ps margin" $mode $corner $worst $hold_margin]
+      }
+    }
+  }
   tee -quiet -variable limits "report_check_types -max_slew -max_capacitance -max_fanout -violators"
   if {[string trim $limits] ne ""} {
     puts $limits
@@ -50,7 +59,7 @@ remove_fillers
 set before [net_shapes]
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin 0 -hold_margin 5
+repair_timing -setup_margin 0 -hold_margin $hold_margin {*}$hold_repair_args
 detailed_placement
 set rerouted 0
 dict for {name pins} [net_shapes] {

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
+source [file join [file dirname [info script]] hold_buffers.tcl]
 set backend_dir $::env(BACKEND_DIR)
 file mkdir $backend_dir/reports
 
@@ -407,7 +408,8 @@ foreach mode {full low} {
 }
 
 # setup and hold in every mode, at both corners together
-repair_timing -setup_margin 0 -hold_margin 5
+set before_repair [instance_names]
+repair_timing -setup_margin 0 -hold_margin $hold_margin {*}$hold_repair_args
 repair_design
 detailed_placement
 check_placement -verbose
@@ -419,6 +421,7 @@ foreach inst $clock_cells {
 }
 
 estimate_parasitics -placement
+report_hold_buffers 7_clock_tree $before_repair
 set tree_faults {}
 foreach mode {full low} {
   lappend tree_faults {*}[clock_report 7_clock_tree $mode]

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
+source [file join [file dirname [info script]] hold_buffers.tcl]
 set backend_dir $::env(BACKEND_DIR)
 file mkdir $backend_dir/reports
 
@@ -42,13 +43,15 @@ if {$antenna_violations != 0} {
 # repair in every mode on the routes, then route what changed
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup_margin 0 -hold_margin 5
+set before_repair [instance_names]
+repair_timing -setup_margin 0 -hold_margin $hold_margin {*}$hold_repair_args
 repair_design
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
 
 estimate_parasitics -global_routing
+report_hold_buffers 8_global_route $before_repair
 scene_slacks 8_global_route
 foreach mode $modes {
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \

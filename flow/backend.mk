@@ -8,8 +8,9 @@ SIGNOFF_SYNTH   ?= synth
 # Extra options of the tree builder, such as its skew bound, come from the
 # tool settings in tools/.
 CTS_ARGS ?=
+HOLD_REPAIR_ARGS ?=
 
-export BACKEND_DIR CTS_ARGS
+export BACKEND_DIR CTS_ARGS HOLD_REPAIR_ARGS
 
 .PHONY: backend backend-clock-tree backend-global-route backend-detail-route \
   backend-finish backend-eco signoff
@@ -51,11 +52,11 @@ BACKEND_VIEWS = odb def v spef gds png congestion.png
 
 $(BACKEND_DIR)/7_clock_tree.odb: $(FLOW_DIR)/6_detail_place.odb FORCE
 	$(call backend_run,7_clock_tree,flow/7_clock_tree.tcl, \
-	  flow/settings.tcl $(FLOW_DIR)/6_detail_place.odb $(FLOW_SDC_FILES),$@,$(CTS_ARGS))
+	  flow/settings.tcl flow/hold_buffers.tcl $(FLOW_DIR)/6_detail_place.odb $(FLOW_SDC_FILES),$@,$(CTS_ARGS) $(HOLD_REPAIR_ARGS))
 
 $(BACKEND_DIR)/8_global_route.odb: $(BACKEND_DIR)/7_clock_tree.odb FORCE
 	$(call backend_run,8_global_route,flow/8_global_route.tcl, \
-	  flow/settings.tcl $(BACKEND_DIR)/7_clock_tree.odb $(FLOW_SDC_FILES),$@)
+	  flow/settings.tcl flow/hold_buffers.tcl $(BACKEND_DIR)/7_clock_tree.odb $(FLOW_SDC_FILES),$@,$(HOLD_REPAIR_ARGS))
 
 $(BACKEND_DIR)/9_detail_route.odb: $(BACKEND_DIR)/8_global_route.odb FORCE
 	$(call backend_run,9_detail_route,flow/9_detail_route.tcl, \
@@ -72,7 +73,7 @@ $(BACKEND_DIR)/11_eco.odb: $(BACKEND_DIR)/10_finish.odb FORCE
 	$(call backend_run,11_eco,flow/11_eco.tcl, \
 	  flow/settings.tcl flow/10_finish.tcl $(FLOW_SDC_FILES) \
 	  $(addprefix $(BACKEND_DIR)/10_finish.,$(BACKEND_VIEWS)), \
-	  $(addprefix $(BACKEND_DIR)/11_eco.,$(BACKEND_VIEWS)))
+	  $(addprefix $(BACKEND_DIR)/11_eco.,$(BACKEND_VIEWS)),$(HOLD_REPAIR_ARGS))
 
 # Sign-off from a clean checkout: synthesis, placement, these stages and the
 # ECO, then the project's own checks and the sign-off command. Both run even

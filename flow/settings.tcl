@@ -231,6 +231,17 @@ proc ram_row_order {} {
 
 file mkdir $flow_dir/reports
 
+# Repair keeps 5 ps of hold in hand, for the change from estimated to
+# extracted wires.
+set hold_margin 5
+
+# Options of the repair that the tool settings add, such as how far it pads
+# ends that already meet the hold margin.
+set hold_repair_args {}
+if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
+  set hold_repair_args $::env(HOLD_REPAIR_ARGS)
+}
+
 # back end: every mode at the slow and fast corners, one scene each
 set modes {full low shift}
 
