@@ -5,7 +5,35 @@ load_stage 4_global_place
 
 set block [ord::get_db_block]
 
-# scan flops by location
+# clock gate or source that clocks a flop, back through repeaters
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_repeater $driver]} {
+      break
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  if {$net eq "NULL"} {
+    error "[$inst getName] has no clock"
+  }
+  if {$driver eq ""} {
+    return [$net getName]
+  }
+  return [$driver getName]
+}
+
+# scan flops by location and clock group
 set flops {}
 foreach inst [$block getInsts] {
   if {![is_scan_flop $inst]} {
@@ -19,7 +47,8 @@ foreach inst [$block getInsts] {
     error "SE of [$inst getName] is not on scan_en"
   }
   set box [$inst getBBox]
-  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    [clock_group $inst]]
 }
 set flop_count [llength $flops]
 if {$flop_count < 2 * $scan_chain_count} {
@@ -80,19 +109,40 @@ proc port_net {name} {
 }
 
 # Chains take equal shares of the flops in vertical strips from west to
-# east. Each runs up the west half of its strip and down the east half, so
-# both ends lie near its scan ports on the south edge.
+# east. Within its strip a chain takes one clock group after another, up and
+# down in turn, because in shift mode a link between two root gates carries
+# the whole skew between them. Stitched by location alone, such links took
+# about 110 hold buffers at the clock tree stage.
 set flops [lsort -integer -index 1 $flops]
 set chains {}
+set group_links 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set first [expr {$chain * $flop_count / $scan_chain_count}]
   set last [expr {($chain + 1) * $flop_count / $scan_chain_count - 1}]
-  set strip [lrange $flops $first $last]
-  set half [expr {[llength $strip] / 2}]
-  set up [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-  set down [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
-  lappend chains [concat $up $down]
+  set members {}
+  foreach flop [lrange $flops $first $last] {
+    dict lappend members [lindex $flop 3] $flop
+  }
+  set groups {}
+  dict for {group list} $members {
+    set mean [expr {[tcl::mathop::+ {*}[lmap flop $list {lindex $flop 2}]] / double([llength $list])}]
+    lappend groups [list $group $mean]
+  }
+  set order {}
+  set upward 1
+  foreach entry [lsort -real -index 1 $groups] {
+    set list [dict get $members [lindex $entry 0]]
+    if {$upward} {
+      lappend order {*}[lsort -integer -index 2 $list]
+    } else {
+      lappend order {*}[lsort -integer -decreasing -index 2 $list]
+    }
+    set upward [expr {!$upward}]
+  }
+  incr group_links [expr {[llength $groups] - 1}]
+  lappend chains $order
 }
+puts "links between clock groups: $group_links"
 
 # stitch
 set order_file [open $flow_dir/scan_chains.tsv w]
