@@ -102,6 +102,15 @@ proc remove_unloaded {inst} {
 # pin. A clock port gets an SLVT BUFx12f, which drives the trunk to the mux
 # on its own and took 9 ps off the insertion against a BUFx4. The repairs
 # took out 20 of these buffers until they were marked to be left alone.
+# The read inputs may change 20 ps before the mean register arrival, and the
+# derates part early from late arrivals by a tenth of the insertion delay,
+# so their path to the ingress registers needs some 40 ps at FF. A plain
+# port buffer and one gate fall short, and hold repair put a buffer behind
+# nearly every such pin (800 in r08). Their port buffer is a delay cell
+# instead.
+set read_input_ports {rd_valid rd_tag* rd_data* sch_reread_ready}
+set read_input_cell HB2xp67_ASAP7_75t_R
+
 suppress_message RSZ 69
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -132,6 +141,11 @@ foreach bterm [$block getBTerms] {
   set cell BUFx2_ASAP7_75t_R
   if {$name in $clock_ports} {
     set cell BUFx12f_ASAP7_75t_SL
+  }
+  foreach pattern $read_input_ports {
+    if {[string match $pattern $name]} {
+      set cell $read_input_cell
+    }
   }
   lassign [$bterm getFirstPinLocation] found x y
   set location [list [dbu_to_um $x] [dbu_to_um $y]]
