@@ -134,31 +134,50 @@ set_output_delay -clock $core_clock 0 [get_ports clk_core_out]
 # shortest in the design.
 set crossing_bound 888.9
 
+# Synthesis bounds the same crossings from clock to clock, as it built the
+# netlist of the frozen RTL. Layout and sign-off name the synchronizer and
+# bridge registers of the flat netlist.
+if {$virtual_ports} {
+  set hbm_side_sync [get_clocks clk_hbm]
+  set soc_side_sync [get_clocks clk_soc]
+  set status_sync [get_clocks $apb_clock]
+  set bridge_request [get_clocks pclk]
+  set bridge_response [get_clocks clk_core]
+} else {
+  set hbm_side_sync [get_pins -hierarchical *u_hbm_side*u_sync*stage1*/D]
+  set soc_side_sync [get_pins -hierarchical *u_soc_side*u_sync*stage1*/D]
+  set status_sync [get_pins -hierarchical *u_on_sync*stage1*/D]
+  set bridge_request [get_cells -hierarchical {*u_apb_bridge*request_toggle* *u_apb_bridge*held_*}]
+  set bridge_response [get_cells -hierarchical {*u_apb_bridge*acknowledge_toggle* *u_apb_bridge*response_*}]
+}
+
 # The clock select and the other side's state reach each side of the clock
-# mux through the two-flop synchronizer at its input.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks [list $apb_clock clk_soc]] -to [get_clocks clk_hbm]
-set_false_path -hold -from [get_clocks [list $apb_clock clk_soc]] -to [get_clocks clk_hbm]
+# mux through the two-flop synchronizer at its input, and nowhere else.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks [list $apb_clock clk_soc]] -to $hbm_side_sync
+set_false_path -hold -from [get_clocks [list $apb_clock clk_soc]] -to $hbm_side_sync
 
 # as above, into the soc side
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks [list $apb_clock clk_hbm]] -to [get_clocks clk_soc]
-set_false_path -hold -from [get_clocks [list $apb_clock clk_hbm]] -to [get_clocks clk_soc]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks [list $apb_clock clk_hbm]] -to $soc_side_sync
+set_false_path -hold -from [get_clocks [list $apb_clock clk_hbm]] -to $soc_side_sync
 
 # The on state of each side reaches the clock status through a two-flop
 # synchronizer in the APB block.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks {clk_hbm clk_soc}] -to [get_clocks $apb_clock]
-set_false_path -hold -from [get_clocks {clk_hbm clk_soc}] -to [get_clocks $apb_clock]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks {clk_hbm clk_soc}] -to $status_sync
+set_false_path -hold -from [get_clocks {clk_hbm clk_soc}] -to $status_sync
 
 if {$mode ne "shift"} {
   # The bridge request toggle crosses through a two-flop synchronizer, and
-  # the address and data it carries are held from before the toggle until
-  # the acknowledge returns.
-  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
-  set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
+  # the held address, write flag and write data are stable from before the
+  # toggle until the acknowledge returns. The counters decode them into
+  # their read data and into the clear of every counter and log register,
+  # each qualified by the synchronized request.
+  set_max_delay $crossing_bound -ignore_clock_latency -from $bridge_request -to [get_clocks clk_core]
+  set_false_path -hold -from $bridge_request -to [get_clocks clk_core]
 
   # The acknowledge toggle crosses through a two-flop synchronizer, and the
   # response registers that load with it are read only once it has passed.
-  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
-  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+  set_max_delay $crossing_bound -ignore_clock_latency -from $bridge_response -to [get_clocks pclk]
+  set_false_path -hold -from $bridge_response -to [get_clocks pclk]
 }
 
 # Scan ports carry nothing in functional use, where scan_en is held low, but
@@ -172,6 +191,18 @@ if {$mode ne "shift" && $chains_stitched} {
   set_false_path -hold -from $scan_inputs
   set_max_delay $crossing_bound -ignore_clock_latency -to $scan_outputs
   set_false_path -hold -to $scan_outputs
+  set scan_data_pins [get_pins -hierarchical */SI]
+
+  # A chain passes from one clock group to the next within its strip, so a
+  # link can join a pclk register to a clk_core register or back. scan_en
+  # is held low here and those links carry nothing, so they are bounded
+  # like a crossing.
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -through $scan_data_pins \
+    -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks pclk] -through $scan_data_pins -to [get_clocks clk_core]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -through $scan_data_pins \
+    -to [get_clocks pclk]
+  set_false_path -hold -from [get_clocks clk_core] -through $scan_data_pins -to [get_clocks pclk]
 }
 
 # rst_n and presetn are asynchronous and reach only reset synchronizers and

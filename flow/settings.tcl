@@ -27,8 +27,8 @@ set target_utilization 0.53
 set core_aspect 1.5
 set die_margin 1.08
 
-# core width and height in um, once fixed at rtl freeze
-set core_size {}
+# core width and height in um, fixed at rtl freeze from the outline of r04
+set core_size {165.618 110.430}
 
 # Placement changes the cell area after the outline is drawn, by buffering,
 # sizing and dropping synthesis buffers. The core is sized for this share
