@@ -12,6 +12,9 @@ module bongora_rsd_tb;
   localparam real APB_RESET_NS = 50.0;
   localparam real READ_RETURN_NS = 150.0;
 
+  // core-domain registers answer four to six pclk cycles after presetn
+  localparam int APB_SETTLE_CYCLES = 8;
+
   // two edges through the core reset synchronizer, then four
   localparam int FIRST_CREDIT_EDGE = 6;
 
@@ -247,6 +250,10 @@ module bongora_rsd_tb;
       edges_since_rise = 0;
     end
   end
+
+  // The functional constraints bound the scan ports like crossings, which
+  // holds only while scan_en and test_mode stay low.
+  functional_use: assert property (@(posedge clk_core_out) scan_en === 1'b0 && test_mode === 1'b0);
 
   // the scheduler's own reset, released 0 or 1 cycle after the decoder's
   always @(posedge clk_core_out or negedge rst_n) begin
@@ -1430,6 +1437,16 @@ module bongora_rsd_tb;
     fail($sformatf("bench: held read %h is not in flight", tag));
   endfunction
 
+  // presetn alone at its minimum length, then time for the bridge to settle
+  task automatic pulse_presetn();
+    align_to_pclk_low();
+    presetn = 1'b0;
+    #(APB_RESET_NS);
+    align_to_pclk_low();
+    presetn = 1'b1;
+    repeat (APB_SETTLE_CYCLES) @(negedge pclk);
+  endtask
+
   // rst_n alone, presetn alone and both, across a core-domain access
   task automatic run_resets();
     logic [31:0] data;
@@ -1444,6 +1461,8 @@ module bongora_rsd_tb;
     logic [11:0] held_tag;
     int waited;
     longint presetn_fall_ps;
+    int released_before;
+    int released_at_presetn;
 
     power_on_and_wait();
     apb_read(DROP_COUNT, data);
@@ -1669,6 +1688,63 @@ module bongora_rsd_tb;
     reread_mode = 0;
     drain();
     check_registers("resets, the extra credit spent");
+
+    // presetn alone with the request toggle at 1
+    // The clear is the only core access since the previous presetn, so both
+    // toggles of the bridge stand at 1 and the clear stays held. The counts
+    // before and during presetn must survive the toggle's return to 0.
+    pulse_presetn();
+    apb_write(CONTROL, 32'h7);
+    sb.clear_counts();
+    sb.clear_log();
+    for (int i = 0; i < 40; i++) begin
+      tx.send_fast(rand_below(2));
+    end
+    drain();
+    released_before = sb.released;
+    for (int i = 0; i < 80; i++) begin
+      tx.send_fast(rand_below(3));
+    end
+    wait_released(released_before + 10);
+    align_to_pclk_low();
+    presetn = 1'b0;
+    released_at_presetn = sb.released;
+    #(APB_RESET_NS);
+    align_to_pclk_low();
+    presetn = 1'b1;
+    if (sb.released == released_at_presetn) begin
+      fail("bench: nothing was released while presetn was asserted");
+    end
+    drain();
+    repeat (APB_SETTLE_CYCLES) @(negedge pclk);
+    apb_expect(CLEAN_COUNT, sb.status_count[0], "first read after presetn with the request toggle at 1: CLEAN_COUNT");
+    check_registers("resets, counts through presetn with the request toggle at 1");
+
+    // rst_n alone with the acknowledge toggle at 1
+    // The only core access since presetn reads a nonzero count, so a bridge
+    // that answered the first read after rst_n from its old response would
+    // return that count instead of 0.
+    pulse_presetn();
+    if (sb.status_count[0] == 0) begin
+      fail("bench: CLEAN_COUNT is 0 before the rst_n case");
+    end
+    apb_expect(CLEAN_COUNT, sb.status_count[0], "last read before rst_n: CLEAN_COUNT");
+    align_to_pclk_low();
+    assert_rst_n();
+    hold_reset(rst_fall_ps, RESET_NS);
+    align_to_pclk_low();
+    release_rst_n();
+    apb_core_retry(1'b0, CLEAN_COUNT, '0, data);
+    if (data !== 32'h0) begin
+      fail($sformatf("first read after rst_n with the acknowledge toggle at 1: CLEAN_COUNT %h, expected 0", data));
+    end
+    wait_credits();
+    for (int i = 0; i < 40; i++) begin
+      tx.send_fast(rand_below(2));
+    end
+    drain();
+    apb_expect(CLEAN_COUNT, sb.status_count[0], "CLEAN_COUNT counted after rst_n");
+    check_registers("resets, rst_n with the acknowledge toggle at 1");
   endtask
 
   task automatic run_source(input bit soc, input bit running);
