@@ -15,10 +15,11 @@ CHECK_SIM_NETLIST = $(CHECKS_DIR)/netlist/bongora_rsd_rvt.v
 CHECK_ENV = FLOW_DIR=$(or $(FLOW_DIR),$(BUILD)/flow) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) \
   CHECK_THREADS=$(CHECK_THREADS)
 
-.PHONY: checks check-clock-tree check-duty-cycle check-slvt check-idle-power check-scan-shift check-netlist
+.PHONY: checks check-clock-tree check-duty-cycle check-slvt check-idle-power check-scan-shift check-netlist \
+  check-exceptions
 
 # make -k checks runs every check past a failure
-checks: check-clock-tree check-duty-cycle check-slvt check-idle-power check-scan-shift
+checks: check-clock-tree check-duty-cycle check-slvt check-idle-power check-scan-shift check-exceptions
 
 check-clock-tree:
 	@mkdir -p $(CHECKS_DIR)/clock_tree
@@ -66,3 +67,9 @@ check-idle-power: check-netlist
 	@$(CHECK_ENV) python3 scripts/check_idle_power.py --tool "$(PNR)" --threads $(CHECK_THREADS) \
 	  --database $(CHECK_DB) --log $(CHECKS_DIR)/power/workload.log --vcd $(CHECKS_DIR)/power/workload.vcd \
 	  --scope workload_dump/bench/dut --out $(CHECKS_DIR)/power
+
+# endpoints under each timing exception, by mode
+check-exceptions:
+	@mkdir -p $(CHECKS_DIR)/exceptions
+	@set -o pipefail; $(CHECK_ENV) CHECK_OUT=$(CHECKS_DIR)/exceptions \
+	  $(PNR) -threads $(CHECK_THREADS) -exit -no_init scripts/count_exceptions.tcl 2>&1 | tee $(CHECKS_DIR)/exceptions.log
