@@ -3,24 +3,176 @@ set_thread_count $thread_count
 
 set backend_dir $::env(BACKEND_DIR)
 set handoff_dir $::env(HANDOFF_DIR)
-set corner $::env(HANDOFF_CORNER)
+set view $::env(HANDOFF_VIEW)
 file mkdir $handoff_dir
 
-# one corner a session, so that each view has its own corner's delays
-read_db $backend_dir/11_eco.odb
-foreach lib $slow_libs {
-  read_liberty [string map [list _SS_ _${corner}_] $lib]
+# A constraint that matches nothing or reads with a warning stops the view.
+proc read_mode_constraints {mode} {
+  set sdc [file join [file dirname $::env(FLOW_SDC)] bongora_rsd_$mode.sdc]
+  tee -quiet -variable messages "read_sdc $sdc"
+  puts -nonewline $messages
+  if {[regexp -nocase {warning|error} $messages]} {
+    error "$sdc does not read cleanly"
+  }
+  set_propagated_clock [all_clocks]
 }
-read_spef $backend_dir/11_eco.spef
 
-set timing_views 1
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+# obstruction rectangle less a keep-out box, as up to four rectangles
+proc subtract_box {rect box} {
+  lassign $rect x1 y1 x2 y2
+  lassign $box kx1 ky1 kx2 ky2
+  if {$kx1 >= $x2 || $kx2 <= $x1 || $ky1 >= $y2 || $ky2 <= $y1} {
+    return [list $rect]
+  }
+  set pieces {}
+  if {$ky1 > $y1} {
+    lappend pieces [list $x1 $y1 $x2 $ky1]
+  }
+  if {$ky2 < $y2} {
+    lappend pieces [list $x1 $ky2 $x2 $y2]
+  }
+  set low [expr {max($y1, $ky1)}]
+  set high [expr {min($y2, $ky2)}]
+  if {$kx1 > $x1} {
+    lappend pieces [list $x1 $low $kx1 $high]
+  }
+  if {$kx2 < $x2} {
+    lappend pieces [list $kx2 $low $x2 $high]
+  }
+  return $pieces
+}
 
-write_timing_model -library_name bongora_rsd_$corner $handoff_dir/bongora_rsd_$corner.lib
+read_db $backend_dir/11_eco.odb
 
-if {$corner eq "SS"} {
-  write_abstract_lef $handoff_dir/bongora_rsd.lef
-  write_verilog $handoff_dir/bongora_rsd.v
+switch $view {
+  abstract {
+    # The abstract as written covers every signal pin with obstruction on
+    # its own layer, and puts obstructions on the implant layers and over
+    # the supply pins on M8 and M9. Only M1 to M7 keep obstructions, and
+    # each signal pin gets a clear window, so that the top can reach it.
+    # The window is the wide-metal spacing of M4 and M5, because a router
+    # takes an obstruction for wide metal.
+    set obstruction_layers {M1 M2 M3 M4 M5 M6 M7}
+    set pin_clearance 0.072
+
+    set raw_lef $handoff_dir/logs/bongora_rsd.raw.lef
+    file mkdir [file dirname $raw_lef]
+    write_abstract_lef $raw_lef
+
+    set stream [open $raw_lef]
+    set lines [split [read $stream] \n]
+    close $stream
+
+    # pins and obstructions as written
+    set head {}
+    set tail {}
+    set section ""
+    set pin ""
+    set layer ""
+    set windows {}
+    set obstructions {}
+    foreach line $lines {
+      set words [regexp -all -inline {\S+} $line]
+      set keyword [lindex $words 0]
+      if {$section eq "obstruction"} {
+        if {$keyword eq "END"} {
+          set section tail
+          lappend tail $line
+        } elseif {$keyword eq "LAYER"} {
+          set layer [lindex $words 1]
+        } elseif {$keyword eq "RECT"} {
+          if {$layer in $obstruction_layers} {
+            dict lappend obstructions $layer [lrange $words 1 4]
+          }
+        } else {
+          error "unexpected line in the abstract's obstructions: $line"
+        }
+        continue
+      }
+      if {$section eq "tail"} {
+        lappend tail $line
+        continue
+      }
+      if {$keyword eq "OBS"} {
+        set section obstruction
+        continue
+      }
+      lappend head $line
+      switch $keyword {
+        PIN {
+          set pin [lindex $words 1]
+        }
+        LAYER {
+          set layer [lindex $words 1]
+        }
+        RECT {
+          if {$pin ni {VDD VSS}} {
+            lassign [lrange $words 1 4] x1 y1 x2 y2
+            dict lappend windows $layer [list [expr {$x1 - $pin_clearance}] [expr {$y1 - $pin_clearance}] \
+              [expr {$x2 + $pin_clearance}] [expr {$y2 + $pin_clearance}]]
+          }
+        }
+      }
+    }
+    if {$section ne "tail"} {
+      error "no obstructions in $raw_lef"
+    }
+
+    set stream [open $handoff_dir/bongora_rsd.lef w]
+    puts $stream [join $head \n]
+    puts $stream "  OBS"
+    foreach layer $obstruction_layers {
+      if {![dict exists $obstructions $layer]} {
+        error "the abstract has no obstruction on $layer"
+      }
+      set rects [dict get $obstructions $layer]
+      if {[dict exists $windows $layer]} {
+        foreach box [dict get $windows $layer] {
+          set rects [concat {*}[lmap rect $rects {subtract_box $rect $box}]]
+        }
+      }
+      puts $stream "    LAYER $layer ;"
+      foreach rect $rects {
+        puts $stream [format "      RECT %.4f %.4f %.4f %.4f ;" {*}$rect]
+      }
+    }
+    puts $stream [join $tail \n]
+    close $stream
+  }
+
+  sdc {
+    # The port budgets count from the register nearest the mean clock
+    # arrival, which the sign-off helper finds in this slow-corner session
+    # and write_sdc names as a reference pin, so the written file needs no
+    # helper. A number in its place would lose the timer's reconvergence
+    # credit between that register and the one at the port, which was 46 ps
+    # of hold at SS in a trial.
+    set mode $::env(HANDOFF_MODE)
+    read_slow_libs
+    read_spef $backend_dir/11_eco.spef
+    set ::clock_tree_built 1
+    read_mode_constraints $mode
+    write_sdc -digits 4 $handoff_dir/bongora_rsd_$mode.sdc
+  }
+
+  liberty {
+    # one corner a session, so that each view has its own corner's delays
+    set mode $::env(HANDOFF_MODE)
+    set corner $::env(HANDOFF_CORNER)
+    foreach lib $slow_libs {
+      read_liberty [string map [list _SS_ _${corner}_] $lib]
+    }
+    read_spef $backend_dir/11_eco.spef
+
+    # Without driving cells, since a timing model counts the clock port's
+    # driver into every arc.
+    set timing_views 1
+    set ::clock_tree_built 1
+    read_mode_constraints $mode
+    write_timing_model -library_name bongora_rsd_${mode}_$corner $handoff_dir/bongora_rsd_${mode}_$corner.lib
+  }
+
+  default {
+    error "unknown view $view"
+  }
 }

@@ -96,18 +96,48 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
-# hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
-HANDOFF_DIR ?= $(BUILD)/handoff
+# hand-off views from the routed database, then their check
+HANDOFF_DIR     ?= $(BUILD)/handoff
+HANDOFF_MODES   := full low shift
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+
+# The target that brings the routed database up to date. Leave it empty to
+# take a kept run as it stands, such as BACKEND_DIR=build/r06/backend.
+HANDOFF_BACKEND ?= backend
+
+# Sign-off's report for the slack table. Empty leaves the comparison out,
+# and the check says so.
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/bongora_rsd/report.json
+
+HANDOFF_INPUTS = $(addprefix $(BACKEND_DIR)/11_eco.,odb v spef gds)
+
+# HANDOFF_SESSION LOG, VARIABLES
+define HANDOFF_SESSION
+$(2) BACKEND_DIR=$(BACKEND_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
+  $(PNR) -threads $(BACKEND_THREADS) -exit -no_init flow/12_handoff.tcl > $(HANDOFF_DIR)/logs/$(1).log 2>&1 \
+  || { tail -20 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }
+endef
 
 .PHONY: handoff
-handoff: backend
-	mkdir -p $(HANDOFF_DIR)
-	for corner in SS TT FF; do \
-	  BACKEND_DIR=$(BACKEND_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner \
-	    $(PNR) -threads $(BACKEND_THREADS) -exit -no_init flow/12_handoff.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+handoff: $(HANDOFF_BACKEND)
+	@test -n "$(HANDOFF_DIR)" || { echo "handoff: HANDOFF_DIR is empty"; exit 1; }
+	@for input in $(HANDOFF_INPUTS); do \
+	  test -f $$input || { echo "handoff: missing input $$input"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF_DIR)/bongora_rsd* $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/check
+	mkdir -p $(HANDOFF_DIR)/logs
+	$(call HANDOFF_SESSION,abstract,HANDOFF_VIEW=abstract)
+	@set -e; for mode in $(HANDOFF_MODES); do \
+	  echo "handoff: $$mode constraints"; \
+	  $(call HANDOFF_SESSION,sdc_$$mode,HANDOFF_VIEW=sdc HANDOFF_MODE=$$mode); \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    echo "handoff: $$mode $$corner timing view"; \
+	    $(call HANDOFF_SESSION,liberty_$${mode}_$$corner,HANDOFF_VIEW=liberty HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner); \
+	  done; \
 	done
 	cp $(BACKEND_DIR)/11_eco.gds $(HANDOFF_DIR)/bongora_rsd.gds
+	cp $(BACKEND_DIR)/11_eco.v $(HANDOFF_DIR)/bongora_rsd.v
 	cp $(BACKEND_DIR)/11_eco.spef $(HANDOFF_DIR)/bongora_rsd.spef
-	cp constraints/bongora_rsd_*.sdc $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)
+	$(HANDOFF_PYTHON) scripts/check_handoff.py --views $(HANDOFF_DIR) --out $(HANDOFF_DIR)/check \
+	  --tool "$(PNR)" --threads $(BACKEND_THREADS) --signoff "$(HANDOFF_SIGNOFF)"
