@@ -10,6 +10,7 @@ include tools/synth.mk
 include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/pictures.mk
 
 .PHONY: help ci bench xcheck unit-%
 
