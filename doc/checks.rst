@@ -2,11 +2,12 @@ Project checks
 ==============
 
 Several targets of the specification are not measured by the sign-off
-run: the clk_core tree budget, the duty cycle at ``clk_core_out``, the
-share of SLVT cells, idle standard-cell power and the scan chains in
-shift. Five scripts in ``scripts/`` cover them. Each prints one line that
-starts with PASS or FAIL (REPORTED for the duty cycle) and gives its
-figure, and exits nonzero on FAIL.
+run: the clk_core tree budget, the duty cycle and the pulse width at the
+clock pins, the share of SLVT cells, idle standard-cell power and the scan
+chains in shift. Scripts in ``scripts/`` cover them, and a further one
+accounts for the endpoints under each timing exception. Each prints one
+line that starts with PASS or FAIL (REPORTED for the duty cycle) and gives
+its figure, and exits nonzero on FAIL.
 A check that cannot run fails as well: a missing database, netlist, dump
 or chain file, a report section that is absent, a line that does not
 parse, a failed tool session or a testbench that does not pass.
@@ -17,8 +18,10 @@ parse, a failed tool session or a testbench that does not pass.
 | ``check-clock-tree`` | clk_core skew at most 80 ps and     | *Bongora-RSD specification*, Clock tree      |
 |                      | insertion at most 350 ps at SS      | budget                                       |
 +----------------------+-------------------------------------+----------------------------------------------+
-| ``check-duty-cycle`` | reported, not judged: the 444 ps    | *Bongora-RSD specification*, Clock mux       |
-|                      | limit binds the switch-over run     |                                              |
+| ``check-duty-cycle`` | duty cycle reported, not judged:    | *Bongora-RSD specification*, Clock mux       |
+|                      | the 444 ps limit binds the          |                                              |
+|                      | switch-over run; pulse width at     | the kit's Liberty (width arcs)               |
+|                      | least the Liberty's limit           |                                              |
 +----------------------+-------------------------------------+----------------------------------------------+
 | ``check-slvt``       | SLVT cells at most 35% of all cells | *Bongora-RSD specification*, Clock tree      |
 |                      |                                     | budget                                       |
@@ -29,12 +32,15 @@ parse, a failed tool session or a testbench that does not pass.
 | ``check-scan-shift`` | every chain shows its input after   | *Bongora-RSD specification*, Scan            |
 |                      | exactly its length                  |                                              |
 +----------------------+-------------------------------------+----------------------------------------------+
+| ``check-exceptions`` | every exception matches endpoints   | *Bongora-RSD specification*, Timing          |
+|                      | in each mode that reads it          | exceptions                                   |
++----------------------+-------------------------------------+----------------------------------------------+
 
 Running the checks
 ------------------
 
 The rules are in ``scripts/checks.mk``, which the Makefile includes after
-``tools/tools.mk``. ``make -k checks`` runs all five and goes on past a
+``tools/tools.mk``. ``make -k checks`` runs all six and goes on past a
 failure. The Tcl scripts run in the router's Tcl session with OpenROAD's
 commands, and the two simulations take the simulator's command from the
 ``sim_netlist`` macro of ``tools/tools.mk``. Results and logs are written
@@ -94,26 +100,36 @@ Not checked: the skew between registers joined by a path, which timing
 sign-off reports, the scan_clk tree of the shift mode, the trees of pclk
 and of the source clocks, and clock slew.
 
-Duty cycle
-----------
+Duty cycle and pulse width
+--------------------------
 
-``scripts/report_duty_cycle.tcl`` takes the rising-edge and falling-edge
-delays from the clk_hbm port to ``clk_core_out`` in full mode at SS, TT and
-FF, both from late arrivals. The distortion is the rise delay minus the
-fall delay. The high phase at ``clk_core_out`` is half the period less the
-distortion, and the low phase is half the period plus it. The script
-prints the table and a line that starts with REPORTED, and fails only when
-it cannot measure (a missing database, no clock tree, a failed session).
+``scripts/report_duty_cycle.tcl`` runs one session for each mode (full,
+low and shift) and corner. A high phase is the falling-edge arrival at a
+pin less the rising-edge arrival, and a low phase the rest of the period,
+with the constraints' derates. The late figures take both edges late and
+the early ones both early, and the source port is taken as an exactly 50%
+waveform. The report gives ``clk_core_out`` and the register and RAM clock
+pins of the core clock whose shortest phase is the smallest. The duty
+cycle is reported, not judged. The 444 ps limit binds the switch-over
+simulation, which runs without cell delays, and half the clk_hbm period
+(444.45 ps) is under it by any distortion over 0.45 ps.
 
-Half the clk_hbm period is 444.45 ps, so any distortion over 0.45 ps takes
-a phase under 444 ps. The specification expects several picoseconds from
-the cell delays alone and sets the 444 ps limit on the switch-over
-simulation, which runs without cell delays. The table is therefore the
-figure that the integration notes report, not a pass or a fail.
+The kit's sequential libraries carry no ``min_pulse_width_high`` or
+``min_pulse_width_low`` attributes but ``timing_type : min_pulse_width``
+arcs on the clock pin of every flop and clock gate in the netlist (SDFHx1
+to SDFHx4, DFFASRHQNx1, ICGx1 and ICGx8DC), indexed by clock slew. The
+RAM view gives ``rclk`` and ``wclk`` only a ``min_period`` of 157 ps. The
+report takes the shorter of the late and early phase at each register and
+clock gate pin, less the largest limit of its arcs at the pin's slew, and
+also reads the timer's own pulse-width check over all clock pins. A
+negative slack fails, because the limits are the Liberty's.
 
-Not checked: the duty cycle of the source clock (taken as exactly 50%), the
-low mode, the phases at the registers, jitter, and the spread between early
-and late delays.
+Sign-off times pulse width at the 4,430 register clock pins (items
+``pulse_width/MODE/CORNER``). Nothing in sign-off times the ten clock gate
+pins, which this report covers. Not checked anywhere: the width arcs on
+``RESETN`` and ``SETN`` of DFFASRHQNx1, which no clock reaches, the RAM
+pins, for which the view has no limit, the duty cycle of the source clocks
+and jitter.
 
 SLVT share
 ----------
@@ -167,25 +183,43 @@ Not checked: capture, the timing of the shift (the cells have no delays),
 and which flops the chains hold. The chain order against the netlist is
 held by the floorplan check.
 
+Timing exceptions
+-----------------
+
+``scripts/count_exceptions.tcl`` reads each mode at SS, lists every path
+exception and case analysis line of the constraints with its file and
+line, and counts the endpoints that each reaches alone, with the other
+path exceptions lifted. It sorts them by unit and pin. It fails when an
+exception matches no endpoint in a mode that reads it (a stale
+constraint), when a line cannot be parsed or when lifting and restoring
+the exceptions does not return the same set. Its sums of the path
+exceptions are the excepted endpoints that the sign-off run records.
+
 Latest figures
 --------------
 
 These figures come from ``make -k checks`` inside ``make signoff`` on the
-routed layout of run r06 (``build/backend/11_eco.odb`` with its SPEF).
+routed layout of run r09 (``build/backend/11_eco.odb`` with its SPEF).
 
 +--------------+----------+--------------------------------------------------------------+
 | check        | result   | figure                                                       |
 +==============+==========+==============================================================+
-| clock tree   | PASS     | full SS skew 28.0 ps, insertion 325.7 ps; low SS skew        |
-|              |          | 28.0 ps, insertion 329.9 ps                                  |
+| clock tree   | PASS     | full SS skew 27.6 ps, insertion 241.0 ps; low SS skew        |
+|              |          | 27.6 ps, insertion 245.3 ps                                  |
 +--------------+----------+--------------------------------------------------------------+
-| duty cycle   | REPORTED | shortest phase 432.7 ps at SS, distortion -11.8 ps           |
+| duty cycle   | REPORTED | shortest phase 431.7 ps at ``clk_core_out``, 428.4 ps at a   |
+|              |          | register, 428.1 ps at a RAM pin, full mode at SS             |
 +--------------+----------+--------------------------------------------------------------+
-| SLVT share   | PASS     | 2,667 of 50,696 cells, 5.26%                                 |
+| pulse width  | PASS     | worst slack 339.1 ps (timer, full SS), 357.5 ps at the       |
+|              |          | registers, 362.7 ps at the clock gates                       |
 +--------------+----------+--------------------------------------------------------------+
-| idle power   | PASS     | idle 1.393 mW, full load 18.452 mW, 7.5%                     |
+| SLVT share   | PASS     | 5,515 of 48,946 cells, 11.27%                                |
++--------------+----------+--------------------------------------------------------------+
+| idle power   | PASS     | idle 1.450 mW, full load 18.288 mW, 7.9%                     |
 +--------------+----------+--------------------------------------------------------------+
 | scan shift   | PASS     | 16 chains of 274 and 275 flops                               |
++--------------+----------+--------------------------------------------------------------+
+| exceptions   | PASS     | 25 exceptions, each matching in every mode that reads it     |
 +--------------+----------+--------------------------------------------------------------+
 
 The same run gives these clk_core figures in full mode, in ps from the
@@ -193,16 +227,16 @@ clk_hbm port. The mean register arrival and ``clk_core_out`` are taken
 midway between early and late. ``clk_core_out`` leaves from the mux
 output, ahead of the root gates.
 
-+--------+----------+----------+-------+---------------+------------------+-------------+
-| corner | earliest | latest   | skew  | mean register | ``clk_core_out`` | distortion  |
-|        | sink     | sink     |       | arrival       |                  |             |
-+========+==========+==========+=======+===============+==================+=============+
-| SS     | 297.7    | 325.7    | 28.0  | 287.9         | 144.9            | -11.8       |
-+--------+----------+----------+-------+---------------+------------------+-------------+
-| TT     | 212.8    | 232.3    | 19.5  | 208.4         | 108.6            | -7.0        |
-+--------+----------+----------+-------+---------------+------------------+-------------+
-| FF     | 165.7    | 185.1    | 19.4  | 164.5         | 88.7             | -4.4        |
-+--------+----------+----------+-------+---------------+------------------+-------------+
++--------+----------+----------+-------+---------------+------------------+
+| corner | earliest | latest   | skew  | mean register | ``clk_core_out`` |
+|        | sink     | sink     |       | arrival       |                  |
++========+==========+==========+=======+===============+==================+
+| SS     | 213.4    | 241.0    | 27.6  | 216.4         | 146.5            |
++--------+----------+----------+-------+---------------+------------------+
+| TT     | 160.4    | 183.2    | 22.9  | 165.0         | 110.5            |
++--------+----------+----------+-------+---------------+------------------+
+| FF     | 131.8    | 154.0    | 22.3  | 137.8         | 90.8             |
++--------+----------+----------+-------+---------------+------------------+
 
 Failures on bad inputs
 ----------------------
@@ -221,6 +255,15 @@ layout of run r05.
 | clock tree   | the routed layout of r05                          | FAIL, low insertion 390.5 ps over 350  |
 +--------------+---------------------------------------------------+----------------------------------------+
 | duty cycle   | the scan-stitched placement, without a tree       | FAIL, no clock tree                    |
++--------------+---------------------------------------------------+----------------------------------------+
+| duty cycle   | the r06 layout with the RAMs taken out            | FAIL, expected codeword slices 0 to 8  |
++--------------+---------------------------------------------------+----------------------------------------+
+| duty cycle   | a copy of the script that names the clock gate    | FAIL, a clock gate has no CK pin       |
+|              | pin CK                                            |                                        |
++--------------+---------------------------------------------------+----------------------------------------+
+| exceptions   | a copy of the constraints with a false path from  | FAIL, matches no endpoint in full      |
+|              | ``scan_en`` in the functional modes, and a bound  | mode, so it is stale; applies in no    |
+|              | under a mode that does not exist                  | mode                                   |
 +--------------+---------------------------------------------------+----------------------------------------+
 | SLVT share   | ``slvt_over_limit.def``                           | FAIL, 2 of 5 cells, 40.00%             |
 +--------------+---------------------------------------------------+----------------------------------------+

@@ -29,6 +29,23 @@ Rules for the surrounding logic
   then.
 - ``test_mode`` and ``scan_en`` are 0 in functional use. Leaving test mode
   needs a power-on reset.
+- pclk must run while ``presetn`` is asserted. The pclk half of the APB
+  bridge resets on a pclk edge, so with pclk stopped it keeps its last
+  request while the core half resets, and that request is taken again
+  when ``presetn`` ends.
+
+Power-on and clock select
+-------------------------
+
+1. Assert ``rst_n`` and ``presetn`` together for at least 200 ns, with
+   clk_hbm, clk_soc and pclk running or stopped as the system has them.
+2. Release both. Keep the source clocks as they are for the next 100 ns.
+3. clk_core comes up on clk_hbm once the hbm side has claimed it through
+   the handshake, and ``clk_core_out`` follows.
+4. To run from clk_soc (memory PLL off), write CLOCK_SELECT. CLOCK_STATUS shows
+   the switch as pending until the soc side has taken over, which needs
+   clk_soc to run. A select toward a stopped source leaves clk_core on the
+   current one.
 
 clk_core at the neighbours
 --------------------------
@@ -41,53 +58,200 @@ its own clock tree so that its registers clock at this block's mean
 arrival, within 20 ps. The constraints already take those 20 ps out of
 every clk_core port budget.
 
-The delays below are from the timed layout of run r06 (the project's
-clock-tree check, late arrivals, full mode; low mode adds 3 ps to both):
+The delays below are from the timed layout of run r09 (the project's
+clock-tree check, midway between early and late arrivals, full mode; low
+mode adds 3.7 ps at SS, 2.8 ps at TT and 2.2 ps at FF to both):
 
 +--------+------------------------------+-----------------------------+-------------------------+
 | corner | source port to               | source port to mean         | tree delay a neighbour  |
 |        | ``clk_core_out`` (ps)        | register arrival (ps)       | must add (ps)           |
 +========+==============================+=============================+=========================+
-| SS     | 144.9                        | 287.9                       | 143.1                   |
+| SS     | 146.5                        | 216.4                       | 69.9                    |
 +--------+------------------------------+-----------------------------+-------------------------+
-| TT     | 108.6                        | 208.4                       | 99.8                    |
+| TT     | 110.5                        | 165.0                       | 54.5                    |
 +--------+------------------------------+-----------------------------+-------------------------+
-| FF     | 88.7                         | 164.5                       | 75.8                    |
+| FF     | 90.8                         | 137.8                       | 47.0                    |
 +--------+------------------------------+-----------------------------+-------------------------+
 
 The neighbour's tree must track these three figures across corners within
-the 20 ps that the port budgets allow.
+the 20 ps that the port budgets allow. Its window at each corner is
+therefore the figure in the last column plus or minus 20 ps.
 
-Duty-cycle distortion
----------------------
+Duty cycle and pulse width
+--------------------------
 
 The clock mux and tree distort the duty cycle of clk_core by the
 difference of rise and fall delays along the path. The switch-over
 simulation, which runs with zero-delay cells, shows no phase under 444 ps
-at the mux output. The distortion from the timed layout is listed here
-for each corner, so that the neighbours can budget their minimum pulse
-width. It is a property of the cells (see *Bongora-RSD specification*,
-Clock mux) and no limit applies to it:
+at the mux output, and no limit applies to the distortion of the cells
+(see *Bongora-RSD specification*, Clock mux). The shortest phase in ps
+from the timed layout of r09, both edges from late arrivals and the
+source clock at exactly 50%:
 
-+--------+------------------------------+------------------------------+
-| corner | high phase minus low phase   | shortest phase at            |
-|        | at ``clk_core_out`` (ps)     | ``clk_core_out`` (ps)        |
-+========+==============================+==============================+
-| SS     | +23.5                        | 432.7                        |
-+--------+------------------------------+------------------------------+
-| TT     | +13.9                        | 437.5                        |
-+--------+------------------------------+------------------------------+
-| FF     | +8.8                         | 440.1                        |
-+--------+------------------------------+------------------------------+
++-------+--------+------------------+---------------------+-----------------+
+| mode  | corner | ``clk_core_out`` | worst register pin  | worst RAM pin   |
++=======+========+==================+=====================+=================+
+| full  | SS     | 431.7            | 428.4               | 428.1           |
++-------+--------+------------------+---------------------+-----------------+
+| full  | TT     | 436.9            | 434.4               | 434.4           |
++-------+--------+------------------+---------------------+-----------------+
+| full  | FF     | 439.8            | 437.2               | 437.7           |
++-------+--------+------------------+---------------------+-----------------+
+| low   | SS     | 653.5            | 650.2               | 649.8           |
++-------+--------+------------------+---------------------+-----------------+
+| low   | TT     | 658.4            | 655.8               | 655.8           |
++-------+--------+------------------+---------------------+-----------------+
+| low   | FF     | 661.1            | 658.5               | 659.0           |
++-------+--------+------------------+---------------------+-----------------+
 
-These are from r06 in full mode at 1.125 GHz, with both edges taken from
-late arrivals and the source clock at exactly 50%. The falling edge takes
-the longer path, so the low phase is the short one.
+The low phase is the short one, because the falling edge takes the longer
+path. Early arrivals give phases about 5 ps nearer half the period at SS.
+In shift mode the distortion is the same in picoseconds against a 10 ns
+period.
+
+The Liberty's pulse-width limits are met with at least 339.1 ps to spare
+(full mode, SS, the timer's check over all clock pins). The RAM view has
+no pulse-width limit, only a 157 ps minimum period. The table of each
+mode, corner and pin group is in the project checks' report
+(``make check-duty-cycle``).
+
+Power
+-----
+
+Sign-off's power at the workload of the bench, at TT, is given in the run
+record of r09. The RAMs take most of it, and their figures rest on the
+typical-only view of ``fakeregfile_128x64`` plus the 3 mW of each accessed
+RAM that the specification sets, so they are estimates. The standard cells
+alone, from the project's idle-power check on the workload run of r09 at
+TT:
+
++------------+----------------+--------------------------+
+| window     | cells (mW)     | RAMs, estimate (mW)      |
++============+================+==========================+
+| full load  | 18.288         | 69.971                   |
++------------+----------------+--------------------------+
+| idle       | 1.450          | 67.995                   |
++------------+----------------+--------------------------+
+
+Idle is 7.9% of full load for the standard cells, against the 15% limit.
+Standard-cell leakage is 0.100 mW of the idle figure.
+
+Scan and test mode
+------------------
+
+The block has 16 scan chains of 274 and 275 SDFH flops, 4,386 in all,
+between ``scan_in[i]`` and ``scan_out[i]``. In test mode (``test_mode``
+1) both test muxes put every scan flop on ``scan_clk``, so the chains need
+no lockup latches. ``scan_en`` 1 selects shift. Each SDFH stage shifts out
+QN, so a chain inverts its data once for each flop. The tester's budget is
+3.0 ns of the 10 ns scan_clk period on every data input and output. The
+chain order is written by the layout into ``build/flow/scan_chains.tsv``.
+The mux control flops, the synchronizer stages and the reset synchronizers
+are not in the chains. Leaving test mode needs a power-on reset, because
+the clock select register is in a chain.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the LEF abstract, Liberty timing views
-for each corner, the final netlist, SPEF for each corner and the SDC of
-each mode into ``build/handoff/``. None of these are committed. The
-figures behind them are in the run records.
+``make handoff`` builds the views from the routed database of the back end
+(``BACKEND_DIR``, default ``build/backend``) into ``HANDOFF_DIR`` (default
+``build/handoff``) and then checks them. None of these files are committed.
+
++------------------------------+------------------------------------------------+-------------------------------------------+
+| file                         | content                                        | made by                                   |
++==============================+================================================+===========================================+
+| ``bongora_rsd.gds``          | routed layout merged with the standard-cell    | finish stage (KLayout merge), copied      |
+|                              | layouts. The eleven ``fakeregfile_128x64``     |                                           |
+|                              | instances are empty cells, because the kit     |                                           |
+|                              | has no layout for the RAM.                     |                                           |
++------------------------------+------------------------------------------------+-------------------------------------------+
+| ``bongora_rsd.lef``          | abstract: 1253 signal pins on M4 and M5, VDD   | ``write_abstract_lef``, then trimmed by   |
+|                              | and VSS on M8 and M9, obstructions on M1 to M7 | ``flow/12_handoff.tcl``                   |
+|                              | with 0.072 um kept clear round each signal pin |                                           |
++------------------------------+------------------------------------------------+-------------------------------------------+
+| ``bongora_rsd.v``            | final netlist, without fill and tap cells      | finish stage ``write_verilog``, copied    |
++------------------------------+------------------------------------------------+-------------------------------------------+
+| ``bongora_rsd.spef``         | parasitics of the routed layout, one file for  | finish stage ``extract_parasitics`` and   |
+|                              | every corner (see below)                       | ``write_spef``, copied                    |
++------------------------------+------------------------------------------------+-------------------------------------------+
+| ``bongora_rsd_MODE.sdc``     | constraints of mode ``full``, ``low`` or       | ``write_sdc`` from a session at SS with   |
+|                              | ``shift``, readable without the project's      | the committed constraints                 |
+|                              | files or the sign-off helper                   |                                           |
++------------------------------+------------------------------------------------+-------------------------------------------+
+| ``bongora_rsd_MODE_CORNER``  | timing model of one mode at SS, TT or FF,      | ``write_timing_model``, one session for   |
+| ``.lib``                     | nine files in all                              | each file                                 |
++------------------------------+------------------------------------------------+-------------------------------------------+
+
+The timing models are written without driving cells on the inputs, since a
+model would count a clock port's driver into every arc. They leave out the
+path exceptions that have ``-to`` or ``-through`` (the clock-domain
+crossing bounds and the scan output bounds), so on those paths a model is
+tighter than the constraints.
+
+The port budgets in the SDC files count from one register clock pin,
+named by ``-reference_pin``, and not from a number. This is the register
+nearest the mean clk_core (or pclk, or scan_clk) arrival at SS. A number
+in its place was tried and gave 46 ps less hold at SS, because the timer
+then takes the clock latency of the generated clock and no reconvergence
+credit between that register and the one at the port. The table of the
+clk_core section above gives the mean arrival at each corner in numbers.
+The committed constraints choose that register anew at each corner, so at
+TT and FF the two differ by the arrival gap between the two registers
+(0.8 ps of setup slack at most in r06).
+
+Parasitics
+~~~~~~~~~~
+
+The ASAP7 kit gives one set of extraction rules
+(``rcx_patterns.rules``, a single process corner) and no corner-specific
+RC data. ``bongora_rsd.spef`` is therefore one file that serves SS, TT and
+FF. It is extracted by the router from those rules. Neither the rules nor
+the technology LEF give via resistance, so vias count as 0 ohm in this
+file. Sign-off extracts from the same rules with its own extractor and adds
+cut resistances, and uses that one result at all three corners. The two
+extractions differ: on the r06 netlist with the hand-off constraints, full
+mode at SS has 17.4 ps of setup slack on the hand-off SPEF and 23.2 ps on
+sign-off's, and low mode 30.4 ps against 46.7 ps. Hold differs by less
+than 0.1 ps.
+
+View check
+~~~~~~~~~~
+
+The check loads each view in the tool that reads it. The timer reads the
+hand-off netlist, SPEF and SDC with the kit's Liberty and the RAM's, and
+times each mode at each corner. It times the committed constraints on the
+same views too. Each timing model is read in a session of its own and
+its pins and arcs are listed. KLayout reads the LEF and the GDS. The check
+fails when a file is missing or unreadable, when the LEF pins differ from
+the netlist ports or the GDS labels, when a model's library, voltage and
+temperature do not match its corner or its clock tree delay does not fall
+from SS to TT to FF, or when the two constraint sets differ by more than
+1 ps.
+
+Worst slack in ps for run r06, from the view check and from sign-off:
+
++-------+--------+--------------+--------------+--------------+--------------+
+| mode  | corner | setup, views | setup,       | hold, views  | hold,        |
+|       |        |              | sign-off     |              | sign-off     |
++=======+========+==============+==============+==============+==============+
+| full  | SS     | 17.4         | 24.4         | 20.5         | 20.5         |
++-------+--------+--------------+--------------+--------------+--------------+
+| full  | TT     | 147.5        | 159.1        | 12.9         | 12.8         |
++-------+--------+--------------+--------------+--------------+--------------+
+| full  | FF     | 214.4        | 223.8        | 7.0          | 7.1          |
++-------+--------+--------------+--------------+--------------+--------------+
+| low   | SS     | 30.4         | 46.6         | 20.5         | 20.5         |
++-------+--------+--------------+--------------+--------------+--------------+
+| low   | TT     | 307.6        | 317.3        | 12.9         | 12.8         |
++-------+--------+--------------+--------------+--------------+--------------+
+| low   | FF     | 444.9        | 455.3        | 7.0          | 7.1          |
++-------+--------+--------------+--------------+--------------+--------------+
+| shift | SS     | 46.8         | 49.7         | 20.5         | 20.5         |
++-------+--------+--------------+--------------+--------------+--------------+
+| shift | TT     | 220.5        | 221.9        | 12.9         | 12.8         |
++-------+--------+--------------+--------------+--------------+--------------+
+| shift | FF     | 316.7        | 317.4        | 7.0          | 7.1          |
++-------+--------+--------------+--------------+--------------+--------------+
+
+The setup gap comes mostly from the parasitics above: with sign-off's
+SPEF in place of the hand-off file, full mode at SS reads 23.2 ps.

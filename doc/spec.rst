@@ -443,7 +443,10 @@ must clear:
   clk_core edges at low rate (5.3 ns).
 - ``presetn``: three pclk cycles for the APB registers and the pclk
   synchronizer, plus the two-stage synchronizer into clk_core (3 ns at low
-  rate), rounded up to 50 ns.
+  rate), rounded up to 50 ns. pclk must run for those three cycles, since
+  the pclk half of the bridge resets on a pclk edge. With pclk stopped it
+  keeps its last request, which the core half takes again when
+  ``presetn`` ends.
 - power-on: as ``rst_n``, which also covers the two-stage reset
   synchronizers in both source domains.
 
@@ -509,8 +512,123 @@ port. Every crossing between asynchronous clocks, and ``rst_n`` and
 ``presetn``, are bounded by ``set_max_delay -ignore_clock_latency`` at one
 clk_hbm period (888.9 ps) with hold cut, since each lands in a two-flop
 synchronizer or is held stable by the bridge until its synchronized
-toggle is seen. There are no clock groups, no multicycle paths and no
-false paths inside a clock.
+toggle is seen. There are no clock groups and no multicycle paths.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Every exception sits in the common constraint file with its reason in the
+comment above it, and each ``set_max_delay`` has a ``set_false_path
+-hold`` on the next line that reaches the same endpoints. The table gives
+the endpoints that each pair reaches in each mode, counted by
+``make check-exceptions`` on the routed layout of run r09 at SS, each
+exception alone. Synthesis reads the same crossings as bounds from clock to
+clock, which rebuild the netlist of the frozen RTL.
+
+.. list-table:: Path exceptions, r09
+   :header-rows: 1
+   :widths: 28 10 8 8 8 38
+
+   * - crossing
+     - modes
+     - full
+     - low
+     - shift
+     - endpoints and reason
+   * - APB clock and clk_soc to the hbm side of the clock mux
+     - all
+     - 4
+     - 4
+     - 4
+     - D of ``u_clock_mux.u_hbm_side.u_sync.stage1[3:0]``, the first stage
+       of its two-flop synchronizer
+   * - APB clock and clk_hbm to the soc side
+     - all
+     - 4
+     - 4
+     - 4
+     - D of ``u_clock_mux.u_soc_side.u_sync.stage1[3:0]``, as above
+   * - clk_hbm and clk_soc to the APB clock
+     - all
+     - 2
+     - 2
+     - 2
+     - D of ``u_apb.u_on_sync.stage1[1:0]``, the synchronizer of the clock
+       status
+   * - bridge request and held registers to clk_core
+     - full, low
+     - 1,073
+     - 1,073
+     - 
+     - ``u_apb_bridge.u_request_sync.stage1`` and 1,071 D pins of the
+       counters and log (576 ``log_codeword``, 288 ``pin_count``, 128
+       ``class_count``, 32 ``access_read_data``, 32 ``drop_count``, 12
+       ``log_tag`` and three flags). The held address, write flag and
+       write data decode into the read data and into the clear of every
+       counter, each qualified by ``access_valid``, which rises only after
+       the toggle has passed the synchronizer. One SI pin, where a chain
+       passes from a bridge register to a release register.
+   * - bridge acknowledge and response registers to pclk
+     - full, low
+     - 35
+     - 35
+     - 
+     - ``u_apb.apb_prdata[31:0]``, ``apb_pslverr``,
+       ``u_apb_bridge.u_acknowledge_sync.stage1`` and one SI pin. The
+       response is read only once the acknowledge has passed its
+       synchronizer.
+   * - ``scan_in`` ports
+     - full, low
+     - 16
+     - 16
+     - 
+     - SI of the first flop of each chain. ``scan_en`` is 0 by case
+       analysis and by the bench's assertion, so SI is not selected.
+   * - ``scan_out`` ports
+     - full, low
+     - 16
+     - 16
+     - 
+     - the 16 ports, as above
+   * - scan links from pclk to clk_core registers
+     - full, low
+     - 2
+     - 2
+     - 
+     - SI of ``u_release`` and ``u_slow_dispatch`` registers where a chain
+       passes from one clock group to the next
+   * - scan links from clk_core to pclk registers
+     - full, low
+     - 2
+     - 2
+     - 
+     - SI of two ``u_apb_bridge`` registers, as above
+   * - ``rst_n`` and ``presetn``
+     - all
+     - 12
+     - 12
+     - 12
+     - RESETN of the five reset synchronizers and the first stage of
+       ``u_apb_reset_in_core`` and ``u_core_reset_in_pclk``. Both resets
+       are asynchronous.
+
+The path exceptions reach 2,332 endpoints in full, 2,332 in low and 44 in
+shift, 4,708 of 30,924 timed endpoints, counting an endpoint under two
+exceptions twice. Two SI pins lie under both a bridge bound and a scan-link
+bound, with the same 888.9 ps. In r06 the same count was 4,956. The clock
+mux and status bounds then named whole clocks, which added the RESETN pins
+of ``u_hbm_reset`` and ``u_soc_reset`` (already under the reset bound),
+and the bridge bounds named whole clocks too, which put 58 SI pins of scan
+links under them. Those links were stitched by location across clock
+groups, and the chains now keep to one group at a time.
+
+Case analysis holds ``test_mode`` and ``scan_en`` at 0 in ``full`` and
+``low`` (16 test-mux inputs and the SE pins of 4,390 scan flops and 4
+root clock gates) and at 1 in ``shift`` (the functional clocks at 4,415
+register clock pins, and the same SE pins). In ``full`` and ``low`` a
+third line closes the idle source's branch of the mux at one pin. The
+switch-over handshake keeps the two branches from passing a pulse at once,
+and the switchover run tests it.
 
 Floorplan
 ---------

@@ -209,7 +209,8 @@ Runs
        with a log clear and read-back in the first cycle after; counters
        kept through ``presetn``; both together at eight steps; reads in
        flight across ``rst_n``; a late read before and after the first
-       credit
+       credit; ``presetn`` alone with the bridge's request toggle at 1 and
+       a held clear, and ``rst_n`` alone with the acknowledge toggle at 1
      - specification: Resets; interface: Resets at the ports; DR3, DR4,
        SR1, SR4; ``messages_late_return``,
        ``messages_late_return_accepted``, ``messages_late_return_released``,
@@ -341,6 +342,167 @@ that showed one stays in the bench unchanged.
      - clock phases are whole picoseconds (444 and 445 ps for 0.8889 ns)
        and every time reading truncates explicitly
 
+Mutants
+-------
+
+Sign-off draws mutants from the RTL and runs every bench run against each.
+A mutant is caught when a run fails or hangs. The table gives the sign-off
+mutant check with its default draw, on the RTL of r06 and the bench with
+the two reset cases below (a sign-off run of the mutants alone; the whole
+run of r09 repeats it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - counted
+     - caught
+     - survived
+     - bar
+   * - all modules
+     - 30
+     - 29
+     - 1 (number 14)
+     - 26
+   * - control logic
+     - 20
+     - 19
+     - 1 (number 91)
+     - 14
+
+One more mutant in each draw was replaced because a proof showed that it
+changes no output. The two survivors are the same as in r06, and neither
+can be seen at the ports while the rules of *Bongora-RSD specification*,
+Resets, hold. The reasons follow.
+
+Reset cases of the bridge
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two cases at the end of the ``resets`` run put the bridge's toggles at 1
+before a reset. Both start with ``presetn`` alone, which returns both
+halves of the bridge to 0, and then make exactly one core-domain access, so
+the toggles are at 1 when the reset comes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - sequence
+     - expected
+   * - ``presetn`` with the request toggle at 1
+     - A CONTROL write that clears the class counters, the pin counters and
+       the log is the only access. 40 codewords are released. Of 80 more,
+       ten are released before ``presetn`` is asserted for 50 ns, and the
+       rest during and after it. CLEAN_COUNT is the first access after the
+       drain, and every register is read after it.
+     - Every release before, during and after ``presetn`` is counted, so
+       the clear held in the bridge is never taken again.
+   * - ``rst_n`` with the acknowledge toggle at 1
+     - A read of CLEAN_COUNT, which holds a nonzero count, is the only
+       access before ``rst_n`` is asserted alone for 200 ns. CLEAN_COUNT is
+       then read until it ends without ``apb_pslverr``. 40 codewords are
+       released, and every register is read.
+     - CLEAN_COUNT reads 0 after the reset, not the count of the response
+       before it, and then the new count.
+
+Each case was seen to fail on a copy of the RTL with a fault added by hand,
+built as sign-off builds the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault in the copy
+     - first failure of the new case
+   * - mutant 91, and ``held_write`` kept through the reset of the pclk
+       half, so the held clear is repeated
+     - ``first read after presetn with the request toggle at 1:
+       CLEAN_COUNT (110) reads 00000028, expected 0000004f``
+   * - class counters with no reset
+     - ``first read after rst_n with the acknowledge toggle at 1:
+       CLEAN_COUNT 0000004f, expected 0``
+
+The first fault is a double fault because mutant 91 alone passes the whole
+``resets`` run, in both simulators. Neither case
+kills mutant 91. The existing case that keeps counts through ``presetn``
+after one or two clears fails on the double fault as well.
+
+``presetn`` that does not reach the core half (mutant 91)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant holds the first stage of ``u_apb_reset_in_core`` at 1. The core
+half of the bridge then never sees ``presetn``, and it leaves ``rst_n``
+one clk_core cycle earlier than designed.
+
+Under ``presetn`` alone, the pclk half returns its request toggle to 0 and
+clears ``held_write`` at the first pclk edge. Two clk_core edges later the
+core half sees the toggle fall and takes the held access once more. That
+access is always a read, because ``held_write`` is already 0, and no
+register changes when it is read (*Bongora-RSD interface*, Registers). The
+read also returns the acknowledge toggle to 0, so both halves agree again
+within a few nanoseconds, long before the 50 ns of ``presetn`` end. A write
+that the core has not taken when ``presetn`` falls always lands in the
+mutant, which the interface allows for a write already carried to the core.
+After ``rst_n``, the core half leaves reset one cycle early, but the pclk
+half stays in reset for two to three pclk cycles longer, so no request can
+reach the core half in that cycle.
+
+A probe printed every access at the core half during the ``resets`` run, on
+the RTL and on a copy with the mutant. The only differences were 33 single
+reads of the held address, each 2 to 12 ns after ``presetn`` fell alone,
+and there was none around ``rst_n``.
+
+Write clock of a codeword RAM inverted (mutant 14)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant writes codeword RAM 3 at the falling edge in the middle of S1,
+the cycle in which ``s0_valid`` is high, instead of at the rising edge that
+ends S1. Address and data are the same, because the S0 registers change
+only on rising edges, so the write simply lands half a cycle early. Only a
+read of the same entry at that rising edge can tell the two apart, and it
+would return the new codeword where the RTL returns the old one.
+
+No such read exists. Release is the only reader of the codeword RAMs (the
+log takes its codeword from the same read), and it reads the head entry
+only once the head's class is known. The earliest read of an entry
+therefore ends S5, four cycles after its write. The entry being written can
+equal the head entry only if an entry is refilled in the cycle in which its
+previous codeword is released, which needs 128 entries occupied and a 129th
+codeword being written. The credits rule that out. The sum of the credits
+owed, the registered ``sch_credit``, the credits held at the ingress, the
+occupancy and ``s0_valid`` is 128 after reset, and every update moves one
+unit between two of its terms. Because the ingress accepts a read only
+against a credit that it holds, occupancy is at most 127 whenever
+``s0_valid`` is high. The entry being written (head plus occupancy)
+therefore differs from the head entry, and release needs a nonzero
+occupancy as well. The argument holds for all nine codeword RAMs, which
+share their write and read controls. A probe checked the sum and the entry
+inequality in each of the 161,799 clk_core cycles out of reset in the eight
+bench runs of r06, in the four-state simulator, with no exception, and the
+RAM model's own check against a read and a write of one entry in one cycle
+never fired.
+
+Weaknesses left
+~~~~~~~~~~~~~~~
+
+* Mutants 91 and 14 survive. Neither can be reached at the ports while the
+  reset rules hold, as shown above, so no further case is planned for them.
+* If pclk stops while ``presetn`` is asserted, the pclk half of the bridge
+  keeps its toggle and held access, because its reset is synchronous,
+  while the core half is reset through its synchronizer. When ``presetn``
+  ends, the core half takes the held access again, and a held CONTROL
+  write clears its counters a second time. A probe with pclk stopped from
+  20 ns before ``presetn`` to 20 ns after it, the last access a clear of
+  the class counters, read CLEAN_COUNT 0 where 25 (0x19) releases had been
+  counted. The same probe passes on mutant 91, so this is the only
+  stimulus found that tells the mutant from the RTL, and there the RTL is
+  the one that fails. The specification derives the length of ``presetn``
+  from three pclk cycles but did not state that pclk must run during it.
+  The integration notes now require it, and the case is not in the bench.
+* A double fault of mutant 91 and a ``held_write`` kept through the reset
+  is caught only because the bench tracks every count, and a read has no
+  side effect in this register map. A register that changes when read
+  would make mutant 91 visible on its own.
+
 Not checked
 -----------
 
@@ -370,11 +532,7 @@ Not checked
   ``resets`` and ``switchover`` in the four-state simulator. The RTL runs
   otherwise start from zero in Verilator and from unknown values in the
   four-state simulator. Sign-off's netlist runs add random starts.
-* A write of the codeword RAMs half a cycle late is not visible at the
-  ports, since no entry is read in the cycle in which it is written.
-* ``presetn`` that fails to reach the core half of the bridge. With this
-  bridge the first access after the reset still completes correctly, and a
-  write in flight may or may not land, as the interface allows.
+* The two mutants that survive, for the reasons in Mutants below.
 
 Assumptions
 -----------
