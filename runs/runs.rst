@@ -24,6 +24,16 @@ the RAMs (3,090 um2).
 | r06 | full RTL, 4 engines     | GDS, whole        | +24.4     | 0       | +7.1      | 0        | 0         | 6,616     |
 |     |                         | sign-off, PASS    | (full)    |         | (FF)      |          |           |           |
 +-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
+| r07 | hold repair policy      | GDS               | +18.0     | 0       | +5.2      | 0        | n/a       | 6,590     |
+|     |                         |                   | (flow)    |         | (flow)    |          |           |           |
++-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
+| r08 | chains by clock group   | GDS               | +19.8     | 0       | +5.2      | 0        | n/a       | 6,590     |
+|     |                         |                   | (flow)    |         | (flow)    |          |           |           |
++-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
+| r09 | read-input delay cells  | GDS, whole        | +47.7     | 0       | +3.8      | 0        | 0         | 6,502     |
+|     |                         | sign-off, FAIL    |           |         | (FF)      |          |           |           |
+|     |                         | (slew, 4 bounds)  |           |         |           |          |           |           |
++-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
 
 r01 and r04 figures are the tools' estimates before routing. r05's and
 r06's come from the sign-off run's own extraction. ``runs/signoff.csv``

@@ -10,48 +10,53 @@ about 50,000 standard cells and eleven 128x64 register-file macros, closed
 in three modes (full rate on clk_hbm, low rate on clk_soc, scan shift) on
 one layout.
 
-![Routed layout, run r06](doc/figures/layout.png)
+![Floorplan, run r06](doc/figures/floorplan.png)
 
-The picture is the routed layout of run r06 (167.8 by 114.5 um, RAM row
-along the north edge under the routing); its congestion map is
-`doc/figures/congestion.png`. Both are written by `scripts/doc_pictures.tcl`
-(`make pictures`).
+The floorplan picture (RAM row with each RAM's pin edge, cells coloured by
+unit, clock mux and root gates marked) is drawn by
+`scripts/floorplan_picture.py` (`make floorplan-picture`) from the routed
+layout of r06; the placement of r09 differs only in detail and was not
+redrawn, because the script stopped on a label it could not place. The
+routed layout and congestion pictures of r06 are `doc/figures/layout.png`
+and `doc/figures/congestion.png` (`make pictures`).
 
 ## Status
 
-The design passes sign-off. `make signoff`, run from a clean checkout of
-commit cc942dc, rebuilt every stage from the RTL to GDS, passed every project
-check and ended **SIGNOFF PASS** (29 checks passed, the run record among
-them; frozen, antenna, rebuilt, levels and faults not applicable). Its
-netlist and routed DEF were byte for byte those of run r06.
+**The block is not signed off at its latest run.** `make signoff` from a
+clean checkout of commit 85e29bd (run r09) rebuilt every stage and passed
+every project check, but the sign-off run ended **SIGNOFF FAIL**: 25 checks
+passed, and two failed, which are open in `signoff/pending`:
+
+- electrical: 12 pins at the clk_hbm input of the core test mux see 409 ps
+  of slew at SS against 320 ps, in every mode;
+- exceptions: the four scan-link bounds between pclk and clk_core match no
+  path in sign-off's count.
+
+The last run that signed off is r06 (commit cc942dc, SIGNOFF PASS). Release
+1.0 is not declared. `make handoff` built every view from r09, and its
+check failed on a 1.4 ps difference at FF between the stand-alone and the
+committed SDC.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, full rate | 888.9 ps at SS, 5% OCV, 27 ps uncertainty | setup +24.4 ps (SS), hold +7.1 ps (FF) | r06 sign-off |
-| clock, low rate | 1333.4 ps, 40 ps uncertainty | setup +46.6 ps (SS), hold +7.1 ps (FF) | r06 sign-off |
-| scan shift | 10 ns, 300 ps uncertainty | setup +49.7 ps (SS), hold +7.1 ps (FF) | r06 sign-off |
+| clock, full rate | 888.9 ps at SS, 5% OCV, 27 ps uncertainty | setup +47.7 ps (worst over modes, SS), hold +3.8 ps (FF) | r09 sign-off |
+| clock, low and shift | 1333.4 ps and 10 ns | met, within the worst above | r09 sign-off |
 | fast-path throughput | at least 71.9 GB/s | 71.99 GB/s | bench, workload |
 | fast-path latency | at most 7 cycles | 7 | bench, workload |
 | clk_core phase at switch-over | at least 444 ps | 444 ps | bench, switchover |
-| clk_core skew | at most 80 ps | 28.0 ps (full and low) | r06 project check |
-| clk_core insertion, mux included | at most 350 ps at SS | 325.7 ps (full), 329.9 ps (low) | r06 project check |
-| idle standard-cell power | at most 15% of full load | 7.5% (1.39 against 18.45 mW) | r06 project check |
-| SLVT cells | at most 35% | 5.3% | r06 project check |
-| utilization | 53% | 53.3% | r06 sign-off |
-| outline | 3:2, long side west to east | 167.8 by 114.5 um die | r04 |
-| static IR drop | at most 3% per rail | 1.75% (12.2 mV) | r06 sign-off |
-| signal routing | M1 to M7 | M2 to M7 | r06 sign-off |
-| DRC, LVS | clean | 0 violations, LVS passed | r06 sign-off |
-| cells | about 50,000 | 50,696 placed | r06 sign-off |
+| clk_core skew | at most 80 ps | 27.6 ps | r09 project check |
+| clk_core insertion, mux included | at most 350 ps at SS | 241.0 ps (full), 245.3 ps (low) | r09 project check |
+| idle standard-cell power | at most 15% of full load | 7.9% (1.45 against 18.29 mW) | r09 project check |
+| SLVT cells | at most 35% | 11.3% | r09 project check |
+| outline | die area at most 19,210 um2 | 19,207 um2 (167.778 by 114.480 um) | r09 sign-off |
+| hold buffers | (no limit) | 360, against 2,279 in r06 | r09 flow reports |
+| slew | Liberty and SDC limits | 409 ps at 12 pins at SS, over 320 ps | r09 sign-off, open |
+| cells | about 50,000 planned | 48,946 placed | r09 |
 
-The figures come from run r06, rebuilt unchanged by `make signoff` at commit cc942dc. Every run is in `runs/runs.rst`,
-with a record of each that decided something. The duty-cycle distortion
-of clk_core at the port (the shortest phase is 432.7 ps at SS with cell
-delays) is reported for integration in `doc/integration.rst`; the 444 ps
-limit binds the switch-over simulation, which the bench meets. Two items
-of `signoff/pending` note where the locked limits misstate the
-specification (the planned cell count and the budget of
-`sch_reread_ready`). The RTL is frozen at commit 009ab70.
+The figures come from run r09 at commit 85e29bd; its record is
+`runs/r09_read_input_ports.rst`, and every run is in `runs/runs.rst`.
+`runs/signoff.csv` still holds the figures of r06, because the r09 run
+failed before its record. The RTL is frozen at commit 009ab70.
 
 ## Using the repository
 
@@ -73,7 +78,8 @@ floorplan check, and takes about ten minutes. Other targets:
 | `make synth`, `make equiv` | synthesis, and its proof against the RTL |
 | `make flow` | floorplan through detailed placement |
 | `make backend` | clock tree through GDS and the ECO stage |
-| `make -k checks` | the project checks of clock tree, duty cycle, SLVT, idle power and scan |
+| `make -k checks` | the project checks of clock tree, duty cycle and pulse width, SLVT, idle power, scan and exceptions |
+| `make handoff` | hand-off views from the routed layout, then their check |
 | `make signoff` | every stage from a clean checkout, then the sign-off run and the checks |
 
 Build results go to `build/`, which may be a link to a cache folder.
