@@ -191,18 +191,6 @@ if {$mode ne "shift" && $chains_stitched} {
   set_false_path -hold -from $scan_inputs
   set_max_delay $crossing_bound -ignore_clock_latency -to $scan_outputs
   set_false_path -hold -to $scan_outputs
-  set scan_data_pins [get_pins -hierarchical */SI]
-
-  # A chain passes from one clock group to the next within its strip, so a
-  # link can join a pclk register to a clk_core register or back. scan_en
-  # is held low here and those links carry nothing, so they are bounded
-  # like a crossing.
-  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -through $scan_data_pins \
-    -to [get_clocks clk_core]
-  set_false_path -hold -from [get_clocks pclk] -through $scan_data_pins -to [get_clocks clk_core]
-  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -through $scan_data_pins \
-    -to [get_clocks pclk]
-  set_false_path -hold -from [get_clocks clk_core] -through $scan_data_pins -to [get_clocks pclk]
 }
 
 # rst_n and presetn are asynchronous and reach only reset synchronizers and

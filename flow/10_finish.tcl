@@ -57,7 +57,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $backend_dir/$finish_stage.spef
 read_spef $backend_dir/$finish_stage.spef
 scene_slacks $finish_stage
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+with_test_inputs_free {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 foreach mode {full low} {
   set_mode $mode
   report_clock_latency -clocks clk_core

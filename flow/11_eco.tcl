@@ -21,7 +21,7 @@ proc remaining_faults {} {
       }
     }
   }
-  tee -quiet -variable limits "report_check_types -max_slew -max_capacitance -max_fanout -violators"
+  with_test_inputs_free {tee -quiet -variable limits "report_check_types -max_slew -max_capacitance -max_fanout -violators"}
   if {[string trim $limits] ne ""} {
     puts $limits
     lappend faults "slew, capacitance or fanout"
@@ -58,7 +58,7 @@ proc net_shapes {} {
 remove_fillers
 set before [net_shapes]
 global_route -start_incremental
-repair_design
+with_test_inputs_free repair_design
 repair_timing -setup_margin 0 -hold_margin $hold_margin {*}$hold_repair_args
 detailed_placement
 set rerouted 0

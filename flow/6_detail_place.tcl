@@ -7,7 +7,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # slew, load and fanout, scan_en and the new chain nets among them
 estimate_parasitics -placement
-repair_design
+with_test_inputs_free repair_design
 
 detailed_placement
 improve_placement

@@ -424,7 +424,7 @@ foreach mode {full low} {
 # setup and hold in every mode, at both corners together
 set before_repair [instance_names]
 repair_timing -setup_margin 0 -hold_margin $hold_margin {*}$hold_repair_args
-repair_design
+with_test_inputs_free repair_design
 detailed_placement
 check_placement -verbose
 

@@ -45,7 +45,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 set before_repair [instance_names]
 repair_timing -setup_margin 0 -hold_margin $hold_margin {*}$hold_repair_args
-repair_design
+with_test_inputs_free repair_design
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
@@ -59,7 +59,7 @@ foreach mode $modes {
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
     -scenes [list ${mode}_slow ${mode}_fast] > $backend_dir/reports/8_global_route.$mode.hold.rpt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+with_test_inputs_free {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 report_design_area
 
 write_db $backend_dir/8_global_route.odb
