@@ -15,6 +15,9 @@ proc read_mode_constraints {mode} {
     error "$sdc does not read cleanly"
   }
   set_propagated_clock [all_clocks]
+  # The flow's bounds on scan links between clock groups (flow settings),
+  # so that the written constraints carry them to the integration's timer.
+  bound_scan_links $mode
 }
 
 # obstruction rectangle less a keep-out box, as up to four rectangles
@@ -142,17 +145,24 @@ switch $view {
 
   sdc {
     # The port budgets count from the register nearest the mean clock
-    # arrival, which the sign-off helper finds in this slow-corner session
-    # and write_sdc names as a reference pin, so the written file needs no
+    # arrival, which the sign-off helper finds in this session and
+    # write_sdc names as a reference pin, so the written file needs no
     # helper. A number in its place would lose the timer's reconvergence
     # credit between that register and the one at the port, which was 46 ps
-    # of hold at SS in a trial.
+    # of hold at SS in a trial. The register nearest the mean differs from
+    # corner to corner, as it does in sign-off, which times one corner at a
+    # time: a file written at SS and timed at FF read setup 1.4 ps apart
+    # from the committed constraints (run r09). So each corner has its own
+    # file, written in a session of its own with that corner's libraries.
     set mode $::env(HANDOFF_MODE)
-    read_slow_libs
+    set corner $::env(HANDOFF_CORNER)
+    foreach lib $slow_libs {
+      read_liberty [string map [list _SS_ _${corner}_] $lib]
+    }
     read_spef $backend_dir/11_eco.spef
     set ::clock_tree_built 1
     read_mode_constraints $mode
-    write_sdc -digits 4 $handoff_dir/bongora_rsd_$mode.sdc
+    write_sdc -digits 4 $handoff_dir/bongora_rsd_${mode}_$corner.sdc
   }
 
   liberty {

@@ -129,9 +129,9 @@ handoff: $(HANDOFF_BACKEND)
 	mkdir -p $(HANDOFF_DIR)/logs
 	$(call HANDOFF_SESSION,abstract,HANDOFF_VIEW=abstract)
 	@set -e; for mode in $(HANDOFF_MODES); do \
-	  echo "handoff: $$mode constraints"; \
-	  $(call HANDOFF_SESSION,sdc_$$mode,HANDOFF_VIEW=sdc HANDOFF_MODE=$$mode); \
 	  for corner in $(HANDOFF_CORNERS); do \
+	    echo "handoff: $$mode $$corner constraints"; \
+	    $(call HANDOFF_SESSION,sdc_$${mode}_$$corner,HANDOFF_VIEW=sdc HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner); \
 	    echo "handoff: $$mode $$corner timing view"; \
 	    $(call HANDOFF_SESSION,liberty_$${mode}_$$corner,HANDOFF_VIEW=liberty HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner); \
 	  done; \

@@ -40,7 +40,7 @@ def fail(message):
 
 def view_files():
     names = [DESIGN + suffix for suffix in (".gds", ".lef", ".v", ".spef")]
-    names += ["%s_%s.sdc" % (DESIGN, mode) for mode in MODES]
+    names += ["%s_%s_%s.sdc" % (DESIGN, mode, corner) for mode in MODES for corner in CORNERS]
     names += ["%s_%s_%s.lib" % (DESIGN, mode, corner) for mode in MODES for corner in CORNERS]
     return names
 
@@ -94,7 +94,7 @@ def check_timing(args):
     ports = None
     for mode in MODES:
         for corner in CORNERS:
-            for source, sdc in (("handoff", os.path.join(args.views, "%s_%s.sdc" % (DESIGN, mode))),
+            for source, sdc in (("handoff", os.path.join(args.views, "%s_%s_%s.sdc" % (DESIGN, mode, corner))),
                                 ("committed", os.path.join(ROOT, "constraints", "%s_%s.sdc" % (DESIGN, mode)))):
                 name = "timing_%s_%s_%s" % (source, mode, corner)
                 result = os.path.join(args.out, name + ".result")

@@ -262,8 +262,8 @@ def place_labels(canvas, marks, area, obstacles, radii):
         found = None
         for radius_px in radii:
             radius = canvas.px(radius_px)
-            for step in range(16):
-                angle = 2 * math.pi * step / 16
+            for step in range(32):
+                angle = 2 * math.pi * step / 32
                 centre = db.DPoint(point.x + 1.5 * radius * math.cos(angle), point.y + radius * math.sin(angle))
                 box = db.DBox(centre.x - width / 2, centre.y - height / 2, centre.x + width / 2, centre.y + height / 2)
                 if area.contains(box.p1) and area.contains(box.p2) and not any(box.overlaps(other) for other in taken):
@@ -272,13 +272,30 @@ def place_labels(canvas, marks, area, obstacles, radii):
             if found:
                 break
         if found is None:
+            # no room on the rings: the free place nearest the mark
+            step = canvas.px(4)
+            best = None
+            y = area.bottom + height / 2
+            while y + height / 2 <= area.top:
+                x = area.left + width / 2
+                while x + width / 2 <= area.right:
+                    box = db.DBox(x - width / 2, y - height / 2, x + width / 2, y + height / 2)
+                    if not any(box.overlaps(other) for other in taken):
+                        distance = box.center().distance(point)
+                        if best is None or distance < best[0]:
+                            best = (distance, box)
+                    x += step
+                y += step
+            if best is not None:
+                found = best[1]
+        if found is None:
             raise PictureError(f"no room for the label {label}")
         taken.append(found.enlarged(canvas.px(2), canvas.px(2)))
         placed.append((point, label, found))
     return placed
 
 
-def draw_labels(canvas, marks, area, obstacles, radii=(14, 22, 32, 44, 58, 74, 92, 112)):
+def draw_labels(canvas, marks, area, obstacles, radii=(14, 22, 32, 44, 58, 74, 92, 112, 136, 164, 196, 232)):
     for point, label, box in place_labels(canvas, marks, area, obstacles, radii):
         near = db.DPoint(min(max(point.x, box.left), box.right), min(max(point.y, box.bottom), box.top))
         canvas.add("leader", db.DPath([point, near], 0))
