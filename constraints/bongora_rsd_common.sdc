@@ -191,6 +191,23 @@ if {$mode ne "shift" && $chains_stitched} {
   set_false_path -hold -from $scan_inputs
   set_max_delay $crossing_bound -ignore_clock_latency -to $scan_outputs
   set_false_path -hold -to $scan_outputs
+
+  # A chain passes from one clock group to the next within its strip, so a
+  # link can join a pclk register to a clk_core register or back. scan_en
+  # is held low here and those links carry nothing, so they are bounded
+  # like a crossing. Each bound ends at the SI pins of the other clock's
+  # registers, and so covers the links between the two clocks and nothing
+  # inside one clock.
+  foreach {launch capture} {pclk clk_core clk_core pclk} {
+    set capture_scan_data {}
+    foreach pin [get_pins -of_objects [all_registers -clock $capture -cells]] {
+      if {[get_property $pin lib_pin_name] eq "SI"} {
+        lappend capture_scan_data $pin
+      }
+    }
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks $launch] -to $capture_scan_data
+    set_false_path -hold -from [get_clocks $launch] -to $capture_scan_data
+  }
 }
 
 # rst_n and presetn are asynchronous and reach only reset synchronizers and

@@ -15,9 +15,6 @@ proc read_mode_constraints {mode} {
     error "$sdc does not read cleanly"
   }
   set_propagated_clock [all_clocks]
-  # The flow's bounds on scan links between clock groups (flow settings),
-  # so that the written constraints carry them to the integration's timer.
-  bound_scan_links $mode
 }
 
 # obstruction rectangle less a keep-out box, as up to four rectangles

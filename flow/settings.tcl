@@ -129,34 +129,9 @@ proc read_timing {} {
   if {[regexp -nocase {warning|error} $messages]} {
     error "$::env(FLOW_SDC) does not read cleanly"
   }
-  bound_scan_links full
   source $platform_dir/setRC.tcl
 }
 
-# A chain passes from one clock group to the next within its strip, so a
-# link can join a pclk register to a clk_core register or back. While
-# scan_en is held low, sign-off does not time SI at all: bounds on these
-# links in the constraints matched no path in its exception check (run
-# r09). This timer does, through the scan flop's hold arc that names no
-# condition, and without a bound it repairs such a link as a clk_core path
-# (151 ps of hold at the tree stage of a trial). So the flow alone bounds
-# them like a crossing, by the constraints' crossing bound, in the modes
-# that hold scan_en low.
-proc bound_scan_links {mode} {
-  if {$mode eq "shift"} {
-    return
-  }
-  set scan_data_pins [get_pins -quiet -hierarchical */SI]
-  if {![llength $scan_data_pins] || ![llength [get_cells -quiet -of_objects [get_nets -quiet scan_in*]]]} {
-    return
-  }
-  set crossing_bound 888.9
-  foreach {from to} {pclk clk_core clk_core pclk} {
-    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks $from] -through $scan_data_pins \
-      -to [get_clocks $to]
-    set_false_path -hold -from [get_clocks $from] -through $scan_data_pins -to [get_clocks $to]
-  }
-}
 
 proc check_unconstrained {} {
   tee -quiet -variable messages "check_setup -unconstrained_endpoints -verbose"
@@ -310,7 +285,6 @@ proc read_mode_timing {mode} {
     error "$sdc does not read cleanly"
   }
   set_mode $mode
-  bound_scan_links $mode
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }

@@ -47,8 +47,6 @@ if {[catch {
       }
       if {$committed} {
         set_propagated_clock [all_clocks]
-        # as the flow times the layout: see bound_scan_links in its settings
-        bound_scan_links $mode
       }
 
       set stream [open [environment CHECK_RESULT] w]
