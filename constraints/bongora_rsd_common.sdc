@@ -198,16 +198,19 @@ if {$mode ne "shift" && $chains_stitched} {
   # like a crossing. Each bound ends at the SI pins of the other clock's
   # registers, and so covers the links between the two clocks and nothing
   # inside one clock.
-  foreach {launch capture} {pclk clk_core clk_core pclk} {
-    set capture_scan_data {}
-    foreach pin [get_pins -of_objects [all_registers -clock $capture -cells]] {
+  set scan_data(clk_core) {}
+  set scan_data(pclk) {}
+  foreach clock {clk_core pclk} {
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -cells]] {
       if {[get_property $pin lib_pin_name] eq "SI"} {
-        lappend capture_scan_data $pin
+        lappend scan_data($clock) $pin
       }
     }
-    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks $launch] -to $capture_scan_data
-    set_false_path -hold -from [get_clocks $launch] -to $capture_scan_data
   }
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to $scan_data(clk_core)
+  set_false_path -hold -from [get_clocks pclk] -to $scan_data(clk_core)
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to $scan_data(pclk)
+  set_false_path -hold -from [get_clocks clk_core] -to $scan_data(pclk)
 }
 
 # rst_n and presetn are asynchronous and reach only reset synchronizers and

@@ -279,3 +279,10 @@ layout of run r05.
 | scan shift   | the placed netlist with the SI pin of chain 5,    | FAIL, chain 5, 64 of 64 bits wrong     |
 |              | position 100, disconnected                        |                                        |
 +--------------+---------------------------------------------------+----------------------------------------+
+| hand-off     | the views of r10 with the ``rd_valid`` pin taken  | FAIL, 7 faults: the LEF lacks          |
+| views        | out of the LEF and the full-mode SS model copied  | ``rd_valid`` and differs from the GDS  |
+|              | over the FF one                                   | labels; the FF model holds library     |
+|              |                                                   | ``bongora_rsd_full_SS`` at 0.63 V and  |
+|              |                                                   | 100 C, and its clock tree delay does   |
+|              |                                                   | not fall from TT to FF                 |
++--------------+---------------------------------------------------+----------------------------------------+

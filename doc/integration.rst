@@ -174,9 +174,10 @@ Hand-off views
 | ``bongora_rsd.spef``         | parasitics of the routed layout, one file for  | finish stage ``extract_parasitics`` and   |
 |                              | every corner (see below)                       | ``write_spef``, copied                    |
 +------------------------------+------------------------------------------------+-------------------------------------------+
-| ``bongora_rsd_MODE.sdc``     | constraints of mode ``full``, ``low`` or       | ``write_sdc`` from a session at SS with   |
-|                              | ``shift``, readable without the project's      | the committed constraints                 |
-|                              | files or the sign-off helper                   |                                           |
+| ``bongora_rsd_MODE_CORNER``  | constraints of mode ``full``, ``low`` or       | ``write_sdc``, one session for each file  |
+| ``.sdc``                     | ``shift`` at SS, TT or FF, readable without    | with that corner's libraries and the      |
+|                              | the project's files or the sign-off helper,    | committed constraints                     |
+|                              | nine files in all                              |                                           |
 +------------------------------+------------------------------------------------+-------------------------------------------+
 | ``bongora_rsd_MODE_CORNER``  | timing model of one mode at SS, TT or FF,      | ``write_timing_model``, one session for   |
 | ``.lib``                     | nine files in all                              | each file                                 |
@@ -190,14 +191,14 @@ tighter than the constraints.
 
 The port budgets in the SDC files count from one register clock pin,
 named by ``-reference_pin``, and not from a number. This is the register
-nearest the mean clk_core (or pclk, or scan_clk) arrival at SS. A number
-in its place was tried and gave 46 ps less hold at SS, because the timer
-then takes the clock latency of the generated clock and no reconvergence
-credit between that register and the one at the port. The table of the
-clk_core section above gives the mean arrival at each corner in numbers.
-The committed constraints choose that register anew at each corner, so at
-TT and FF the two differ by the arrival gap between the two registers
-(0.8 ps of setup slack at most in r06).
+nearest the mean clk_core (or pclk, or scan_clk) arrival at the file's
+corner. A number in its place was tried and gave 46 ps less hold at SS,
+because the timer then takes the clock latency of the generated clock and
+no reconvergence credit between that register and the one at the port.
+The table of the clk_core section above gives the mean arrival at each
+corner in numbers. Sign-off chooses that register anew at each corner,
+and a single file written at SS read setup 1.4 ps away from the committed
+constraints at FF (run r09), so each corner has its own file.
 
 Parasitics
 ~~~~~~~~~~
