@@ -34,11 +34,19 @@ the RAMs (3,090 um2).
 |     |                         | sign-off, FAIL    |           |         | (FF)      |          |           |           |
 |     |                         | (slew, 4 bounds)  |           |         |           |          |           |           |
 +-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
+| r10 | test-input nets         | GDS, whole        | -219.5    | n/a     | -7.0      | 0        | 0         | 6,501     |
+|     | repaired, scan-link     | sign-off, FAIL    | (low, a   |         | (low FF)  |          |           |           |
+|     | bounds left out         | (slack)           | scan link)|         |           |          |           |           |
++-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
+| r11 | scan-link bounds to SI  | GDS, whole        | +48.1     | 0       | +3.7      | 0        | 0         | 6,501     |
+|     | pins; release 1.0       | sign-off, PASS    | (full)    |         | (FF)      |          |           |           |
++-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
 
-r01 and r04 figures are the tools' estimates before routing. r05's and
-r06's come from the sign-off run's own extraction. ``runs/signoff.csv``
-holds the main figures of r06's whole run, written by the sign-off
-command with ``--record``.
+r01 and r04 figures are the tools' estimates before routing. r05's,
+r06's and those of r09 to r11 come from the sign-off run's own extraction;
+r10's figures are from the excerpt of its log in its record, which does
+not give TNS. ``runs/signoff.csv`` holds the main figures of r11's
+whole run, written by the sign-off command with ``--record``.
 
 RTL freeze
 ----------

@@ -20,16 +20,16 @@ bongora_rsd,bench_slow_rate_peak_entries,28
 bongora_rsd,bench_withdraw_steps_served_by_hbm,14
 bongora_rsd,bench_withdraw_steps_served_by_soc,15
 bongora_rsd,bench_workload_codewords,2680
-bongora_rsd,cell_area_um2,6616.23
+bongora_rsd,cell_area_um2,6501.38
 bongora_rsd,core_area_um2,18289.2
 bongora_rsd,die_area_um2,19207.2
-bongora_rsd,excepted_endpoints,4956
-bongora_rsd,exceptions,21
-bongora_rsd,hold_slack_ns,0.007079
+bongora_rsd,excepted_endpoints,4708
+bongora_rsd,exceptions,25
+bongora_rsd,hold_slack_ns,0.003741
 bongora_rsd,max_delays_ns,0.8889
 bongora_rsd,period_ns,0.8889
-bongora_rsd,power_mw,108.413
-bongora_rsd,setup_slack_ns,0.024413
+bongora_rsd,power_mw,108.363
+bongora_rsd,setup_slack_ns,0.04811
 bongora_rsd,synth_cells,44162
 bongora_rsd,timed_endpoints,30924
-bongora_rsd,wire_length_um,435705
+bongora_rsd,wire_length_um,435868
