@@ -199,23 +199,23 @@ Latest figures
 --------------
 
 These figures come from ``make -k checks`` inside ``make signoff`` on the
-routed layout of run r09 (``build/backend/11_eco.odb`` with its SPEF).
+routed layout of run r11 (``build/backend/11_eco.odb`` with its SPEF).
 
 +--------------+----------+--------------------------------------------------------------+
 | check        | result   | figure                                                       |
 +==============+==========+==============================================================+
-| clock tree   | PASS     | full SS skew 27.6 ps, insertion 241.0 ps; low SS skew        |
-|              |          | 27.6 ps, insertion 245.3 ps                                  |
+| clock tree   | PASS     | full SS skew 27.4 ps, insertion 240.8 ps; low SS skew        |
+|              |          | 27.4 ps, insertion 245.2 ps                                  |
 +--------------+----------+--------------------------------------------------------------+
-| duty cycle   | REPORTED | shortest phase 431.7 ps at ``clk_core_out``, 428.4 ps at a   |
+| duty cycle   | REPORTED | shortest phase 431.7 ps at ``clk_core_out``, 428.5 ps at a   |
 |              |          | register, 428.1 ps at a RAM pin, full mode at SS             |
 +--------------+----------+--------------------------------------------------------------+
-| pulse width  | PASS     | worst slack 339.1 ps (timer, full SS), 357.5 ps at the       |
-|              |          | registers, 362.7 ps at the clock gates                       |
+| pulse width  | PASS     | worst slack 339.1 ps (timer, full SS), 357.4 ps at the       |
+|              |          | registers, 362.8 ps at the clock gates                       |
 +--------------+----------+--------------------------------------------------------------+
-| SLVT share   | PASS     | 5,515 of 48,946 cells, 11.27%                                |
+| SLVT share   | PASS     | 5,519 of 48,939 cells, 11.28%                                |
 +--------------+----------+--------------------------------------------------------------+
-| idle power   | PASS     | idle 1.450 mW, full load 18.288 mW, 7.9%                     |
+| idle power   | PASS     | idle 1.450 mW, full load 18.294 mW, 7.9%                     |
 +--------------+----------+--------------------------------------------------------------+
 | scan shift   | PASS     | 16 chains of 274 and 275 flops                               |
 +--------------+----------+--------------------------------------------------------------+
@@ -231,11 +231,11 @@ output, ahead of the root gates.
 | corner | earliest | latest   | skew  | mean register | ``clk_core_out`` |
 |        | sink     | sink     |       | arrival       |                  |
 +========+==========+==========+=======+===============+==================+
-| SS     | 213.4    | 241.0    | 27.6  | 216.4         | 146.5            |
+| SS     | 213.4    | 240.8    | 27.4  | 216.3         | 146.5            |
 +--------+----------+----------+-------+---------------+------------------+
-| TT     | 160.4    | 183.2    | 22.9  | 165.0         | 110.5            |
+| TT     | 160.4    | 183.0    | 22.6  | 164.9         | 110.5            |
 +--------+----------+----------+-------+---------------+------------------+
-| FF     | 131.8    | 154.0    | 22.3  | 137.8         | 90.8             |
+| FF     | 131.8    | 153.8    | 22.0  | 137.7         | 90.8             |
 +--------+----------+----------+-------+---------------+------------------+
 
 Failures on bad inputs

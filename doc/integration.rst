@@ -58,19 +58,20 @@ its own clock tree so that its registers clock at this block's mean
 arrival, within 20 ps. The constraints already take those 20 ps out of
 every clk_core port budget.
 
-The delays below are from the timed layout of run r09 (the project's
+The delays below are from the timed layout of run r11 (the project's
 clock-tree check, midway between early and late arrivals, full mode; low
-mode adds 3.7 ps at SS, 2.8 ps at TT and 2.2 ps at FF to both):
+mode adds 3.6 to 3.7 ps at SS, 2.7 to 2.8 ps at TT and 2.2 to 2.3 ps at
+FF to both):
 
 +--------+------------------------------+-----------------------------+-------------------------+
 | corner | source port to               | source port to mean         | tree delay a neighbour  |
 |        | ``clk_core_out`` (ps)        | register arrival (ps)       | must add (ps)           |
 +========+==============================+=============================+=========================+
-| SS     | 146.5                        | 216.4                       | 69.9                    |
+| SS     | 146.5                        | 216.3                       | 69.8                    |
 +--------+------------------------------+-----------------------------+-------------------------+
-| TT     | 110.5                        | 165.0                       | 54.5                    |
+| TT     | 110.5                        | 164.9                       | 54.4                    |
 +--------+------------------------------+-----------------------------+-------------------------+
-| FF     | 90.8                         | 137.8                       | 47.0                    |
+| FF     | 90.8                         | 137.7                       | 46.9                    |
 +--------+------------------------------+-----------------------------+-------------------------+
 
 The neighbour's tree must track these three figures across corners within
@@ -85,17 +86,17 @@ difference of rise and fall delays along the path. The switch-over
 simulation, which runs with zero-delay cells, shows no phase under 444 ps
 at the mux output, and no limit applies to the distortion of the cells
 (see *Bongora-RSD specification*, Clock mux). The shortest phase in ps
-from the timed layout of r09, both edges from late arrivals and the
+from the timed layout of r11, both edges from late arrivals and the
 source clock at exactly 50%:
 
 +-------+--------+------------------+---------------------+-----------------+
 | mode  | corner | ``clk_core_out`` | worst register pin  | worst RAM pin   |
 +=======+========+==================+=====================+=================+
-| full  | SS     | 431.7            | 428.4               | 428.1           |
+| full  | SS     | 431.7            | 428.5               | 428.1           |
 +-------+--------+------------------+---------------------+-----------------+
 | full  | TT     | 436.9            | 434.4               | 434.4           |
 +-------+--------+------------------+---------------------+-----------------+
-| full  | FF     | 439.8            | 437.2               | 437.7           |
+| full  | FF     | 439.8            | 437.3               | 437.7           |
 +-------+--------+------------------+---------------------+-----------------+
 | low   | SS     | 653.5            | 650.2               | 649.8           |
 +-------+--------+------------------+---------------------+-----------------+
@@ -118,17 +119,17 @@ mode, corner and pin group is in the project checks' report
 Power
 -----
 
-Sign-off's power at the workload of the bench, at TT, is given in the run
-record of r09. The RAMs take most of it, and their figures rest on the
+Sign-off's power at the workload of the bench, at TT, is 108.4 mW for
+the block (run r11). The RAMs take most of it, and their figures rest on the
 typical-only view of ``fakeregfile_128x64`` plus the 3 mW of each accessed
 RAM that the specification sets, so they are estimates. The standard cells
-alone, from the project's idle-power check on the workload run of r09 at
+alone, from the project's idle-power check on the workload run of r11 at
 TT:
 
 +------------+----------------+--------------------------+
 | window     | cells (mW)     | RAMs, estimate (mW)      |
 +============+================+==========================+
-| full load  | 18.288         | 69.971                   |
+| full load  | 18.294         | 69.969                   |
 +------------+----------------+--------------------------+
 | idle       | 1.450          | 67.995                   |
 +------------+----------------+--------------------------+
@@ -229,30 +230,34 @@ temperature do not match its corner or its clock tree delay does not fall
 from SS to TT to FF, or when the two constraint sets differ by more than
 1 ps.
 
-Worst slack in ps for run r06, from the view check and from sign-off:
+Worst slack in ps for run r11, from the view check and from sign-off:
 
 +-------+--------+--------------+--------------+--------------+--------------+
 | mode  | corner | setup, views | setup,       | hold, views  | hold,        |
 |       |        |              | sign-off     |              | sign-off     |
 +=======+========+==============+==============+==============+==============+
-| full  | SS     | 17.4         | 24.4         | 20.5         | 20.5         |
+| full  | SS     | 38.2         | 48.1         | 19.4         | 19.3         |
 +-------+--------+--------------+--------------+--------------+--------------+
-| full  | TT     | 147.5        | 159.1        | 12.9         | 12.8         |
+| full  | TT     | 169.9        | 182.3        | 10.5         | 10.3         |
 +-------+--------+--------------+--------------+--------------+--------------+
-| full  | FF     | 214.4        | 223.8        | 7.0          | 7.1          |
+| full  | FF     | 230.1        | 242.5        | 5.4          | 3.7          |
 +-------+--------+--------------+--------------+--------------+--------------+
-| low   | SS     | 30.4         | 46.6         | 20.5         | 20.5         |
+| low   | SS     | 104.7        | 115.0        | 19.4         | 19.3         |
 +-------+--------+--------------+--------------+--------------+--------------+
-| low   | TT     | 307.6        | 317.3        | 12.9         | 12.8         |
+| low   | TT     | 344.6        | 356.6        | 10.5         | 10.3         |
 +-------+--------+--------------+--------------+--------------+--------------+
-| low   | FF     | 444.9        | 455.3        | 7.0          | 7.1          |
+| low   | FF     | 460.8        | 474.0        | 5.4          | 3.7          |
 +-------+--------+--------------+--------------+--------------+--------------+
-| shift | SS     | 46.8         | 49.7         | 20.5         | 20.5         |
+| shift | SS     | 155.5        | 159.5        | 19.4         | 19.3         |
 +-------+--------+--------------+--------------+--------------+--------------+
-| shift | TT     | 220.5        | 221.9        | 12.9         | 12.8         |
+| shift | TT     | 286.6        | 289.1        | 10.5         | 10.3         |
 +-------+--------+--------------+--------------+--------------+--------------+
-| shift | FF     | 316.7        | 317.4        | 7.0          | 7.1          |
+| shift | FF     | 356.1        | 357.9        | 5.4          | 3.7          |
 +-------+--------+--------------+--------------+--------------+--------------+
 
-The setup gap comes mostly from the parasitics above: with sign-off's
-SPEF in place of the hand-off file, full mode at SS reads 23.2 ps.
+The setup gap, 2 to 13 ps, comes mostly from the parasitics above: on the
+r06 netlist, sign-off's SPEF in place of the hand-off file took full mode
+at SS from 17.4 to 23.2 ps, against 24.4 ps in sign-off. Hold at FF reads
+1.7 ps more on the views than in sign-off, on the write data of the
+codeword RAMs. That gap was not traced to its cause; sign-off's 3.7 ps is
+the figure to use.

@@ -521,11 +521,11 @@ Every exception sits in the common constraint file with its reason in the
 comment above it, and each ``set_max_delay`` has a ``set_false_path
 -hold`` on the next line that reaches the same endpoints. The table gives
 the endpoints that each pair reaches in each mode, counted by
-``make check-exceptions`` on the routed layout of run r09 at SS, each
+``make check-exceptions`` on the routed layout of run r11 at SS, each
 exception alone. Synthesis reads the same crossings as bounds from clock to
 clock, which rebuild the netlist of the frozen RTL.
 
-.. list-table:: Path exceptions, r09
+.. list-table:: Path exceptions, r11
    :header-rows: 1
    :widths: 28 10 8 8 8 38
 
@@ -596,7 +596,9 @@ clock, which rebuild the netlist of the frozen RTL.
      - 2
      - 
      - SI of ``u_release`` and ``u_slow_dispatch`` registers where a chain
-       passes from one clock group to the next
+       passes from one clock group to the next. The bound runs from pclk
+       to the SI pins of the clk_core registers, found by
+       ``all_registers -clock``, so it covers no link inside one clock.
    * - scan links from clk_core to pclk registers
      - full, low
      - 2
@@ -615,7 +617,12 @@ clock, which rebuild the netlist of the frozen RTL.
 The path exceptions reach 2,332 endpoints in full, 2,332 in low and 44 in
 shift, 4,708 of 30,924 timed endpoints, counting an endpoint under two
 exceptions twice. Two SI pins lie under both a bridge bound and a scan-link
-bound, with the same 888.9 ps. In r06 the same count was 4,956. The clock
+bound, with the same 888.9 ps. In r09 the scan-link bounds were written
+with ``-through`` the SI pins and ``-to`` the other clock; sign-off's
+exception check found that form matching no path, and a run without
+them failed setup in sign-off on the link from ``u_apb.select_soc`` to
+``u_slow_dispatch.engine_turn[2]`` (run r10), so both are
+written with ``-to`` the pins. In r06 the same count was 4,956. The clock
 mux and status bounds then named whole clocks, which added the RESETN pins
 of ``u_hbm_reset`` and ``u_soc_reset`` (already under the reset bound),
 and the bridge bounds named whole clocks too, which put 58 SI pins of scan

@@ -349,7 +349,7 @@ Sign-off draws mutants from the RTL and runs every bench run against each.
 A mutant is caught when a run fails or hangs. The table gives the sign-off
 mutant check with its default draw, on the RTL of r06 and the bench with
 the two reset cases below (a sign-off run of the mutants alone; the whole
-run of r09 repeats it).
+run of r11 repeats it, with the same two survivors).
 
 .. list-table::
    :header-rows: 1

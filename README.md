@@ -10,53 +10,51 @@ about 50,000 standard cells and eleven 128x64 register-file macros, closed
 in three modes (full rate on clk_hbm, low rate on clk_soc, scan shift) on
 one layout.
 
-![Floorplan, run r06](doc/figures/floorplan.png)
+![Floorplan, run r11](doc/figures/floorplan.png)
 
-The floorplan picture (RAM row with each RAM's pin edge, cells coloured by
-unit, clock mux and root gates marked) is drawn by
+The floorplan picture (RAM row with each RAM's orientation and pin edge,
+cells coloured by unit, clock mux and root gates marked) is drawn by
 `scripts/floorplan_picture.py` (`make floorplan-picture`) from the routed
-layout of r06; the placement of r09 differs only in detail and was not
-redrawn, because the script stopped on a label it could not place. The
-routed layout and congestion pictures of r06 are `doc/figures/layout.png`
-and `doc/figures/congestion.png` (`make pictures`).
+layout of r11. The routed layout and congestion pictures of r11 are
+`doc/figures/layout.png` and `doc/figures/congestion.png` (`make pictures`).
 
 ## Status
 
-**The block is not signed off at its latest run.** `make signoff` from a
-clean checkout of commit 85e29bd (run r09) rebuilt every stage and passed
-every project check, but the sign-off run ended **SIGNOFF FAIL**: 25 checks
-passed, and two failed, which are open in `signoff/pending`:
+**Release 1.0 is commit b5dd972, signed off.** `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of that commit (run r11)
+rebuilt every stage, passed every project check and ended **SIGNOFF PASS**
+(28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
+applicable). `make handoff` in the same checkout built every view, and its
+check passed. `signoff/pending` is empty. What release 1.0 contains, what
+it meets and what was not run are in `doc/release_notes.rst`.
 
-- electrical: 12 pins at the clk_hbm input of the core test mux see 409 ps
-  of slew at SS against 320 ps, in every mode;
-- exceptions: the four scan-link bounds between pclk and clk_core match no
-  path in sign-off's count.
-
-The last run that signed off is r06 (commit cc942dc, SIGNOFF PASS). Release
-1.0 is not declared. `make handoff` built every view from r09, and its
-check failed on a 1.4 ps difference at FF between the stand-alone and the
-committed SDC.
+Open, and not part of the sign-off: the two mutant survivors and the
+weaknesses listed in the verification plan, timing with the neighbours,
+power recovery (leakage 0.100 mW at TT, SLVT 11.3%), and the 1.7 ps gap
+in FF hold between the hand-off views and sign-off, whose cause was not
+traced.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, full rate | 888.9 ps at SS, 5% OCV, 27 ps uncertainty | setup +47.7 ps (worst over modes, SS), hold +3.8 ps (FF) | r09 sign-off |
-| clock, low and shift | 1333.4 ps and 10 ns | met, within the worst above | r09 sign-off |
-| fast-path throughput | at least 71.9 GB/s | 71.99 GB/s | bench, workload |
-| fast-path latency | at most 7 cycles | 7 | bench, workload |
-| clk_core phase at switch-over | at least 444 ps | 444 ps | bench, switchover |
-| clk_core skew | at most 80 ps | 27.6 ps | r09 project check |
-| clk_core insertion, mux included | at most 350 ps at SS | 241.0 ps (full), 245.3 ps (low) | r09 project check |
-| idle standard-cell power | at most 15% of full load | 7.9% (1.45 against 18.29 mW) | r09 project check |
-| SLVT cells | at most 35% | 11.3% | r09 project check |
-| outline | die area at most 19,210 um2 | 19,207 um2 (167.778 by 114.480 um) | r09 sign-off |
-| hold buffers | (no limit) | 360, against 2,279 in r06 | r09 flow reports |
-| slew | Liberty and SDC limits | 409 ps at 12 pins at SS, over 320 ps | r09 sign-off, open |
-| cells | about 50,000 planned | 48,946 placed | r09 |
+| clock, full rate | 888.9 ps at SS, 5% OCV, 27 ps uncertainty | setup +48.1 ps (SS), hold +3.7 ps (FF) | r11 sign-off |
+| clock, low and shift | 1333.4 ps and 10 ns | setup +115.0 and +159.5 ps (SS), hold +3.7 ps (FF) | r11 sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits | no violation | r11 sign-off |
+| fast-path throughput | at least 71.9 GB/s | 71.99 GB/s | r11 sign-off, bench workload |
+| fast-path latency | at most 7 cycles | 7 | r11 sign-off, bench workload |
+| clk_core phase at switch-over | at least 444 ps | 444 ps | r11 sign-off, bench switchover |
+| clk_core skew | at most 80 ps | 27.4 ps | r11 project check |
+| clk_core insertion, mux included | at most 350 ps at SS | 240.8 ps (full), 245.2 ps (low) | r11 project check |
+| idle standard-cell power | at most 15% of full load | 7.9% (1.450 against 18.294 mW) | r11 project check |
+| SLVT cells | at most 35% | 11.28% | r11 project check |
+| IR drop | at most 3% | 1.75% | r11 sign-off |
+| outline | die area at most 19,210 um2 | 19,207 um2 (167.778 by 114.480 um) | r11 sign-off |
+| hold buffers | (no limit) | 352, against 2,279 in r06 | r11 flow reports |
+| cells | about 50,000 planned | 48,939 placed | r11 |
 
-The figures come from run r09 at commit 85e29bd; its record is
-`runs/r09_read_input_ports.rst`, and every run is in `runs/runs.rst`.
-`runs/signoff.csv` still holds the figures of r06, because the r09 run
-failed before its record. The RTL is frozen at commit 009ab70.
+Every figure comes from run r11 at commit b5dd972; its record is
+`runs/r11_release.rst`, `runs/signoff.csv` holds the figures that its
+sign-off run recorded, and every run is in `runs/runs.rst`. The RTL is
+frozen at commit 009ab70.
 
 ## Using the repository
 
@@ -80,6 +78,7 @@ floorplan check, and takes about ten minutes. Other targets:
 | `make backend` | clock tree through GDS and the ECO stage |
 | `make -k checks` | the project checks of clock tree, duty cycle and pulse width, SLVT, idle power, scan and exceptions |
 | `make handoff` | hand-off views from the routed layout, then their check |
+| `make pictures`, `make floorplan-picture` | the layout, congestion and floorplan pictures in `doc/figures` |
 | `make signoff` | every stage from a clean checkout, then the sign-off run and the checks |
 
 Build results go to `build/`, which may be a link to a cache folder.
@@ -106,6 +105,6 @@ each step.
 | `scripts/` | project checks, CI steps and the README picture |
 | `tools/` | tool commands, synthesis script, equivalence jobs |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, design review, verification plan, checks, integration notes |
+| `doc/` | specification, interface, design review, verification plan, checks, integration notes, release notes |
 | `runs/` | table of runs and a record of each that decided something |
 | `tests/cases/` | test inputs written here, with their generators |
