@@ -52,3 +52,13 @@ equiv-placed:
 
 early: synth
 	signoff run $(SIGNOFF_CONFIG) -j $(SYNTH_THREADS) --early $(EARLY_INPUT) --out $(SYNTH_DIR)/early
+
+# synth_in FOLDER, OUTPUT: synthesis in a copy of the project, such as an
+# ECO's patched RTL, with the checks of the synth target
+define synth_in
+mkdir -p $(2)
+cd $(1) && $(SYNTH) tools/synth.tcl $(abspath $(2)) $(NUM_ENGINES) > $(abspath $(2))/synth.log 2>&1 \
+  || { tail -20 $(2)/synth.log; exit 1; }
+! grep -q 'SDC-002' $(2)/synth.log
+grep 'FLOW-040' $(2)/synth.log
+endef
