@@ -48,6 +48,7 @@ unit-%:
 	$(call sim_unit,$*)
 
 -include murphi/model.mk
+include eco/eco1.mk
 
 # README pictures from the final routed DEF
 .PHONY: pictures

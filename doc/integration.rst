@@ -29,16 +29,26 @@ Rules for the surrounding logic
   then.
 - ``test_mode`` and ``scan_en`` are 0 in functional use. Leaving test mode
   needs a power-on reset.
-- pclk must run while ``presetn`` is asserted. The pclk half of the APB
-  bridge resets on a pclk edge, so with pclk stopped it keeps its last
-  request while the core half resets, and that request is taken again
-  when ``presetn`` ends.
+- pclk may stop while ``presetn`` alone is asserted (from release 1.1).
+  The APB registers and the pclk half of the bridge then take their reset
+  on the first pclk edges after pclk starts again, and the core half of
+  the bridge stays in reset until they have. Release 1.0 required pclk to
+  run during ``presetn``.
+- pclk must run for at least three cycles while ``rst_n`` alone is
+  asserted, since the pclk half of the bridge sees ``rst_n`` only through
+  its pclk synchronizer. With pclk stopped for the whole of ``rst_n``, the
+  core half takes the last request again when it leaves reset.
+- pclk must run for at least three cycles during the power-on reset. The
+  clock select takes its reset on a pclk edge, so with pclk stopped it
+  keeps its old value, and clk_core can come up on clk_soc until pclk
+  runs and the select returns to clk_hbm.
 
 Power-on and clock select
 -------------------------
 
 1. Assert ``rst_n`` and ``presetn`` together for at least 200 ns, with
-   clk_hbm, clk_soc and pclk running or stopped as the system has them.
+   clk_hbm and clk_soc running or stopped as the system has them and pclk
+   running for at least three cycles.
 2. Release both. Keep the source clocks as they are for the next 100 ns.
 3. clk_core comes up on clk_hbm once the hbm side has claimed it through
    the handshake, and ``clk_core_out`` follows.

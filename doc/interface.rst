@@ -225,7 +225,8 @@ Requests that meet
 +----------------------------------------+--------------------------------------------------+
 | a core-domain APB access and           | the transfer is dropped (the master is in reset  |
 | ``presetn``                            | too); a write already carried to the core may    |
-|                                        | still land                                       |
+|                                        | still land, exactly once, with pclk running or   |
+|                                        | stopped                                          |
 +----------------------------------------+--------------------------------------------------+
 | a CLOCK_SELECT write while a switch    | the switch in progress completes, and the new    |
 | is in progress                         | select is served by a further switch             |
@@ -243,13 +244,19 @@ reads are discarded, and core-domain APB accesses fail with
 ``apb_pslverr``. The first read that can be accepted after the reset ends
 is the one presented in the cycle after the first credit. While
 ``presetn`` is asserted, ``apb_pready`` and ``apb_pslverr`` are low and
-pclk-domain registers other than CLOCK_SELECT return to their reset
-values. An access may start in the first pclk cycle after ``presetn``
-ends, but core-domain registers answer ``apb_pslverr`` without performing
-the access until the bridge's synchronizers have seen the reset end: four
-to six pclk cycles after ``presetn`` and two to three after ``rst_n``. An
-access that starts while ``presetn`` or the power-on reset is asserted
-waits until both have ended. Minimum reset lengths are 200 ns for ``rst_n`` and for power-on,
-and 50 ns for ``presetn``. ``rst_n`` must also stay asserted until every
-read issued before it has returned (at most 150 ns), and it must clear the
-scheduler's credits and the controller's outstanding reads.
+pclk-domain registers other than CLOCK_SELECT return to their reset values
+from the first pclk edge after assertion. pclk may stop while ``presetn``
+is asserted. The pclk-domain registers and the APB outputs then keep their
+values until pclk starts again, and the first two pclk edges apply the
+reset. An access may start in the first pclk cycle after ``presetn`` ends
+(after pclk starts again, when it was stopped), but core-domain registers
+answer ``apb_pslverr`` without performing the access until the bridge's
+synchronizers have seen the reset end: four to six pclk cycles after
+``presetn`` (counted from the restart when pclk was stopped) and two to
+three after ``rst_n``. pclk must run for at least three cycles while
+``rst_n`` alone is asserted. An access that starts while ``presetn`` or
+the power-on reset is asserted waits until both have ended. Minimum reset
+lengths are 200 ns for ``rst_n`` and for power-on, and 50 ns for
+``presetn``. ``rst_n`` must also stay asserted until every read issued
+before it has returned (at most 150 ns), and it must clear the scheduler's
+credits and the controller's outstanding reads.

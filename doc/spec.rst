@@ -413,7 +413,11 @@ from it, so that they can be scan flops. A reset that crosses into the
 other domain's half of the bridge goes through a plain two-flop
 synchronizer (``rsd_sync``) instead, so that it asserts and releases on
 an edge of that clock and never changes bridge logic or APB outputs
-between edges.
+between edges. ``rst_n`` reaches the pclk half that way, through
+``u_core_reset_in_pclk``. The core half takes the APB reset through
+``u_apb_reset_in_core``, whose input is the output of the pclk reset
+synchronizer ``u_apb_reset`` rather than ``presetn`` itself, for the
+reason given under the bridge reset below.
 
 +---------------------+---------------------------------------------------+-------------+
 | reset               | effect                                            | minimum     |
@@ -442,13 +446,90 @@ must clear:
   pclk cycles, 30 ns) and for the core pipeline to take at least four
   clk_core edges at low rate (5.3 ns).
 - ``presetn``: three pclk cycles for the APB registers and the pclk
-  synchronizer, plus the two-stage synchronizer into clk_core (3 ns at low
-  rate), rounded up to 50 ns. pclk must run for those three cycles, since
-  the pclk half of the bridge resets on a pclk edge. With pclk stopped it
-  keeps its last request, which the core half takes again when
-  ``presetn`` ends.
+  synchronizer, rounded up to 50 ns. The core half of the bridge takes its
+  reset from that synchronizer, which holds it for at least two pclk edges
+  after ``presetn`` ends, so it needs nothing more. pclk may stop during
+  ``presetn``. The APB registers and the pclk half of the bridge then take
+  their reset on the first pclk edges after pclk starts again, as
+  described below.
 - power-on: as ``rst_n``, which also covers the two-stage reset
   synchronizers in both source domains.
+
+pclk must run for at least three cycles while ``rst_n`` alone is
+asserted, because the pclk half sees ``rst_n`` only through its pclk
+synchronizer. With pclk stopped for the whole of ``rst_n``, the pclk half
+keeps its last request toggle and the core half takes that request again
+when it leaves reset.
+
+Bridge reset
+~~~~~~~~~~~~
+
+Both halves of the bridge are held in reset while either reset is
+asserted. The pclk half is reset by ``u_apb_reset`` and by ``rst_n``
+through ``u_core_reset_in_pclk``, the core half by ``u_core_reset`` and
+by ``u_apb_reset`` through ``u_apb_reset_in_core``.
+
+``u_apb_reset`` asserts at once when ``presetn`` falls, whether pclk runs
+or not, and releases on the second pclk edge after ``presetn`` rises (the
+third when the first edge falls in its recovery window). The pclk half and
+the APB registers use a synchronous reset, which they take on the first
+pclk edge after ``presetn`` falls. The core half enters reset on the second
+clk_core edge after the APB reset reaches ``u_apb_reset_in_core`` (the
+third if its first stage goes metastable) and leaves it the same way after
+the release, one to four clk_core cycles in all once the link delay is
+counted. It never leaves reset while the pclk half still holds a request
+from before the reset, so no request is taken twice.
+
+With pclk running, the pclk half's first edge after ``presetn`` falls
+returns a request toggle of 1 to 0, which the core half would take as a
+new request (a read of the held address, since the write flag resets on
+the same edge) if it arrived at ``u_request_sync`` before the APB reset
+arrived at ``u_apb_reset_in_core``. The layout keeps that order: the APB
+reset reaches ``u_apb_reset_in_core`` through one inverter, and the toggle's
+reset passes the pclk half's reset logic, the toggle register and a delay
+cell. A project check measures both from the same edge of ``u_apb_reset``
+at each corner and fails unless the APB reset arrives first. No request is
+then taken from a pclk half in reset either.
+
+With pclk stopped, the APB registers, the pclk half and the APB outputs
+keep their values until pclk starts again (``apb_pready`` stays high if
+pclk stopped in a completion cycle), and the first two pclk edges then
+apply the reset as if ``presetn`` were still asserted. A stopped pclk
+therefore only lengthens the reset of both halves.
+
+What a transfer between the clocks does when ``presetn`` asserts alone,
+with pclk running or stopped from before ``presetn`` until after it:
+
++------------------------------------+-----------------------------------------------+
+| state of the transfer              | outcome                                       |
++====================================+===============================================+
+| no transfer open                   | nothing is taken                              |
++------------------------------------+-----------------------------------------------+
+| request toggled, not yet taken by  | taken once if the toggle passes the core      |
+| the core half                      | half's synchronizer before the reset reaches  |
+|                                    | the core half, otherwise never taken          |
++------------------------------------+-----------------------------------------------+
+| access taken by the core half,     | the access stands and is not repeated         |
+| acknowledge not yet back in pclk   |                                               |
++------------------------------------+-----------------------------------------------+
+| acknowledge seen in pclk, APB      | the access stands and is not repeated         |
+| transfer complete                  |                                               |
++------------------------------------+-----------------------------------------------+
+
+In the first three rows the APB transfer ends with ``presetn``, since the
+master is reset too, and the requester sees no completion. The first
+access after ``presetn`` is treated as any other. It may start in the
+first pclk cycle after ``presetn`` ends, and a core-domain access
+completes with ``apb_pslverr`` until ``u_core_reset_in_pclk`` has left
+reset, two pclk edges after ``u_apb_reset``, by which time the core half
+has left reset too. With pclk stopped, these pclk edges count from the
+restart.
+
+Release 1.0 took ``presetn`` itself into clk_core. With pclk stopped from
+before ``presetn`` until after it, the core half then left reset while
+the pclk half still held its last request, took it a second time, and
+took a read of the held address when the pclk half reset its toggle
+later. Release 1.1 changes that one connection by an ECO.
 
 Neither reset alone changes the clock source, so clk_core and the
 neighbours keep running through a reset of either domain. A core-domain

@@ -98,6 +98,10 @@ set cells {}
 set rams {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # fill of a routed database takes no part in the utilization
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   if {[$master isBlock]} {
     lappend rams $inst
     set ram_area [expr {$ram_area + [master_area $master]}]
@@ -270,18 +274,41 @@ foreach net [$block getNets] {
 }
 set supply_layers [lsort -unique $supply_layers]
 result [expr {$supply_layers eq [lsort $spec_supply_layers]}] "supply pins on {$supply_layers}"
-set high_wires 0
+# The database's wires cannot be walked from Tcl, so a routed database is
+# judged from the DEF written beside it, counting the wire segments of the
+# signal nets by layer.
+set routed 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [layer_level [[$shape getTechLayer] getName]] > [layer_level $spec_top_signal_layer]} {
-      incr high_wires
-    }
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
   }
 }
-result [expr {$high_wires == 0}] "$high_wires signal wire shapes above $spec_top_signal_layer"
+if {!$routed} {
+  result 1 "no signal wires yet"
+} elseif {![file exists [file rootname $database].def]} {
+  result 0 "routed database without its DEF [file rootname $database].def"
+} else {
+  set stream [open [file rootname $database].def]
+  set in_nets 0
+  set high_wires 0
+  set segments 0
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+      set in_nets 0
+    } elseif {$in_nets && [regexp {(ROUTED|NEW) (M[0-9]+)} $line -> kind layer]} {
+      incr segments
+      if {[layer_level $layer] > [layer_level $spec_top_signal_layer]} {
+        incr high_wires
+      }
+    }
+  }
+  close $stream
+  result [expr {$segments > 0 && $high_wires == 0}] \
+    "$high_wires of $segments signal wire segments above $spec_top_signal_layer"
+}
 
 # chains
 # SI pins and ports downstream of a net, through repeaters

@@ -16,6 +16,7 @@ CHECK_ENV = FLOW_DIR=$(or $(FLOW_DIR),$(BUILD)/flow) CHECK_DB=$(CHECK_DB) CHECK_
   CHECK_THREADS=$(CHECK_THREADS)
 
 .PHONY: checks check-clock-tree check-duty-cycle check-slvt check-idle-power check-scan-shift check-netlist \
+  check-bridge-reset-order \
   check-exceptions
 
 # make -k checks runs every check past a failure
@@ -73,3 +74,10 @@ check-exceptions:
 	@mkdir -p $(CHECKS_DIR)/exceptions
 	@set -o pipefail; $(CHECK_ENV) CHECK_OUT=$(CHECKS_DIR)/exceptions \
 	  $(PNR) -threads $(CHECK_THREADS) -exit -no_init scripts/count_exceptions.tcl 2>&1 | tee $(CHECKS_DIR)/exceptions.log
+
+# The ECO's core half of the bridge must see the APB reset before the pclk
+# half's reset of the request toggle can reach it.
+check-bridge-reset-order:
+	@set -o pipefail; $(CHECK_ENV) \
+	  $(PNR) -threads $(CHECK_THREADS) -exit -no_init scripts/check_bridge_reset_order.tcl 2>&1 \
+	  | tee $(CHECKS_DIR)/bridge_reset_order.log

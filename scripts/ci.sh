@@ -39,6 +39,10 @@ done
 # sign-off on the sources: lock, design, bench, mutants and coverage
 step function signoff run "$SIGNOFF_CONFIG" -j 4 --only lock,design,bench,mutants,coverage --out "$CI_DIR/function"
 
+# the ECO of release 1.1: its patched copy, then lock, design and bench
+step eco1-function bash -c "make --no-print-directory eco1-src && \
+  signoff run signoff/bongora_rsd_eco1.toml -j 4 --only lock,design,bench --out $CI_DIR/eco1-function"
+
 # four-state reset check
 step xcheck make --no-print-directory xcheck
 

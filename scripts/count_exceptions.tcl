@@ -46,12 +46,17 @@ proc normalize_command {text} {
   return [regsub -all {\s+} [string trim [regsub -all {\\\n} $text " "]] " "]
 }
 
-# every exception command written in the constraint files, as {file line text}
+# every exception command written in the constraint files, as {file line
+# text}; the mode files of an ECO source those of the release as well
 proc written_exceptions {dir} {
-  global exception_commands
+  global exception_commands project_dir
   set pattern "(^|\[\\s\\\[;\{\])([join $exception_commands |])(\\s|$)"
   set found {}
-  foreach path [lsort [glob -nocomplain -directory $dir *.sdc]] {
+  set paths [glob -nocomplain -directory $dir *.sdc]
+  if {$dir ne [file normalize $project_dir/constraints]} {
+    lappend paths {*}[glob -nocomplain -directory $project_dir/constraints *.sdc]
+  }
+  foreach path [lsort $paths] {
     foreach {line text} [logical_lines $path] {
       if {[string index $text 0] ne "#" && [regexp $pattern $text]} {
         lappend found [list $path $line [normalize_command $text]]

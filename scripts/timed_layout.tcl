@@ -50,7 +50,11 @@ proc load_timed_layout {database mode corner spef_dir} {
     read_liberty $library
   }
 
-  set sdc $project_dir/constraints/bongora_rsd_$mode.sdc
+  set sdc_dir $project_dir/constraints
+  if {[info exists ::env(CHECK_SDC_DIR)] && $::env(CHECK_SDC_DIR) ne ""} {
+    set sdc_dir [file normalize $::env(CHECK_SDC_DIR)]
+  }
+  set sdc $sdc_dir/bongora_rsd_$mode.sdc
   if {![file exists $sdc]} {
     error "missing constraints $sdc"
   }

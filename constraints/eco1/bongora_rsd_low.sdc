@@ -1,0 +1,3 @@
+# release 1.1: the low mode of release 1.0 and the bridge reset link
+source [file join [file dirname [info script]] .. bongora_rsd_low.sdc]
+source [file join [file dirname [info script]] bongora_rsd_bridge_reset.sdc]
