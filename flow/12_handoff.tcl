@@ -4,6 +4,7 @@ set_thread_count $thread_count
 set backend_dir $::env(BACKEND_DIR)
 set handoff_dir $::env(HANDOFF_DIR)
 set view $::env(HANDOFF_VIEW)
+set stage $::env(HANDOFF_STAGE)
 file mkdir $handoff_dir
 
 # A constraint that matches nothing or reads with a warning stops the view.
@@ -42,9 +43,40 @@ proc subtract_box {rect box} {
   return $pieces
 }
 
-read_db $backend_dir/11_eco.odb
+# OpenROAD cannot read the router's database, so extraction starts from the
+# DEF of the same stage, written ahead of the router's own extraction.
+if {$view eq "parasitics"} {
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_def $backend_dir/$stage.def
+} else {
+  read_db $backend_dir/$stage.odb
+}
+set spef $handoff_dir/bongora_rsd.spef
 
 switch $view {
+  parasitics {
+    # The router's extractor reads about 8% more capacitance than sign-off
+    # from the same rules, so the hand-off SPEF is extracted by OpenRCX as
+    # sign-off does it. The rules and the LEF give no cut resistance, and
+    # sign-off takes it from the kit's RC script, which gives it in kohm.
+    set stream [open $platform_dir/setRC.tcl]
+    set cuts [regexp -all -inline -line {^set_layer_rc -via (V\d) -resistance (\S+)} [read $stream]]
+    close $stream
+    if {[llength $cuts] != 24} {
+      error "expected cut resistances of V1 to V8 in the kit's RC script"
+    }
+    foreach {line layer kohms} $cuts {
+      [[ord::get_db_tech] findLayer $layer] setResistance [expr {1000 * $kohms}]
+    }
+
+    define_process_corner -ext_model_index 0 rules
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+  }
+
   abstract {
     # The abstract as written covers every signal pin with obstruction on
     # its own layer, and puts obstructions on the implant layers and over
@@ -156,7 +188,7 @@ switch $view {
     foreach lib $slow_libs {
       read_liberty [string map [list _SS_ _${corner}_] $lib]
     }
-    read_spef $backend_dir/11_eco.spef
+    read_spef $spef
     set ::clock_tree_built 1
     read_mode_constraints $mode
     write_sdc -digits 4 $handoff_dir/bongora_rsd_${mode}_$corner.sdc
@@ -169,7 +201,7 @@ switch $view {
     foreach lib $slow_libs {
       read_liberty [string map [list _SS_ _${corner}_] $lib]
     }
-    read_spef $backend_dir/11_eco.spef
+    read_spef $spef
 
     # Without driving cells, since a timing model counts the clock port's
     # driver into every arc.

@@ -88,37 +88,46 @@ CHECK_MAKE = $(MAKE)
 # --record renews runs/signoff.csv, which a change that moves the figures needs
 SIGNOFF_ARGS ?=
 
+# Release 1.0 first, then the ECO of release 1.1 on its routed database.
 signoff:
 	$(MAKE) -f $(TOP_MAKEFILE) $(SIGNOFF_SYNTH)
 	$(MAKE) -f $(TOP_MAKEFILE) backend
 	@status=0; \
 	$(CHECK_MAKE) -f $(TOP_MAKEFILE) -k $(SIGNOFF_CHECKS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(CHECK_MAKE) -f $(TOP_MAKEFILE) eco1-signoff || status=1; \
 	exit $$status
 
-# hand-off views from the routed database, then their check
+# hand-off views from the routed database of the latest release, the ECO
+# of release 1.1, then their check
 HANDOFF_DIR     ?= $(BUILD)/handoff
 HANDOFF_MODES   := full low shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_DB_DIR  ?= $(BUILD)/eco1/backend
+HANDOFF_STAGE   ?= 13_eco1
+HANDOFF_SDC     ?= constraints/eco1/bongora_rsd_full.sdc
 
 # The target that brings the routed database up to date. Leave it empty to
-# take a kept run as it stands, such as BACKEND_DIR=build/r06/backend.
-HANDOFF_BACKEND ?= backend
+# take a kept run as it stands, such as HANDOFF_DB_DIR=build/r06/backend
+# HANDOFF_STAGE=11_eco HANDOFF_SDC=constraints/bongora_rsd_full.sdc.
+HANDOFF_BACKEND ?= eco1-layout
 
 # Sign-off's report for the slack table. Empty leaves the comparison out,
 # and the check says so.
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/bongora_rsd/report.json
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/bongora_rsd_eco1/report.json
 
-HANDOFF_INPUTS = $(addprefix $(BACKEND_DIR)/11_eco.,odb v spef gds)
+HANDOFF_INPUTS = $(addprefix $(HANDOFF_DB_DIR)/$(HANDOFF_STAGE).,odb def v gds)
 
-# HANDOFF_SESSION LOG, VARIABLES
+# HANDOFF_SESSION LOG, VARIABLES[, TOOL]
 define HANDOFF_SESSION
-$(2) BACKEND_DIR=$(BACKEND_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
-  $(PNR) -threads $(BACKEND_THREADS) -exit -no_init flow/12_handoff.tcl > $(HANDOFF_DIR)/logs/$(1).log 2>&1 \
+$(2) BACKEND_DIR=$(HANDOFF_DB_DIR) HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF_DIR) FLOW_SDC=$(HANDOFF_SDC) \
+  $(or $(3),$(PNR)) -threads $(BACKEND_THREADS) -exit -no_init flow/12_handoff.tcl > $(HANDOFF_DIR)/logs/$(1).log 2>&1 \
   || { tail -20 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }
 endef
 
+# The router's extractor reads about 8% more capacitance than sign-off from
+# the same rules, so the SPEF comes from OpenROAD's own extractor.
 .PHONY: handoff
 handoff: $(HANDOFF_BACKEND)
 	@test -n "$(HANDOFF_DIR)" || { echo "handoff: HANDOFF_DIR is empty"; exit 1; }
@@ -128,6 +137,7 @@ handoff: $(HANDOFF_BACKEND)
 	rm -rf $(HANDOFF_DIR)/bongora_rsd* $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/check
 	mkdir -p $(HANDOFF_DIR)/logs
 	$(call HANDOFF_SESSION,abstract,HANDOFF_VIEW=abstract)
+	$(call HANDOFF_SESSION,parasitics,HANDOFF_VIEW=parasitics,openroad)
 	@set -e; for mode in $(HANDOFF_MODES); do \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    echo "handoff: $$mode $$corner constraints"; \
@@ -136,8 +146,8 @@ handoff: $(HANDOFF_BACKEND)
 	    $(call HANDOFF_SESSION,liberty_$${mode}_$$corner,HANDOFF_VIEW=liberty HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner); \
 	  done; \
 	done
-	cp $(BACKEND_DIR)/11_eco.gds $(HANDOFF_DIR)/bongora_rsd.gds
-	cp $(BACKEND_DIR)/11_eco.v $(HANDOFF_DIR)/bongora_rsd.v
-	cp $(BACKEND_DIR)/11_eco.spef $(HANDOFF_DIR)/bongora_rsd.spef
+	cp $(HANDOFF_DB_DIR)/$(HANDOFF_STAGE).gds $(HANDOFF_DIR)/bongora_rsd.gds
+	cp $(HANDOFF_DB_DIR)/$(HANDOFF_STAGE).v $(HANDOFF_DIR)/bongora_rsd.v
 	$(HANDOFF_PYTHON) scripts/check_handoff.py --views $(HANDOFF_DIR) --out $(HANDOFF_DIR)/check \
-	  --tool "$(PNR)" --threads $(BACKEND_THREADS) --signoff "$(HANDOFF_SIGNOFF)"
+	  --tool "$(PNR)" --threads $(BACKEND_THREADS) --signoff "$(HANDOFF_SIGNOFF)" \
+	  --constraints $(dir $(HANDOFF_SDC))

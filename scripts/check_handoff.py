@@ -27,6 +27,12 @@ PIN_CLEARANCE_UM = 0.072
 # differ by the arrival gap between those registers.
 SDC_TOLERANCE_PS = 1.0
 
+# The views may read worse than sign-off, never better by more than this.
+# On the same files the timer here reads setup up to 2.6 ps better than
+# sign-off's (low mode at SS, a crossing bound launched from pclk, where it
+# takes a faster slew out of the pclk test mux), so setup has more room.
+SIGNOFF_TOLERANCE_PS = {"setup": 3.0, "hold": 0.5}
+
 SESSION_LIMIT_S = 1800
 
 failures = []
@@ -95,7 +101,7 @@ def check_timing(args):
     for mode in MODES:
         for corner in CORNERS:
             for source, sdc in (("handoff", os.path.join(args.views, "%s_%s_%s.sdc" % (DESIGN, mode, corner))),
-                                ("committed", os.path.join(ROOT, "constraints", "%s_%s.sdc" % (DESIGN, mode)))):
+                                ("committed", os.path.join(args.constraints, "%s_%s.sdc" % (DESIGN, mode)))):
                 name = "timing_%s_%s_%s" % (source, mode, corner)
                 result = os.path.join(args.out, name + ".result")
                 if os.path.exists(result):
@@ -194,6 +200,14 @@ def report_timing(results, signoff):
                          % (mode, corner, check, own[check], committed[check]))
                 if own[check] < 0:
                     fail("%s %s %s slack %.1f ps on the hand-off views" % (mode, corner, check, own[check]))
+                if signoff:
+                    gap = own[check] - signoff[(check, mode, corner)]
+                    if gap > SIGNOFF_TOLERANCE_PS[check]:
+                        fail("%s %s %s: %.1f ps on the hand-off views, %.1f ps in sign-off"
+                             % (mode, corner, check, own[check], signoff[(check, mode, corner)]))
+                    elif gap < -2:
+                        notes.append("%s %s %s reads %.1f ps worse on the hand-off views than in sign-off"
+                                     % (mode, corner, check, -gap))
 
 
 def lef_directions(path):
@@ -484,6 +498,8 @@ def main():
     parser.add_argument("--tool", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--signoff", default="")
+    parser.add_argument("--constraints", default=os.path.join(ROOT, "constraints"),
+                        help="folder of the committed mode constraints")
     args = parser.parse_args()
     args.views = os.path.abspath(args.views)
     args.out = os.path.abspath(args.out)
