@@ -35,6 +35,11 @@ parse, a failed tool session or a testbench that does not pass.
 | ``check-exceptions`` | every exception matches endpoints   | *Bongora-RSD specification*, Timing          |
 |                      | in each mode that reads it          | exceptions                                   |
 +----------------------+-------------------------------------+----------------------------------------------+
+| ``check-bridge-      | the APB reset reaches               | *Bongora-RSD specification*, Bridge reset    |
+| reset-order``        | ``u_apb_reset_in_core`` before the  |                                              |
+| (ECO only)           | pclk half's reset of the request    |                                              |
+|                      | toggle can reach ``u_request_sync`` |                                              |
++----------------------+-------------------------------------+----------------------------------------------+
 
 Running the checks
 ------------------
@@ -45,6 +50,22 @@ failure. The Tcl scripts run in the router's Tcl session with OpenROAD's
 commands, and the two simulations take the simulator's command from the
 ``sim_netlist`` macro of ``tools/tools.mk``. Results and logs are written
 to ``build/checks/``. Each check uses two threads.
+
+``make eco1-checks`` runs the same checks and the bridge reset order on
+the ECO's database (``build/eco1/backend/13_eco1.odb``) with the ECO's
+constraints (``CHECK_SDC_DIR=constraints/eco1``), writing to
+``build/eco1/checks/``, and the floorplan check on that database. On a
+routed database the floorplan check leaves fill and decap cells out of the
+utilization and reads the signal wires' layers from the DEF beside it.
+
+The bridge reset order check times three legs from the same edge of
+``u_apb_reset``'s output at SS and FF: the link to
+``u_apb_reset_in_core`` (latest), the path to the request toggle's D pin
+(earliest, less the toggle's hold time), and the toggle's output to
+``u_request_sync`` (earliest, leaving out its clock-to-output delay). It
+fails unless the toggle's two legs exceed the link. The legs are timed in
+shift, where one clock reaches both ends and no crossing exception hides
+the toggle's path; the cells and wires are those of functional use.
 
 +------------------+----------------------------------------------------------------------+
 | variable         | default                                                              |
@@ -278,6 +299,13 @@ layout of run r05.
 +--------------+---------------------------------------------------+----------------------------------------+
 | scan shift   | the placed netlist with the SI pin of chain 5,    | FAIL, chain 5, 64 of 64 bits wrong     |
 |              | position 100, disconnected                        |                                        |
++--------------+---------------------------------------------------+----------------------------------------+
+| bridge reset | the ECO's routed database with three delay cells  | FAIL, margin -102.7 ps at SS and       |
+| order        | added ahead of ``u_apb_reset_in_core``            | -40.4 ps at FF                         |
+|              | (``bridge_reset_order_slow_link.tcl``)            |                                        |
++--------------+---------------------------------------------------+----------------------------------------+
+| hand-off     | the views of r11 timed against sign-off, with the | FAIL, FF hold 1.7 ps better on the     |
+| views        | router's own SPEF                                 | views than in sign-off, in each mode   |
 +--------------+---------------------------------------------------+----------------------------------------+
 | hand-off     | the views of r10 with the ``rd_valid`` pin taken  | FAIL, 7 faults: the LEF lacks          |
 | views        | out of the LEF and the full-mode SS model copied  | ``rd_valid`` and differs from the GDS  |

@@ -104,3 +104,85 @@ rows SR1 to SR5 from a second one. Bench runs are named as in
 |      |          | by 130 ps.                             | are reported for each corner, and the  |                                        |
 |      |          |                                        | 20 ps are added to every port budget.  |                                        |
 +------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+
+
+Release 1.1
+-----------
+
+The ECO of release 1.1 changes the bridge's reset scheme, so its plan was
+reviewed in the same way, against the specification and the change alone.
+The cases worked without a fault include ``presetn`` with pclk stopped in
+each state of a transfer and with pclk restarting while ``presetn`` is
+still asserted or long after, ``presetn`` and ``rst_n`` overlapping in each
+order and together at full and low rate, metastability at each of the five
+synchronizers, a request made while the core half is still in reset, the
+scan chains (the synchronizers stay out of them), and CLOCK_STATUS, the
+clock mux's power-on reset and the counters' clock gate, which the change
+leaves as they were. Timing was not part of the review. Row ER9 comes from
+the first layout of the ECO.
+
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| id   | severity | failing case                           | fix, or reason for none                | covered by                             |
++======+==========+========================================+========================================+========================================+
+| ER1  | high     | pclk stopped from 20 ns before         | ``u_apb_reset_in_core`` samples the    | bench run ``presetn_stopped`` (fails   |
+|      |          | ``presetn`` to 20 ns after it, the     | output of ``u_apb_reset`` instead of   | on the 1.0 RTL, passes on the ECO);    |
+|      |          | last access a counter clear (CONTROL   | ``presetn``, so the core half leaves   | run r12                                |
+|      |          | 0xF): the core half leaves reset while | reset only after the pclk half has     |                                        |
+|      |          | the pclk half still holds its request  | taken its reset (ECO 1).               |                                        |
+|      |          | toggle, takes the clear again, and     |                                        |                                        |
+|      |          | CLEAN_COUNT reads 0 where 15 clean     |                                        |                                        |
+|      |          | releases were counted.                 |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| ER2  | medium   | pclk running, ``presetn`` after a      | The layout keeps the order: the link   | project check ``bridge reset order``   |
+|      |          | completed access: the pclk half's      | is one inverter, 23.1 ps at SS and     | (fails on a link slowed by three delay |
+|      |          | first edge returns the toggle from 1   | 10.4 ps at FF, against 244.9 and 115.4 | cells); core-edge trials of            |
+|      |          | to 0. If that reaches                  | ps for the toggle's path. Delay cells  | ``presetn_stopped``                    |
+|      |          | ``u_request_sync`` before the APB      | for shift hold on the link, which took |                                        |
+|      |          | reset reaches ``u_apb_reset_in_core``  | the margin to 2.9 ps, are not used.    |                                        |
+|      |          | (a link route near its 888.9 ps bound, |                                        |                                        |
+|      |          | or metastability), the core half takes |                                        |                                        |
+|      |          | a read of the held address from a pclk |                                        |                                        |
+|      |          | half in reset.                         |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| ER3  | medium   | The specification said the core half   | The specification gives the edges, the | specification; the sweep of            |
+|      |          | enters reset two to three clk_core     | metastable case and the link delay,    | ``presetn_stopped`` allows a take up   |
+|      |          | cycles after ``presetn`` falls. With   | and the third pclk edge for a release  | to ``presetn`` plus 8 clk_core cycles  |
+|      |          | the link delay and metastability it is | in the recovery window.                |                                        |
+|      |          | one to four cycles at full rate.       |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| ER4  | medium   | The exception table still listed       | The table is recounted on the ECO's    | exceptions check on the ECO (run r12)  |
+|      |          | ``u_apb_reset_in_core`` under the      | layout (11 endpoints under the reset   |                                        |
+|      |          | reset ports' bound, had no row for the | bound, 1 under the new link in full    |                                        |
+|      |          | new link, and the assertion edge       | and low). The assertion edge's order   |                                        |
+|      |          | through the clear arc of               | against the toggle is measured by the  |                                        |
+|      |          | ``u_apb_reset`` is not timed.          | reset order check.                     |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| ER5  | low      | The derivation of the ``presetn``      | Rewritten: the core half takes its     | specification                          |
+|      |          | minimum still added the two-stage      | reset from ``u_apb_reset``, which      |                                        |
+|      |          | synchronizer into clk_core, which no   | outlasts ``presetn`` by two pclk       |                                        |
+|      |          | longer samples ``presetn``.            | edges.                                 |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| ER6  | low      | The transfer table said the requester  | Text corrected: the APB outputs keep   | first-access cases of                  |
+|      |          | sees no completion in every row, which | their values while pclk is stopped     | ``presetn_stopped``, which check the   |
+|      |          | the completed row contradicts, and the | (``apb_pready`` may stay high) and go  | APB outputs while pclk is stopped      |
+|      |          | interface text had ``apb_pready`` low  | low from the first pclk edge.          |                                        |
+|      |          | during ``presetn`` with pclk stopped.  |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| ER7  | medium   | Power-on with pclk stopped: the clock  | Not changed by this ECO. Integration   | integration notes; not in the bench    |
+|      |          | select resets on a pclk edge and keeps | rule: pclk runs for at least three     |                                        |
+|      |          | an old 1, the mux sides come out of    | cycles during the power-on reset.      |                                        |
+|      |          | reset, and clk_core comes up on        |                                        |                                        |
+|      |          | clk_soc until pclk runs.               |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| ER8  | medium   | ``rst_n`` alone with pclk stopped      | Kept as specified for release 1.0,     | integration notes; not in the bench    |
+|      |          | throughout: the pclk half never sees   | which sized ``rst_n`` for three pclk   |                                        |
+|      |          | the reset and the core half takes the  | cycles. Now an explicit integration    |                                        |
+|      |          | last request again.                    | rule.                                  |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| ER9  | high     | Found by the first ECO layout, not by  | Hold false path in shift on that one   | slack in the ECO's sign-off; scan      |
+|      |          | the review: in shift the new link runs | link. Shift holds ``presetn``          | shift check, which holds both resets   |
+|      |          | from the pclk_muxed branch of the      | asserted, so ``u_apb_reset`` is held   | asserted                               |
+|      |          | scan_clk tree (91 ps) to a clk_core    | cleared and the link carries a         |                                        |
+|      |          | leaf (215 ps) and missed hold by 47 ps | constant. Padding it would have broken |                                        |
+|      |          | at SS.                                 | ER2.                                   |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+

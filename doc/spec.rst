@@ -598,15 +598,17 @@ toggle is seen. There are no clock groups and no multicycle paths.
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
-Every exception sits in the common constraint file with its reason in the
-comment above it, and each ``set_max_delay`` has a ``set_false_path
--hold`` on the next line that reaches the same endpoints. The table gives
-the endpoints that each pair reaches in each mode, counted by
-``make check-exceptions`` on the routed layout of run r11 at SS, each
-exception alone. Synthesis reads the same crossings as bounds from clock to
+Every exception of release 1.0 sits in the common constraint file, and
+the one that release 1.1 adds in the ECO's own file beside the mode files
+that read it, each with its reason in the comment above it. Each
+``set_max_delay`` has a ``set_false_path -hold`` on the next line that
+reaches the same endpoints. The table gives the endpoints that each pair
+reaches in each mode, counted by the exceptions check on the routed layout
+of the ECO (run r12) at SS, each exception alone. The counts of release
+1.0 (run r11) are the same but for the last two rows. Synthesis reads the same crossings as bounds from clock to
 clock, which rebuild the netlist of the frozen RTL.
 
-.. list-table:: Path exceptions, r11
+.. list-table:: Path exceptions, r12
    :header-rows: 1
    :widths: 28 10 8 8 8 38
 
@@ -688,16 +690,35 @@ clock, which rebuild the netlist of the frozen RTL.
      - SI of two ``u_apb_bridge`` registers, as above
    * - ``rst_n`` and ``presetn``
      - all
-     - 12
-     - 12
-     - 12
+     - 11
+     - 11
+     - 11
      - RESETN of the five reset synchronizers and the first stage of
-       ``u_apb_reset_in_core`` and ``u_core_reset_in_pclk``. Both resets
-       are asynchronous.
+       ``u_core_reset_in_pclk``. Both resets are asynchronous. Release 1.0
+       also reached the first stage of ``u_apb_reset_in_core`` (12).
+   * - ``u_apb_reset`` to the core half of the bridge
+     - full, low
+     - 1
+     - 1
+     - 
+     - D of ``u_apb_reset_in_core.stage1``, the first stage of its
+       two-flop synchronizer, from pclk (release 1.1)
+   * - ``u_apb_reset`` to the core half, hold only
+     - shift
+     - 
+     - 
+     - 1
+     - the same pin. Shift holds ``presetn`` asserted, so ``u_apb_reset``
+       is held cleared and the link carries a constant. Launch and capture
+       sit on different branches of the scan_clk tree (hold missed by
+       47 ps at SS), and delay cells on the link would let the pclk half's
+       reset of the request toggle reach the core half first in
+       functional use.
 
-The path exceptions reach 2,332 endpoints in full, 2,332 in low and 44 in
-shift, 4,708 of 30,924 timed endpoints, counting an endpoint under two
-exceptions twice. Two SI pins lie under both a bridge bound and a scan-link
+Summed over the exception commands, so that each pair counts its
+endpoints twice, the path exceptions reach 2,332 endpoints in full, 2,332
+in low and 43 in shift, 4,707 in all against 30,924 timed endpoints
+(release 1.0: 44 in shift, 4,708). Two SI pins lie under both a bridge bound and a scan-link
 bound, with the same 888.9 ps. In r09 the scan-link bounds were written
 with ``-through`` the SI pins and ``-to`` the other clock; sign-off's
 exception check found that form matching no path, and a run without

@@ -224,6 +224,39 @@ Runs
    * - ``low``, seed 8
      - clk_soc selected and clk_hbm stopped; the workload at low rate
      - specification: Modes
+   * - ``presetn_stopped``, seed 9 (release 1.1)
+     - a counter clear as the last access, 25 releases, then pclk stopped
+       from 20 ns before a 50 ns ``presetn`` to 20 ns after it, and every
+       register read; the same with 80 codewords releasing through the
+       reset; the first access after ``presetn`` with pclk running and
+       stopped, four cases each; ``presetn`` with pclk stopped at 100
+       points 0.8 ns apart across a CONTROL write, each followed by a
+       read-back in the first allowed cycle; 16 more points 5 to 300 ps
+       either side of the first clk_core edge after the write's setup edge
+     - specification: Resets, Bridge reset; interface: Resets at the
+       ports; ER1, ER3, ER6
+   * - ``reset_pairs``, seed 10 (release 1.1)
+     - 12 trials from random traffic, clk_soc selected half the time and a
+       register access cut at 0 to 50 ns: ``presetn`` first, ``rst_n``
+       first with ``presetn`` inside it, and ``rst_n`` first with
+       ``presetn`` outlasting it, with pclk running or stopped; then reset
+       values, all 128 credits and counted traffic
+     - specification: Resets; interface: Resets at the ports
+
+The two runs of release 1.1 come from the bench patch of the ECO
+(``eco/``), which ``make eco1-bench`` applies to a copy of the frozen
+bench. On the RTL of release 1.0 with only the bench patch applied,
+``presetn_stopped`` fails with::
+
+   ERROR 1008.296 ns presetn_stopped: presetn with pclk stopped, 25 releases after the last clear: CLEAN_COUNT (110) reads 00000000, expected 0000000f
+
+after ``STATUS (104) reads 00800000, expected 00800002`` (the log was
+cleared too), and the sweep fails at every point from the sixth on, for
+example ``sweep step 6, presetn at 5.17 ns: CLEAN_COUNT 72, expected 709
+(not taken) or 89 to 92 (taken once)``. ``reset_pairs`` passes on release
+1.0. On the ECO all ten runs pass in both simulators, and from three
+random start states in the four-state simulator. The sweep took the clear
+at 94 of its 100 points, left it at 6, and saw 45 transfers complete.
 
 In ``resets`` the last case breaks the integration rule on purpose. A read
 issued before ``rst_n`` is held until the first credits have come back. The
@@ -370,8 +403,19 @@ run of r11 repeats it, with the same two survivors).
      - 1 (number 91)
      - 14
 
-One more mutant in each draw was replaced because a proof showed that it
-changes no output. The two survivors are the same as in r06, and neither
+On the patched RTL of release 1.1 with its bench (a sign-off run of the
+mutants alone), the all-modules draw catches 29 of 30 with number 14
+surviving, and the control draw catches all 20: mutant 91 is caught by
+the points of ``presetn_stopped`` that put ``presetn`` just before the
+first clk_core edge after the write's setup edge. The toggle and the
+reset are then sampled on the same clk_core edge, the transfer table of
+*Bongora-RSD specification* (Bridge reset) gives "never taken", and the
+mutant, whose core half never sees ``presetn``, takes the clear at all 8
+such points. Mutants 25 and 104 were replaced, as proved to change no
+output.
+
+In release 1.0, one more mutant in each draw was replaced because a proof
+showed that it changes no output. The two survivors are the same as in r06, and neither
 can be seen at the ports while the rules of *Bongora-RSD specification*,
 Resets, hold. The reasons follow.
 
@@ -484,24 +528,30 @@ never fired.
 Weaknesses left
 ~~~~~~~~~~~~~~~
 
-* Mutants 91 and 14 survive. Neither can be reached at the ports while the
-  reset rules hold, as shown above, so no further case is planned for them.
-* If pclk stops while ``presetn`` is asserted, the pclk half of the bridge
-  keeps its toggle and held access, because its reset is synchronous,
-  while the core half is reset through its synchronizer. When ``presetn``
-  ends, the core half takes the held access again, and a held CONTROL
-  write clears its counters a second time. A probe with pclk stopped from
-  20 ns before ``presetn`` to 20 ns after it, the last access a clear of
-  the class counters, read CLEAN_COUNT 0 where 25 (0x19) releases had been
-  counted. The same probe passes on mutant 91, so this is the only
-  stimulus found that tells the mutant from the RTL, and there the RTL is
-  the one that fails. The specification derives the length of ``presetn``
-  from three pclk cycles but did not state that pclk must run during it.
-  The integration notes now require it, and the case is not in the bench.
+* Mutant 14 survives in both releases. It cannot be reached at the ports
+  while the reset rules hold, as shown above, so no further case is
+  planned for it. Mutant 91 survived release 1.0 and is caught in 1.1.
+* Release 1.0 took a held request again when pclk stopped during
+  ``presetn`` (a held CONTROL write cleared the counters twice). Release
+  1.1 fixes it, and ``presetn_stopped`` covers it.
+* The core-edge points of ``presetn_stopped`` read "before" in the
+  transfer table strictly and assume two-stage synchronizers, which holds
+  exactly only in zero-delay simulation. They check only the "never taken"
+  side. The other side depends on which pclk edge launches the request,
+  which the specification does not say; the ECO took the clear at all 8
+  points after the edge, which is observed and not checked.
+* In ``reset_pairs`` an overlap of a 50 ns ``presetn`` with ``rst_n`` is a
+  power-on reset of 10 to 50 ns, under the 200 ns minimum, and the bench
+  still expects CLOCK_SELECT to return to 0, with pclk stopped too. The
+  ECO passes; the specification does not say whether so short a power-on
+  reset is allowed.
+* Power-on with pclk stopped (ER7) and ``rst_n`` alone with pclk stopped
+  (ER8) break integration rules and are not in the bench.
+* The sweep of ``presetn_stopped`` runs at full rate only. Gate-level runs
+  of the new cases are those of sign-off's gate simulation.
 * A double fault of mutant 91 and a ``held_write`` kept through the reset
   is caught only because the bench tracks every count, and a read has no
-  side effect in this register map. A register that changes when read
-  would make mutant 91 visible on its own.
+  side effect in this register map.
 
 Not checked
 -----------

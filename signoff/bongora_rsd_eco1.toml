@@ -149,12 +149,15 @@ names = ["apb_pwdata"]
 reason = "the writable registers (CLOCK_SELECT, CONTROL) use bits 3:0 of the write data; bits 31:4 are read by nothing"
 
 # The ECO starts from the routed database of release 1.0 and changes one
-# connection, so only the cells that it adds or removes may differ.
+# connection. Its one new cell (eco1_cell0, the inverter of the new cone)
+# is placed into fill, which the placement and clock tree items do not
+# count as a change, so nothing is excepted: an entry that matches no
+# change fails the check.
 [frozen]
 start = "build/backend/11_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = []
-reason = "the ECO adds the cells of the new cone ahead of u_apb_reset_in_core.stage1 and the fill that they displace"
+reason = "nothing is excepted; eco1_cell0 is added into fill ahead of u_apb_reset_in_core.stage1"
 
 # targets of the ECO
 [[goal]]
