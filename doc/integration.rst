@@ -164,9 +164,19 @@ the clock select register is in a chain.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database of the back end
-(``BACKEND_DIR``, default ``build/backend``) into ``HANDOFF_DIR`` (default
-``build/handoff``) and then checks them. None of these files are committed.
+``make handoff`` builds the views of release 1.1 from the routed database
+of its ECO (``HANDOFF_DB_DIR``, default ``build/eco1/backend``, stage
+``13_eco1``, with the constraints of ``constraints/eco1``) into
+``HANDOFF_DIR`` (default ``build/handoff``) and then checks them. None of
+these files are committed.
+
+Release 1.1 differs from 1.0 in one connection inside the block. The core
+half of the APB bridge takes the APB reset from the pclk reset
+synchronizer, so pclk may now stop while ``presetn`` is asserted (see the
+rules above). One inverter was added, three nets were routed again, and
+ports, pins, outline, placement and clock tree are those of release 1.0,
+so the LEF and the timing at the ports are unchanged. The constraints add
+one bound, on the new link into ``u_apb_reset_in_core``.
 
 +------------------------------+------------------------------------------------+-------------------------------------------+
 | file                         | content                                        | made by                                   |
@@ -182,8 +192,8 @@ Hand-off views
 +------------------------------+------------------------------------------------+-------------------------------------------+
 | ``bongora_rsd.v``            | final netlist, without fill and tap cells      | finish stage ``write_verilog``, copied    |
 +------------------------------+------------------------------------------------+-------------------------------------------+
-| ``bongora_rsd.spef``         | parasitics of the routed layout, one file for  | finish stage ``extract_parasitics`` and   |
-|                              | every corner (see below)                       | ``write_spef``, copied                    |
+| ``bongora_rsd.spef``         | parasitics of the routed layout, one file for  | OpenROAD's extractor in                   |
+|                              | every corner (see below)                       | ``flow/12_handoff.tcl``                   |
 +------------------------------+------------------------------------------------+-------------------------------------------+
 | ``bongora_rsd_MODE_CORNER``  | constraints of mode ``full``, ``low`` or       | ``write_sdc``, one session for each file  |
 | ``.sdc``                     | ``shift`` at SS, TT or FF, readable without    | with that corner's libraries and the      |
@@ -214,17 +224,25 @@ constraints at FF (run r09), so each corner has its own file.
 Parasitics
 ~~~~~~~~~~
 
-The ASAP7 kit gives one set of extraction rules
-(``rcx_patterns.rules``, a single process corner) and no corner-specific
-RC data. ``bongora_rsd.spef`` is therefore one file that serves SS, TT and
-FF. It is extracted by the router from those rules. Neither the rules nor
-the technology LEF give via resistance, so vias count as 0 ohm in this
-file. Sign-off extracts from the same rules with its own extractor and adds
-cut resistances, and uses that one result at all three corners. The two
-extractions differ: on the r06 netlist with the hand-off constraints, full
-mode at SS has 17.4 ps of setup slack on the hand-off SPEF and 23.2 ps on
-sign-off's, and low mode 30.4 ps against 46.7 ps. Hold differs by less
-than 0.1 ps.
+The ASAP7 kit gives one set of extraction rules (``rcx_patterns.rules``, a
+single process corner) and no corner-specific RC data, so
+``bongora_rsd.spef`` is one file that serves SS, TT and FF, as sign-off
+uses its single extraction at all three. It is extracted by OpenROAD's
+extractor from those rules, with the cut resistances of the kit's RC
+script (17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7,
+6.3 on V8), which is how sign-off extracts, and it matches sign-off's SPEF
+line for line but for the header.
+
+Release 1.0 delivered the router's own extraction. From the same rules
+that reads about 8% more capacitance (80.9 against 74.9 pF on r11), which
+made hold at FF read 1.7 ps better on the views than in sign-off, on the
+codeword RAMs' write data (5.4 against 3.7 ps), and setup 2 to 13 ps
+worse. On the worst FF hold path (``u_ingress.s0_data[11]`` to the
+``wdata_in[11]`` pin of codeword RAM 0) the data arrived 0.9 ps later and
+the RAM's write clock 1.4 ps earlier on the router's SPEF, and the
+router's timer on sign-off's SPEF gave sign-off's 3.7 ps. Resistance was
+not the cause: the database already carried the kit's cut resistances,
+and total resistance agreed within 1.7%.
 
 View check
 ~~~~~~~~~~
@@ -237,37 +255,50 @@ its pins and arcs are listed. KLayout reads the LEF and the GDS. The check
 fails when a file is missing or unreadable, when the LEF pins differ from
 the netlist ports or the GDS labels, when a model's library, voltage and
 temperature do not match its corner or its clock tree delay does not fall
-from SS to TT to FF, or when the two constraint sets differ by more than
-1 ps.
+from SS to TT to FF, when the two constraint sets differ by more than
+1 ps, or when the views read hold more than 0.5 ps or setup more than
+3 ps better than sign-off. It notes where they read more than 2 ps worse.
 
-Worst slack in ps for run r11, from the view check and from sign-off:
+Worst slack in ps of release 1.1 (views of run r13, sign-off of r13):
 
 +-------+--------+--------------+--------------+--------------+--------------+
 | mode  | corner | setup, views | setup,       | hold, views  | hold,        |
 |       |        |              | sign-off     |              | sign-off     |
 +=======+========+==============+==============+==============+==============+
-| full  | SS     | 38.2         | 48.1         | 19.4         | 19.3         |
+| full  | SS     | 47.8         | 48.1         | 19.3         | 19.3         |
 +-------+--------+--------------+--------------+--------------+--------------+
-| full  | TT     | 169.9        | 182.3        | 10.5         | 10.3         |
+| full  | TT     | 172.1        | 182.3        | 10.2         | 10.3         |
 +-------+--------+--------------+--------------+--------------+--------------+
-| full  | FF     | 230.1        | 242.5        | 5.4          | 3.7          |
+| full  | FF     | 233.6        | 242.5        | 3.7          | 3.7          |
 +-------+--------+--------------+--------------+--------------+--------------+
-| low   | SS     | 104.7        | 115.0        | 19.4         | 19.3         |
+| low   | SS     | 117.6        | 115.0        | 19.3         | 19.3         |
 +-------+--------+--------------+--------------+--------------+--------------+
-| low   | TT     | 344.6        | 356.6        | 10.5         | 10.3         |
+| low   | TT     | 357.6        | 356.6        | 10.2         | 10.3         |
 +-------+--------+--------------+--------------+--------------+--------------+
-| low   | FF     | 460.8        | 474.0        | 5.4          | 3.7          |
+| low   | FF     | 464.4        | 474.0        | 3.7          | 3.7          |
 +-------+--------+--------------+--------------+--------------+--------------+
-| shift | SS     | 155.5        | 159.5        | 19.4         | 19.3         |
+| shift | SS     | 159.6        | 159.5        | 19.3         | 19.3         |
 +-------+--------+--------------+--------------+--------------+--------------+
-| shift | TT     | 286.6        | 289.1        | 10.5         | 10.3         |
+| shift | TT     | 289.1        | 289.1        | 10.2         | 10.3         |
 +-------+--------+--------------+--------------+--------------+--------------+
-| shift | FF     | 356.1        | 357.9        | 5.4          | 3.7          |
+| shift | FF     | 357.8        | 357.9        | 3.7          | 3.7          |
 +-------+--------+--------------+--------------+--------------+--------------+
 
-The setup gap, 2 to 13 ps, comes mostly from the parasitics above: on the
-r06 netlist, sign-off's SPEF in place of the hand-off file took full mode
-at SS from 17.4 to 23.2 ps, against 24.4 ps in sign-off. Hold at FF reads
-1.7 ps more on the views than in sign-off, on the write data of the
-codeword RAMs. That gap was not traced to its cause; sign-off's 3.7 ps is
-the figure to use.
+Hold agrees within 0.1 ps everywhere, and setup within 2 ps but in four
+places, where the cause lies in the router's timer and not in the views
+(OpenROAD's timer on the same files read setup within 0.7 ps of sign-off).
+In full mode at TT and FF and low mode at FF the views read 8.9 to 10.1 ps
+worse, the safe side: the worst path runs from ``rd_valid``, whose input
+delay counts from a reference pin, and the router's timer gives it no
+reconvergence credit, against 8.5 to 10.4 ps in OpenROAD. In low mode at
+SS the views read 2.6 ps better, the unsafe side: on the pclk crossing
+bound from ``u_apb_bridge.held_address[6]`` the router's timer gives the
+launching clock pin a 21.2 ps slew out of the pclk test mux against
+28.1 ps in OpenROAD, so clock-to-output is 2.6 ps shorter. Sign-off's
+115.0 ps is the figure to use there.
+
+In OpenSTA with the kit's own Liberty, the registers behind clock gates go
+untimed in shift mode, because with ``scan_en`` held at 1 the timer
+disables the gate's clock arc, and hold there read 6.8 ps at FF against
+sign-off's 3.7 ps. Shift-mode hold must be taken from sign-off, or from a
+timer that keeps that arc.

@@ -1,6 +1,99 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of Bongora-RSD is commit 1fb98e8, signed off by run r13:
+``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of that
+commit rebuilt release 1.0 and ended **SIGNOFF PASS** for it, then built
+ECO 1 on its routed database and ended **SIGNOFF PASS** for the ECO's
+configuration, with every project check passed for both, and ``make
+handoff`` built and checked every view from the ECO's database.
+
+What changed
+~~~~~~~~~~~~
+
+- The core half of the APB bridge takes the APB reset through
+  ``u_apb_reset_in_core`` from the output of the pclk reset synchronizer
+  ``u_apb_reset`` instead of from ``presetn``. pclk may now stop while
+  ``presetn`` is asserted: the core half stays in reset until the pclk
+  half has taken its reset, so no request is taken twice. Release 1.0
+  took the last request again in that case, and integration had to keep
+  pclk running (*Bongora-RSD specification*, Bridge reset).
+- The change is an ECO on the routed database of release 1.0. The RTL and
+  testbench of release 1.0 stay as they were; the patches in ``eco/`` are
+  applied to a copy (``make eco1-src``). ``flow/13_eco1.tcl`` copies the
+  changed register's cone from the patched RTL's netlist into the
+  database, places the new cell with every other cell held, and routes
+  again incrementally.
+- The hand-off SPEF is extracted by OpenROAD's extractor as sign-off
+  extracts, and the views now read hold within 0.1 ps of sign-off. Release
+  1.0's views read FF hold 1.7 ps better than sign-off, because the
+  router's extraction reads about 8% more capacitance (*Integration
+  notes*, Parasitics).
+- Integration rules: pclk may stop during ``presetn``; pclk must run for
+  three cycles during ``rst_n`` alone (as release 1.0 already sized that
+  reset) and during the power-on reset, which the review of the change
+  found unstated.
+
+The ECO's figures
+~~~~~~~~~~~~~~~~~
+
+From the ECO's sign-off run of r13 (frozen check against the routed
+database of release 1.0):
+
++-----------------------------+-------------+-------------+
+| figure                      | release 1.0 | release 1.1 |
++=============================+=============+=============+
+| cells added / removed       |             | 1 / 0       |
++-----------------------------+-------------+-------------+
+| cells resized / moved       |             | 0 / 0       |
++-----------------------------+-------------+-------------+
+| nets routed again           |             | 3           |
++-----------------------------+-------------+-------------+
+| placed cells                | 48,939      | 48,940      |
++-----------------------------+-------------+-------------+
+| setup at SS, full / low /   | 48.1 /      | 48.1 /      |
+| shift (ps)                  | 115.0 /     | 115.0 /     |
+|                             | 159.5       | 159.5       |
++-----------------------------+-------------+-------------+
+| hold at FF, each mode (ps)  | 3.7         | 3.7         |
++-----------------------------+-------------+-------------+
+| router violations, DRC      | 0, 0        | 0, 0        |
++-----------------------------+-------------+-------------+
+| exceptions, excepted        | 25, 4,708   | 28, 4,707   |
+| endpoints                   |             |             |
++-----------------------------+-------------+-------------+
+| mutants caught (all /       | 29 of 30 /  | 29 of 30 /  |
+| control)                    | 19 of 20    | 20 of 20    |
++-----------------------------+-------------+-------------+
+| bench runs                  | 8           | 10          |
++-----------------------------+-------------+-------------+
+
+Every other figure of the targets table (clock tree, duty cycle, idle
+power, SLVT, IR drop, outline, throughput) is unchanged from release 1.0,
+and the ECO's project checks and sign-off measured the same values. The
+project checks add the bridge reset order, which passed with 221.9 ps at
+SS and 105.0 ps at FF.
+
+Runs: r12 (the ECO's development in the working tree, with the rejected
+delay cells) and r13 (the release). Records in ``runs/``.
+
+What was not run, and what stays open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Mutant 14 (write clock of a codeword RAM inverted) survives, as in
+  release 1.0, with the reasoning of the verification plan.
+- Not in the bench: power-on with pclk stopped and ``rst_n`` alone with
+  pclk stopped, both against the integration rules (design review ER7,
+  ER8). The remaining weaknesses are listed in the verification plan.
+- In low mode at SS the views read setup 2.6 ps better than sign-off,
+  a slew difference in the router's timer (*Integration notes*, View
+  check); sign-off's figure is the one to use.
+- As for release 1.0: timing with the neighbours, power recovery,
+  crosstalk and ATPG were not run.
+
 Release 1.0
 -----------
 

@@ -41,12 +41,21 @@ the RAMs (3,090 um2).
 | r11 | scan-link bounds to SI  | GDS, whole        | +48.1     | 0       | +3.7      | 0        | 0         | 6,501     |
 |     | pins; release 1.0       | sign-off, PASS    | (full)    |         | (FF)      |          |           |           |
 +-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
+| r12 | ECO 1 in the working    | ECO GDS, whole    | +48.1     | 0       | +3.7      | 0        | 0         | 6,501     |
+|     | tree (delay cells, then | sign-off, FAIL    | (full)    |         | (FF)      |          |           |           |
+|     | shift hold exception)   | (record only)     |           |         |           |          |           |           |
++-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
+| r13 | release 1.1: 1.0 and    | GDS and ECO GDS,  | +48.1     | 0       | +3.7      | 0        | 0         | 6,501     |
+|     | ECO 1 from a clean      | both sign-offs    | (full)    |         | (FF)      |          |           |           |
+|     | checkout                | PASS              |           |         |           |          |           |           |
++-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
 
 r01 and r04 figures are the tools' estimates before routing. r05's,
-r06's and those of r09 to r11 come from the sign-off run's own extraction;
+r06's and those of r09 to r13 come from the sign-off run's own extraction;
 r10's figures are from the excerpt of its log in its record, which does
-not give TNS. ``runs/signoff.csv`` holds the main figures of r11's
-whole run, written by the sign-off command with ``--record``.
+not give TNS. ``runs/signoff.csv`` holds the main figures of r13's
+whole runs of both configurations, written by the sign-off command with
+``--record``.
 
 RTL freeze
 ----------

@@ -17,44 +17,59 @@ cells coloured by unit, clock mux and root gates marked) is drawn by
 `scripts/floorplan_picture.py` (`make floorplan-picture`) from the routed
 layout of r11. The routed layout and congestion pictures of r11 are
 `doc/figures/layout.png` and `doc/figures/congestion.png` (`make pictures`).
+The ECO of release 1.1 adds one inverter and moves nothing, so the
+pictures stand for it too.
 
 ## Status
 
-**Release 1.0 is commit b5dd972, signed off.** `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of that commit (run r11)
-rebuilt every stage, passed every project check and ended **SIGNOFF PASS**
-(28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
-applicable). `make handoff` in the same checkout built every view, and its
-check passed. `signoff/pending` is empty. What release 1.0 contains, what
-it meets and what was not run are in `doc/release_notes.rst`.
+**Release 1.1 is commit 1fb98e8, signed off (run r13).** `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of that commit rebuilt
+release 1.0 and its sign-off (**SIGNOFF PASS**), then built ECO 1 on the
+routed database of release 1.0 and ran its own configuration,
+`signoff/bongora_rsd_eco1.toml` (**SIGNOFF PASS**), with every project
+check passed for both. `make handoff` in the same checkout built every
+view from the ECO's database, and its check passed. ECO 1 lets pclk stop
+while `presetn` is asserted: the core half of the APB bridge now takes the
+APB reset from the pclk reset synchronizer, so no request is taken twice.
+It adds one cell and routes three nets again; ports, pins, outline,
+placement and clock tree are those of release 1.0. The hand-off SPEF is
+now extracted as sign-off extracts, and the views read hold within
+0.1 ps of sign-off.
 
-Open, and not part of the sign-off: the two mutant survivors and the
-weaknesses listed in the verification plan, timing with the neighbours,
-power recovery (leakage 0.100 mW at TT, SLVT 11.3%), and the 1.7 ps gap
-in FF hold between the hand-off views and sign-off, whose cause was not
-traced.
+**Release 1.0 is commit b5dd972 (tag v1.0), signed off (run r11).** Its
+RTL and testbench are frozen; `make` still rebuilds its database.
 
-| target | limit | measured | run |
+`signoff/pending` is empty. What each release contains, what it meets and
+what was not run are in `doc/release_notes.rst`. Open, and not part of
+the sign-off: mutant 14, which survives with the reasoning of the
+verification plan, the weaknesses listed there, timing with the
+neighbours, power recovery (leakage 0.100 mW at TT, SLVT 11.3%),
+crosstalk and ATPG.
+
+| target | limit | measured (release 1.1) | run |
 |---|---|---|---|
-| clock, full rate | 888.9 ps at SS, 5% OCV, 27 ps uncertainty | setup +48.1 ps (SS), hold +3.7 ps (FF) | r11 sign-off |
-| clock, low and shift | 1333.4 ps and 10 ns | setup +115.0 and +159.5 ps (SS), hold +3.7 ps (FF) | r11 sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits | no violation | r11 sign-off |
-| fast-path throughput | at least 71.9 GB/s | 71.99 GB/s | r11 sign-off, bench workload |
-| fast-path latency | at most 7 cycles | 7 | r11 sign-off, bench workload |
-| clk_core phase at switch-over | at least 444 ps | 444 ps | r11 sign-off, bench switchover |
-| clk_core skew | at most 80 ps | 27.4 ps | r11 project check |
-| clk_core insertion, mux included | at most 350 ps at SS | 240.8 ps (full), 245.2 ps (low) | r11 project check |
-| idle standard-cell power | at most 15% of full load | 7.9% (1.450 against 18.294 mW) | r11 project check |
-| SLVT cells | at most 35% | 11.28% | r11 project check |
-| IR drop | at most 3% | 1.75% | r11 sign-off |
-| outline | die area at most 19,210 um2 | 19,207 um2 (167.778 by 114.480 um) | r11 sign-off |
-| hold buffers | (no limit) | 352, against 2,279 in r06 | r11 flow reports |
-| cells | about 50,000 planned | 48,939 placed | r11 |
+| clock, full rate | 888.9 ps at SS, 5% OCV, 27 ps uncertainty | setup +48.1 ps (SS), hold +3.7 ps (FF) | r13 ECO sign-off |
+| clock, low and shift | 1333.4 ps and 10 ns | setup +115.0 and +159.5 ps (SS), hold +3.7 ps (FF) | r13 ECO sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits | no violation | r13 ECO sign-off |
+| fast-path throughput | at least 71.9 GB/s | 71.99 GB/s | r13 ECO sign-off, bench workload |
+| fast-path latency | at most 7 cycles | 7 | r13 ECO sign-off, bench workload |
+| clk_core phase at switch-over | at least 444 ps | 444 ps | r13 ECO sign-off, bench switchover |
+| clk_core skew | at most 80 ps | 27.4 ps | r13 ECO project check |
+| clk_core insertion, mux included | at most 350 ps at SS | 240.8 ps (full), 245.2 ps (low) | r13 ECO project check |
+| idle standard-cell power | at most 15% of full load | 7.9% (1.450 against 18.294 mW) | r13 ECO project check |
+| SLVT cells | at most 35% | 11.28% | r13 ECO project check |
+| IR drop | at most 3% | 1.75% | r13 ECO sign-off |
+| outline | die area at most 19,210 um2 | 19,207 um2 (167.778 by 114.480 um) | r13 ECO sign-off |
+| ECO size | (ECO goals) 10 added, 20 removed, none resized or moved, 10 nets | 1 added, 0 removed, 0 resized, 0 moved, 3 nets | r13 ECO sign-off |
+| bridge reset order | APB reset first | margin 221.9 ps (SS), 105.0 ps (FF) | r13 ECO project check |
+| cells | about 50,000 planned | 48,940 placed | r13 |
 
-Every figure comes from run r11 at commit b5dd972; its record is
-`runs/r11_release.rst`, `runs/signoff.csv` holds the figures that its
-sign-off run recorded, and every run is in `runs/runs.rst`. The RTL is
-frozen at commit 009ab70.
+Every figure comes from run r13 at commit 1fb98e8; release 1.0 measured
+the same values in r11 at commit b5dd972, but for one cell fewer. The
+records are `runs/r13_release_1_1.rst`, `runs/r12_eco1.rst` and
+`runs/r11_release.rst`, `runs/signoff.csv` holds the figures that the
+sign-off runs of r13 recorded for both configurations, and every run is in
+`runs/runs.rst`.
 
 ## Using the repository
 
@@ -63,10 +78,11 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the reference model's tests, the unit benches, the sign-off
-command on the sources (lock, design, bench, mutants), the four-state
+command on the sources (lock, design, bench, mutants, coverage), the same
+on the ECO's patched copy (lock, design, bench), the four-state
 reset check, synthesis with its equivalence proof, placement, the placed
 netlist's proof, the early sign-off run on the placed DEF and the
-floorplan check, and takes about ten minutes. Other targets:
+floorplan check, and takes about eleven minutes. Other targets:
 
 | target | what it does |
 |---|---|
@@ -77,9 +93,11 @@ floorplan check, and takes about ten minutes. Other targets:
 | `make flow` | floorplan through detailed placement |
 | `make backend` | clock tree through GDS and the ECO stage |
 | `make -k checks` | the project checks of clock tree, duty cycle and pulse width, SLVT, idle power, scan and exceptions |
-| `make handoff` | hand-off views from the routed layout, then their check |
+| `make eco1-src`, `make eco1-bench` | the patched copy of the ECO in `build/eco1/src`, and every bench run on it |
+| `make eco1-layout`, `make eco1-checks` | the ECO on the routed 1.0 database, and its project checks |
+| `make handoff` | hand-off views from the ECO's routed layout, then their check |
 | `make pictures`, `make floorplan-picture` | the layout, congestion and floorplan pictures in `doc/figures` |
-| `make signoff` | every stage from a clean checkout, then the sign-off run and the checks |
+| `make signoff` | every stage from a clean checkout, the sign-off run and the checks, then the same for the ECO |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
@@ -100,8 +118,9 @@ each step.
 | `tb/` | top-level testbench, unit benches in `tb/unit/`, four-state check |
 | `model/` | reference model in Python with its tests and vector generator |
 | `murphi/` | models of the replay, credit and re-read rules |
-| `constraints/` | SDC for the modes full, low and shift |
-| `flow/` | one script a stage, floorplan to ECO, with the make rules |
+| `constraints/` | SDC for the modes full, low and shift; `eco1/` those of the ECO |
+| `eco/` | RTL and testbench patches of ECO 1, its changed registers, design file and make rules |
+| `flow/` | one script a stage, floorplan to ECO, the functional ECO and the hand-off, with the make rules |
 | `scripts/` | project checks, CI steps and the README picture |
 | `tools/` | tool commands, synthesis script, equivalence jobs |
 | `signoff/` | sign-off configuration, locked limits, open items |
