@@ -155,8 +155,13 @@ between ``scan_in[i]`` and ``scan_out[i]``. In test mode (``test_mode``
 1) both test muxes put every scan flop on ``scan_clk``, so the chains need
 no lockup latches. ``scan_en`` 1 selects shift. Each SDFH stage shifts out
 QN, so a chain inverts its data once for each flop. The tester's budget is
-3.0 ns of the 10 ns scan_clk period on every data input and output. The
-chain order is written by the layout into ``build/flow/scan_chains.tsv``.
+3.0 ns of the 10 ns scan_clk period on every data input and output.
+During shift the tester holds ``rst_n`` and ``presetn`` asserted and the
+functional clocks low, as the scan shift check does. The shift-mode
+constraints of release 1.1 rely on it: the link from ``u_apb_reset`` into
+the core half of the bridge has no hold check in shift, since
+``presetn`` keeps ``u_apb_reset`` cleared. The chain order is written by
+the layout into ``build/flow/scan_chains.tsv``.
 The mux control flops, the synchronizer stages and the reset synchronizers
 are not in the chains. Leaving test mode needs a power-on reset, because
 the clock select register is in a chain.

@@ -821,8 +821,10 @@ Flops are swapped to SDFH after the floorplan by script, since ASAP7's
 scan flops have QN only and no asynchronous reset. The reset
 synchronizers, the other synchronizers and the mux control flops stay out
 of the chains, and no chain ends on a synchronizer's first stage. In the
-RTL the scan ports stand unconnected, with ``scan_out`` tied low. A shift
-simulation runs every chain on the final netlist.
+RTL the scan ports stand unconnected, with ``scan_out`` tied low. During
+shift ``rst_n`` and ``presetn`` are held asserted and the functional
+clocks low. A shift simulation runs every chain on the final netlist that
+way.
 
 Size
 ----
