@@ -40,3 +40,25 @@ HOLD_REPAIR_ARGS ?= -hold_missed_only
 define sim_bench_in
 ( cd $(1) && $(SIM) $(SIM_FLAGS) -f tb/bench.f $(SIM_CELL_FLAGS) --top bongora_rsd_tb +test=$(2) +seed=$(3) )
 endef
+
+# Versions of the tools against those recorded in tools/versions.txt. A
+# sign-off run starts with this, so that a change of machine shows in its
+# log before any check runs. A difference stops the run until the file is
+# renewed (make tool-versions-record) and committed with the run record that
+# first used the new tools.
+.PHONY: tool-versions tool-versions-record
+tool-versions:
+	@mkdir -p $(BUILD)
+	@tools/versions.sh > $(BUILD)/tool_versions.txt || { cat $(BUILD)/tool_versions.txt; echo "tool versions: a tool is missing"; exit 1; }
+	@cat $(BUILD)/tool_versions.txt
+	@diff -u tools/versions.txt $(BUILD)/tool_versions.txt \
+	  || { echo "tool versions: they differ from tools/versions.txt"; exit 1; }
+
+tool-versions-record:
+	tools/versions.sh > tools/versions.txt
+
+# equiv_in FOLDER: the equivalence job that synth_in wrote in FOLDER, such as
+# an ECO's synthesis
+define equiv_in
+cd $$(realpath $(1)/equiv) && $(EQUIV) --config job.yaml
+endef
