@@ -12,7 +12,7 @@ ECO1_COPIED := rtl tb sim tools constraints
 # the 1.0 runs and the runs that the ECO adds
 ECO1_BENCH_RUNS := $(BENCH_RUNS) presetn_stopped:9 reset_pairs:10
 
-.PHONY: eco1-src eco1-bench eco1-synth
+.PHONY: eco1-src eco1-bench eco1-synth eco1-equiv
 
 eco1-src:
 	rm -rf $(ECO1_SRC)
@@ -35,6 +35,11 @@ eco1-bench: eco1-src
 # synthesis of the patched RTL, run in the copy
 eco1-synth: eco1-src
 	$(call synth_in,$(ECO1_SRC),$(ECO1_DIR)/synth)
+
+# the patched copy's netlist proved equal to its RTL, which the sign-off
+# configurations' [[retimed]] entry rests on
+eco1-equiv: eco1-synth
+	$(call equiv_in,$(ECO1_DIR)/synth)
 
 # layout: the cones of the changed registers, copied into the routed
 # database of release 1.0, placed and routed
@@ -94,6 +99,7 @@ eco1-check-floorplan:
 eco1-signoff:
 	$(MAKE) -f $(TOP_MAKEFILE) eco1-layout
 	@status=0; \
+	$(MAKE) -f $(TOP_MAKEFILE) eco1-equiv || status=1; \
 	$(MAKE) -f $(TOP_MAKEFILE) eco1-checks || status=1; \
 	signoff run $(ECO1_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

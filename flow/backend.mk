@@ -3,7 +3,7 @@
 BACKEND_DIR     ?= $(BUILD)/backend
 BACKEND_THREADS := 4
 SIGNOFF_CONFIG  ?= signoff/bongora_rsd.toml
-SIGNOFF_SYNTH   ?= synth
+SIGNOFF_SYNTH   ?= equiv
 
 # Extra options of the tree builder, such as its skew bound, come from the
 # tool settings in tools/.
@@ -88,8 +88,10 @@ CHECK_MAKE = $(MAKE)
 # --record renews runs/signoff.csv, which a change that moves the figures needs
 SIGNOFF_ARGS ?=
 
-# Release 1.0 first, then the ECO of release 1.1 on its routed database.
+# The tools' versions first, then release 1.0 from synthesis and its proof
+# against the RTL, then the ECO of release 1.1 on its routed database.
 signoff:
+	$(MAKE) -f $(TOP_MAKEFILE) tool-versions
 	$(MAKE) -f $(TOP_MAKEFILE) $(SIGNOFF_SYNTH)
 	$(MAKE) -f $(TOP_MAKEFILE) backend
 	@status=0; \

@@ -29,6 +29,10 @@ step() {
   fi
 }
 
+# every sign-off configuration includes the locked limits and the shared
+# [[retimed]] entry
+step configurations python3 scripts/check_configs.py
+
 # models and unit benches
 step model python3 -m unittest discover -s model
 step vectors python3 model/gen_vectors.py --check

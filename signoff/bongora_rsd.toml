@@ -1,4 +1,4 @@
-include = "signoff/bongora_rsd.limits.toml"
+include = ["signoff/bongora_rsd.limits.toml", "signoff/bongora_rsd.retimed.toml"]
 design = "design.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/bongora_rsd.limits.toml"
+include = ["signoff/bongora_rsd.limits.toml", "signoff/bongora_rsd.retimed.toml"]
 name = "bongora_rsd_eco1"
 design = "eco/design_eco1.json"
 

@@ -1,0 +1,49 @@
+#!/usr/bin/env python3
+"""Every sign-off configuration of the block includes the shared files.
+
+Each configuration in signoff/ (the locked limits and the shared files
+aside) must include the locked limits and signoff/bongora_rsd.retimed.toml,
+so that a configuration added later takes the same [[retimed]] entry. Exits 1
+on a configuration that leaves one out or cannot be read.
+
+    check_configs.py [CONFIG ...]     default: signoff/*.toml
+"""
+import glob
+import sys
+import tomllib
+
+SHARED = ["signoff/bongora_rsd.limits.toml", "signoff/bongora_rsd.retimed.toml"]
+
+
+def main(paths):
+    if not paths:
+        paths = [p for p in sorted(glob.glob("signoff/*.toml")) if p not in SHARED]
+    if not paths:
+        print("FAIL configurations: none found in signoff/")
+        return 1
+    failures = 0
+    for path in paths:
+        try:
+            with open(path, "rb") as stream:
+                config = tomllib.load(stream)
+        except (OSError, tomllib.TOMLDecodeError) as error:
+            print(f"FAIL configurations: {path}: {error}")
+            failures += 1
+            continue
+        include = config.get("include", [])
+        if isinstance(include, str):
+            include = [include]
+        missing = [name for name in SHARED if name not in include]
+        if missing:
+            print(f"FAIL configurations: {path} does not include {', '.join(missing)}")
+            failures += 1
+        else:
+            print(f"{path}: includes {', '.join(SHARED)}")
+    if failures:
+        return 1
+    print(f"PASS configurations: {len(paths)} include the shared files")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
