@@ -49,9 +49,13 @@ the RAMs (3,090 um2).
 |     | ECO 1 from a clean      | both sign-offs    | (full)    |         | (FF)      |          |           |           |
 |     | checkout                | PASS              |           |         |           |          |           |           |
 +-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
+| r14 | 1.0 and ECO 1 on the    | GDS and ECO GDS,  | +48.1     | 0       | +3.7      | 0        | 0         | 6,501     |
+|     | current tools, shared   | both sign-offs    | (full)    |         | (FF)      |          |           |           |
+|     | [[retimed]] entry       | PASS              |           |         |           |          |           |           |
++-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
 
 r01 and r04 figures are the tools' estimates before routing. r05's,
-r06's and those of r09 to r13 come from the sign-off run's own extraction;
+r06's and those of r09 to r14 come from the sign-off run's own extraction;
 r10's figures are from the excerpt of its log in its record, which does
 not give TNS. ``runs/signoff.csv`` holds the main figures of r13's
 whole runs of both configurations, written by the sign-off command with
