@@ -49,6 +49,7 @@ unit-%:
 
 -include murphi/model.mk
 include eco/eco1.mk
+include flow/power1.mk
 
 # README pictures from the final routed DEF
 .PHONY: pictures

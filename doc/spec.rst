@@ -813,6 +813,49 @@ typical, derated 10%), pin decode, correction XOR and the wire to the east
 edge. The Berlekamp-Massey update is third. Long paths are fixed in the
 RTL, not in the flow.
 
+Power recovery
+--------------
+
+Release 1.2 recovers leakage on the routed database of release 1.1 by
+changing cells to a higher threshold voltage of the same function and
+drive, where the slack allows (``flow/14_power1.tcl``). The block is
+instantiated 256 times, so its leakage is the figure that chip integration
+asks for first.
+
+- Only twins that the kit's LEFs draw alike change: the same outline, site,
+  symmetry, pin shapes and obstructions, the implant layer's name aside
+  (``scripts/check_vt_pairs.py``). No cell moves and no wire or via
+  changes; only the GDS is written again.
+- The clock network (port buffers of the clocks, mux, root gates, tree
+  buffers and their copies) keeps its cells, so skew, insertion, duty cycle
+  and the switch-over phase stay those of release 1.1. Registers and clock
+  gates keep theirs too: a clock pin's capacitance differs by about 3% from
+  one threshold voltage to the next, which would move the tree's delays and
+  the register arrivals that the port budgets count from. Cells that the
+  flow holds (port buffers) are left out.
+- Every step is timed in all three modes at once, setup at SS and hold at
+  FF (and hold at SS), with the parasitics that sign-off extracts (OpenRCX
+  with the kit's rules, as the hand-off SPEF).
+- Setup guard: every path through a changed cell keeps 10 ps of setup slack
+  at SS. On the routed database of release 1.1 the flow's timer read the
+  worst setup of each mode within 0.3 ps of sign-off in full and shift
+  mode, and 2.6 ps better than sign-off in low mode, the largest gap on the
+  unsafe side (runs r13 and r15). The guard is about four times that gap,
+  1.1% of the full-rate period.
+- Hold guard: no step takes a path below the repair's hold margin of 5 ps,
+  or below where it stood if it stood lower already.
+- Steps go in order of leakage saved at TT per ps of setup lost, the loss
+  measured by taking the twin and reading the slack through the cell. A
+  first pass takes each candidate one step (SLVT to LVT, LVT to RVT), a
+  second takes the cells that went from SLVT to LVT on to RVT. A step stands
+  only if every pin that it can touch (the cell's own, the drivers of its
+  inputs) keeps both guards or loses nothing. After the passes the worst
+  path of every scene is checked again; a change on a path under the guard
+  goes back, least saving per ps first.
+- Downsizing or removing buffers would move cells and route nets again. It
+  is a second step, taken only if it would gain at least 3% of the
+  standard-cell power at full load.
+
 Scan
 ----
 

@@ -89,7 +89,8 @@ CHECK_MAKE = $(MAKE)
 SIGNOFF_ARGS ?=
 
 # The tools' versions first, then release 1.0 from synthesis and its proof
-# against the RTL, then the ECO of release 1.1 on its routed database.
+# against the RTL, then the ECO of release 1.1 on its routed database, then
+# the power recovery of release 1.2 on the ECO's.
 signoff:
 	$(MAKE) -f $(TOP_MAKEFILE) tool-versions
 	$(MAKE) -f $(TOP_MAKEFILE) $(SIGNOFF_SYNTH)
@@ -98,26 +99,27 @@ signoff:
 	$(CHECK_MAKE) -f $(TOP_MAKEFILE) -k $(SIGNOFF_CHECKS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(CHECK_MAKE) -f $(TOP_MAKEFILE) eco1-signoff || status=1; \
+	$(CHECK_MAKE) -f $(TOP_MAKEFILE) power1-signoff || status=1; \
 	exit $$status
 
-# hand-off views from the routed database of the latest release, the ECO
-# of release 1.1, then their check
+# hand-off views from the routed database of the latest release, the power
+# recovery of release 1.2, then their check
 HANDOFF_DIR     ?= $(BUILD)/handoff
 HANDOFF_MODES   := full low shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_PYTHON  ?= $(or $(PYTHON_EXE),python3)
-HANDOFF_DB_DIR  ?= $(BUILD)/eco1/backend
-HANDOFF_STAGE   ?= 13_eco1
+HANDOFF_DB_DIR  ?= $(BUILD)/power1/backend
+HANDOFF_STAGE   ?= 14_power1
 HANDOFF_SDC     ?= constraints/eco1/bongora_rsd_full.sdc
 
 # The target that brings the routed database up to date. Leave it empty to
 # take a kept run as it stands, such as HANDOFF_DB_DIR=build/r06/backend
 # HANDOFF_STAGE=11_eco HANDOFF_SDC=constraints/bongora_rsd_full.sdc.
-HANDOFF_BACKEND ?= eco1-layout
+HANDOFF_BACKEND ?= power1-layout
 
 # Sign-off's report for the slack table. Empty leaves the comparison out,
 # and the check says so.
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/bongora_rsd_eco1/report.json
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/bongora_rsd_power1/report.json
 
 HANDOFF_INPUTS = $(addprefix $(HANDOFF_DB_DIR)/$(HANDOFF_STAGE).,odb def v gds)
 

@@ -79,12 +79,14 @@ def power(path):
     try:
         groups = json.loads(path.read_text())
         totals = {name: float(groups[name]["total"]) for name in groups}
+        leakage = {name: float(groups[name]["leakage"]) for name in groups}
     except (ValueError, KeyError, TypeError) as error:
         raise CheckError(f"unread power report {path}: {error}")
     for name in ("Sequential", "Combinational", "Clock", "Macro", "Total"):
         if name not in totals:
             raise CheckError(f"power report {path} has no group {name}")
     totals["Cells"] = totals["Total"] - totals["Macro"]
+    totals["CellsLeakage"] = leakage["Total"] - leakage["Macro"]
     return totals
 
 
@@ -97,6 +99,8 @@ def main():
     parser.add_argument("--scope", default="workload_dump/bench/dut", help="the design under test in the dump")
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--threads", default="2")
+    parser.add_argument("--corner", default="TT", help="library corner of the analysis")
+    parser.add_argument("--instances", action="store_true", help="also write each window's table of instances")
     args = parser.parse_args()
 
     try:
@@ -115,7 +119,8 @@ def main():
             report.unlink()
         script = Path(__file__).resolve().with_name("idle_power.tcl")
         env = dict(os.environ, CHECK_DB=str(args.database), CHECK_VCD=str(args.vcd), CHECK_SCOPE=args.scope,
-                   CHECK_WINDOWS=" ".join(windows), CHECK_OUT=str(args.out))
+                   CHECK_WINDOWS=" ".join(windows), CHECK_OUT=str(args.out), CHECK_CORNER=args.corner,
+                   CHECK_INSTANCES="1" if args.instances else "0")
         command = shlex.split(args.tool) + ["-threads", args.threads, "-exit", "-no_init", str(script)]
         log = args.out / "power.log"
         try:
@@ -146,14 +151,14 @@ def main():
         print(f"FAIL idle power: {error}")
         return 1
 
-    print(f"standard-cell power of {args.database} at TT, activity from {args.vcd}")
+    print(f"standard-cell power of {args.database} at {args.corner}, activity from {args.vcd}")
     print(f"{'window':8} {'from ns':>10} {'to ns':>10} {'seq mW':>8} {'comb mW':>8} {'clock mW':>8} {'cells mW':>9} "
-          f"{'macros mW':>10}")
+          f"{'leakage mW':>10} {'macros mW':>10}")
     for window, (start, end) in WINDOW_FIGURES.items():
         row = results[window]
         print(f"{window:8} {figures[start]:10.1f} {figures[end]:10.1f} {row['Sequential'] * 1e3:8.3f} "
               f"{row['Combinational'] * 1e3:8.3f} {row['Clock'] * 1e3:8.3f} {row['Cells'] * 1e3:9.3f} "
-              f"{row['Macro'] * 1e3:10.3f}")
+              f"{row['CellsLeakage'] * 1e3:10.4f} {row['Macro'] * 1e3:10.3f}")
     full = results["full"]["Cells"]
     idle = results["idle"]["Cells"]
     if full <= 0 or idle <= 0:

@@ -47,6 +47,16 @@ step function signoff run "$SIGNOFF_CONFIG" -j 4 --only lock,design,bench,mutant
 step eco1-function bash -c "make --no-print-directory eco1-src && \
   signoff run signoff/bongora_rsd_eco1.toml -j 4 --only lock,design,bench --out $CI_DIR/eco1-function"
 
+# the power recovery of release 1.2: its configuration's lock and design (its
+# bench is ECO 1's, run above), and the comparison of the kit's
+# threshold-voltage twins, which must also refuse a twin with a moved pin
+step power1-config bash -c "make --no-print-directory eco1-src && \
+  signoff run signoff/bongora_rsd_power1.toml -j 4 --only lock,design --out $CI_DIR/power1-config"
+step vt-twins bash -c "python3 scripts/check_vt_pairs.py --out $CI_DIR/vt_pairs.tsv \
+  --lef \$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef && \
+  ! python3 scripts/check_vt_pairs.py --out $CI_DIR/vt_pairs_moved_pin.tsv \
+  --lef tests/cases/vt_pairs_moved_pin/cell_{R,L,SL}.lef"
+
 # four-state reset check
 step xcheck make --no-print-directory xcheck
 
