@@ -314,3 +314,56 @@ layout of run r05.
 |              |                                                   | 100 C, and its clock tree delay does   |
 |              |                                                   | not fall from TT to FF                 |
 +--------------+---------------------------------------------------+----------------------------------------+
+| threshold-   | ``tests/cases/vt_pairs_moved_pin/``: an inverter  | FAIL, INVx1 differs: pin A (R vs SL)   |
+| voltage      | in three threshold voltages whose SL twin has its |                                        |
+| twins        | input pin 18 nm longer (run in CI)                |                                        |
++--------------+---------------------------------------------------+----------------------------------------+
+| sign-off     | ``tests/cases/config_without_retimed.toml``, a    | FAIL, does not include                 |
+| configs      | configuration without the shared entry (run in    | ``signoff/bongora_rsd.retimed.toml``   |
+|              | CI)                                               |                                        |
++--------------+---------------------------------------------------+----------------------------------------+
+| tool         | ``tools/versions.txt`` with its Yosys line        | FAIL, they differ from                 |
+| versions     | changed to another version                        | ``tools/versions.txt`` (the diff is    |
+|              |                                                   | printed)                               |
++--------------+---------------------------------------------------+----------------------------------------+
+| recovery     | the first version of ``flow/14_power1.tcl``,      | the stage stopped: full_slow setup     |
+| stage's      | which changed registers too (run r15)             | 9.0 ps, under the guard of 10.0 ps;    |
+| final check  |                                                   | low_fast hold 3.6 ps, from 3.6 ps      |
++--------------+---------------------------------------------------+----------------------------------------+
+
+Release 1.2
+-----------
+
+``make power1-checks`` runs the checks of ``make eco1-checks`` (clock
+tree, duty cycle and pulse width, SLVT share, idle power, scan shift,
+exceptions, bridge reset order, floorplan) on the recovered database
+(``build/power1/backend/14_power1.odb``) with the ECO's constraints,
+writing to ``build/power1/checks/``. The recovery adds these:
+
+- ``scripts/check_vt_pairs.py`` compares every cell of the kit's three
+  cell LEFs with its twins in the other two threshold voltages: outline,
+  site, symmetry, class, pin directions, uses and shapes, and the
+  obstructions on every layer but the implant layer that marks the
+  threshold voltage, whose rectangles must still agree. It fails on any
+  difference, on a cell without all three twins and on a line it cannot
+  read. On the kit it passes for 212 of 212 cells; the stage changes only
+  twins that it lists as alike.
+- ``scripts/check_configs.py`` fails when a configuration in ``signoff/``
+  does not include both the locked limits and
+  ``signoff/bongora_rsd.retimed.toml``, or cannot be read.
+- ``make tool-versions`` prints every tool's version and fails when the
+  list differs from ``tools/versions.txt`` or a tool is missing. ``make
+  signoff`` runs it first.
+- The recovery stage checks itself after its passes: every slow scene's
+  worst setup at least the 10 ps guard, every scene's worst hold at least
+  where it started (or the 5 ps margin), and no slew, capacitance or
+  fanout limit broken with the test inputs free; any miss stops the stage.
+
+``make power1-analysis`` and ``make power1-power`` are reports, not
+checks: they judge nothing, and fail only when a tool session fails or a
+table cannot be read. ``scripts/vt_slack.tcl`` times a layout in one mode
+and corner with the clock tree built, as sign-off reads the port budgets.
+
+Not checked by the project: the recovered layout's leakage at FF, and the
+threshold voltage of cells by area.
+

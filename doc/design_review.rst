@@ -186,3 +186,55 @@ the first layout of the ECO.
 |      |          | leaf (215 ps) and missed hold by 47 ps | constant. Padding it would have broken |                                        |
 |      |          | at SS.                                 | ER2.                                   |                                        |
 +------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+
+
+Release 1.2
+-----------
+
+The power recovery of release 1.2 changes no function, connection or
+wire, only cells' threshold voltages, so its plan was reviewed for what a
+change of threshold voltage can break on a routed layout. Rows PR1 and PR3
+come from the first run of the stage (run r15), PR2 from comparing its
+timer with sign-off.
+
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| id   | severity | failing case                           | fix, or reason for none                | covered by                             |
++======+==========+========================================+========================================+========================================+
+| PR1  | high     | A register taken to a higher threshold | Registers and clock gates keep their   | clock tree check (skew and insertion   |
+|      |          | voltage loads its clock leaf with      | cells, as does the whole clock         | as in release 1.1); the stage's final  |
+|      |          | about 3% less capacitance, which moves | network.                               | check, which stopped the first run     |
+|      |          | the arrival at every register on that  |                                        | (full mode 9.0 ps, low-mode hold under |
+|      |          | leaf and the reference pin of the port |                                        | its start); run r15                    |
+|      |          | budgets counted from one of them.      |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| PR2  | high     | The stage's timer reads late paths     | A setup guard of 10 ps, about four     | sign-off slack: 8.8 ps where the stage |
+|      |          | short against sign-off (the low end of | times the largest gap seen (2.6 ps),   | read 10.0 (r15); specification, Power  |
+|      |          | each pin's capacitance range on late   | derived in the specification.          | recovery                               |
+|      |          | paths too), so a path left at exactly  |                                        |                                        |
+|      |          | its slack would fail sign-off.         |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| PR3  | medium   | A step judged on the pins that it can  | After the passes the worst path of     | the stage's final check; 15 changes    |
+|      |          | touch, in a timer that updates         | every scene is read again and changes  | undone in r15                          |
+|      |          | incrementally, left paths 0.1 to       | on a path under the guard are undone,  |                                        |
+|      |          | 1.1 ps under the guard.                | least saving per ps first.             |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| PR4  | medium   | A higher-threshold cell loads its      | Each step also reads hold at the       | sign-off hold 3.7 ps at FF in every    |
+|      |          | driver less, so paths through the      | drivers of the cell's inputs and may   | mode, as in release 1.1                |
+|      |          | driver to other loads get faster and   | not take them under the 5 ps hold      |                                        |
+|      |          | may lose hold.                         | margin or below where they stood.      |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| PR5  | medium   | A twin drawn with other pin shapes     | Only twins that the LEF comparison     | ``scripts/check_vt_pairs.py`` (CI,     |
+|      |          | would open or short the routed wires   | finds alike change (212 of 212).       | refuses a moved pin); sign-off frozen  |
+|      |          | at its pins.                           |                                        | (every routing and cut layer), DRC,    |
+|      |          |                                        |                                        | LVS and routing                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| PR6  | low      | A higher-threshold driver of the same  | The stage fails on any slew,           | sign-off electrical (19 of 19)         |
+|      |          | size gives slower edges, which may     | capacitance or fanout limit broken     |                                        |
+|      |          | break a slew limit.                    | with the test inputs free.             |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| PR7  | medium   | Setup margin at SS falls from 48.1 to  | None: the limits of the specification, | sign-off slack; stated in the release  |
+|      |          | 8.8 ps in full and from 115.0 to       | locked uncertainty and OCV included,   | notes and integration notes            |
+|      |          | 8.8 ps in low mode, so the block has   | are met, and the leakage is the        |                                        |
+|      |          | less room for effects that no limit    | figure that chip integration asks for  |                                        |
+|      |          | covers (crosstalk is not run).         | first.                                 |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+

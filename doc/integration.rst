@@ -129,23 +129,28 @@ mode, corner and pin group is in the project checks' report
 Power
 -----
 
-Sign-off's power at the workload of the bench, at TT, is 108.4 mW for
-the block (run r11). The RAMs take most of it, and their figures rest on the
-typical-only view of ``fakeregfile_128x64`` plus the 3 mW of each accessed
-RAM that the specification sets, so they are estimates. The standard cells
-alone, from the project's idle-power check on the workload run of r11 at
-TT:
+Sign-off's power at the workload of the bench, at TT, is 108.2 mW for
+the block (release 1.2, run r15). The RAMs take most of it, and their
+figures rest on the typical-only view of ``fakeregfile_128x64`` plus the
+3 mW of each accessed RAM that the specification sets, so they are
+estimates. The standard cells alone, from the project's analysis of the
+workload run (``make power1-power``; full mode, activity of the bench's
+workload, the router's extraction):
 
-+------------+----------------+--------------------------+
-| window     | cells (mW)     | RAMs, estimate (mW)      |
-+============+================+==========================+
-| full load  | 18.294         | 69.969                   |
-+------------+----------------+--------------------------+
-| idle       | 1.450          | 67.995                   |
-+------------+----------------+--------------------------+
++------------+----------------+----------------+--------------------------+
+| window     | cells, TT (mW) | cells, SS (mW) | RAMs, estimate, TT (mW)  |
++============+================+================+==========================+
+| full load  | 18.071         | 14.687         | 69.967                   |
++------------+----------------+----------------+--------------------------+
+| idle       | 1.385          | 1.412          | 67.995                   |
++------------+----------------+----------------+--------------------------+
 
-Idle is 7.9% of full load for the standard cells, against the 15% limit.
-Standard-cell leakage is 0.100 mW of the idle figure.
+Idle is 7.7% of full load for the standard cells at TT (9.6% at SS),
+against the 15% limit. Standard-cell leakage is 0.031 mW at TT in
+sign-off's workload run, and in the full-load window 0.030 mW at TT and
+0.234 mW at SS; release 1.1 leaked 0.087, 0.088 and 0.591 mW. The RAMs'
+view gives each 128.9 uW of leakage at every corner (1.418 mW for the
+eleven). The Liberty views of release 1.2 carry the new leakage.
 
 Scan and test mode
 ------------------
@@ -169,11 +174,18 @@ the clock select register is in a chain.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of release 1.1 from the routed database
-of its ECO (``HANDOFF_DB_DIR``, default ``build/eco1/backend``, stage
-``13_eco1``, with the constraints of ``constraints/eco1``) into
+``make handoff`` builds the views of release 1.2 from the routed database
+of its power recovery (``HANDOFF_DB_DIR``, default ``build/power1/backend``,
+stage ``14_power1``, with the constraints of ``constraints/eco1``) into
 ``HANDOFF_DIR`` (default ``build/handoff``) and then checks them. None of
 these files are committed.
+
+Release 1.2 differs from 1.1 only in the threshold voltage of 10,274
+cells: pins, outline, placement, wires and the clock tree are those of
+release 1.1, so the LEF is unchanged and the GDS differs in the cells'
+layouts alone. Setup at SS has fallen to 8.8 ps in full and low mode
+(48.1 and 115.0 ps in release 1.1), so the timing models are tighter on
+the paths inside the block.
 
 Release 1.1 differs from 1.0 in one connection inside the block. The core
 half of the APB bridge takes the APB reset from the pclk reset
@@ -264,43 +276,47 @@ from SS to TT to FF, when the two constraint sets differ by more than
 1 ps, or when the views read hold more than 0.5 ps or setup more than
 3 ps better than sign-off. It notes where they read more than 2 ps worse.
 
-Worst slack in ps of release 1.1 (views of run r13, sign-off of r13):
+Worst slack in ps of release 1.2 (views and sign-off of run r15):
 
 +-------+--------+--------------+--------------+--------------+--------------+
 | mode  | corner | setup, views | setup,       | hold, views  | hold,        |
 |       |        |              | sign-off     |              | sign-off     |
 +=======+========+==============+==============+==============+==============+
-| full  | SS     | 47.8         | 48.1         | 19.3         | 19.3         |
+| full  | SS     | 10.0         | 8.8          | 19.0         | 19.0         |
 +-------+--------+--------------+--------------+--------------+--------------+
-| full  | TT     | 172.1        | 182.3        | 10.2         | 10.3         |
+| full  | TT     | 146.3        | 156.5        | 10.1         | 10.2         |
 +-------+--------+--------------+--------------+--------------+--------------+
-| full  | FF     | 233.6        | 242.5        | 3.7          | 3.7          |
+| full  | FF     | 216.9        | 226.3        | 3.7          | 3.7          |
 +-------+--------+--------------+--------------+--------------+--------------+
-| low   | SS     | 117.6        | 115.0        | 19.3         | 19.3         |
+| low   | SS     | 10.3         | 8.8          | 19.0         | 19.0         |
 +-------+--------+--------------+--------------+--------------+--------------+
-| low   | TT     | 357.6        | 356.6        | 10.2         | 10.3         |
+| low   | TT     | 289.1        | 291.4        | 10.1         | 10.2         |
 +-------+--------+--------------+--------------+--------------+--------------+
-| low   | FF     | 464.4        | 474.0        | 3.7          | 3.7          |
+| low   | FF     | 441.6        | 444.7        | 3.7          | 3.7          |
 +-------+--------+--------------+--------------+--------------+--------------+
-| shift | SS     | 159.6        | 159.5        | 19.3         | 19.3         |
+| shift | SS     | 97.0         | 97.0         | 19.0         | 19.0         |
 +-------+--------+--------------+--------------+--------------+--------------+
-| shift | TT     | 289.1        | 289.1        | 10.2         | 10.3         |
+| shift | TT     | 254.6        | 254.6        | 10.1         | 10.2         |
 +-------+--------+--------------+--------------+--------------+--------------+
-| shift | FF     | 357.8        | 357.9        | 3.7          | 3.7          |
+| shift | FF     | 338.9        | 339.0        | 3.7          | 3.7          |
 +-------+--------+--------------+--------------+--------------+--------------+
 
-Hold agrees within 0.1 ps everywhere, and setup within 2 ps but in four
-places, where the cause lies in the router's timer and not in the views
-(OpenROAD's timer on the same files read setup within 0.7 ps of sign-off).
-In full mode at TT and FF and low mode at FF the views read 8.9 to 10.1 ps
-worse, the safe side: the worst path runs from ``rd_valid``, whose input
-delay counts from a reference pin, and the router's timer gives it no
-reconvergence credit, against 8.5 to 10.4 ps in OpenROAD. In low mode at
-SS the views read 2.6 ps better, the unsafe side: on the pclk crossing
-bound from ``u_apb_bridge.held_address[6]`` the router's timer gives the
-launching clock pin a 21.2 ps slew out of the pclk test mux against
-28.1 ps in OpenROAD, so clock-to-output is 2.6 ps shorter. Sign-off's
-115.0 ps is the figure to use there.
+Hold agrees within 0.1 ps everywhere. In full mode at TT and FF the views
+read setup 9.4 to 10.2 ps worse, the safe side: the worst path runs from
+``rd_valid``, whose input delay counts from a reference pin, and the
+router's timer gives it no reconvergence credit. At SS in full and low
+mode they read 1.2 and 1.5 ps better, the unsafe side (release 1.1: 2.6 ps
+in low mode at SS, none elsewhere). The cause is the load that the
+router's timer puts on late paths: it takes the low end of each input
+pin's Liberty capacitance range on late paths as well as early ones,
+where sign-off takes the nominal capacitance on late paths. On release
+1.1's worst low-mode path, a pclk crossing bound launched from
+``u_apb_bridge.held_address[6]``, the pclk net read 2.12 against 2.62 fF
+at the port, the launching clock pin 21.2 against 28.1 ps of slew, and
+clock-to-output 2.6 ps less. The bound to use: the view check fails when
+the views read setup more than 3 ps better than sign-off at any mode and
+corner, so a view may read up to 3 ps of setup slack that sign-off does
+not grant; sign-off's figures in the table are the ones to use.
 
 In OpenSTA with the kit's own Liberty, the registers behind clock gates go
 untimed in shift mode, because with ``scan_en`` held at 1 the timer

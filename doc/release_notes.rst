@@ -1,6 +1,137 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 recovers leakage on the routed layout of release 1.1 without
+changing its function, netlist connections, placement or wiring: 10,274
+cells off the clock network take a higher threshold voltage of the same
+function and drive. Standard-cell leakage at TT falls from 0.087 to
+0.031 mW in sign-off's workload run, against the goal of 0.040 mW. The
+release run is r16, ``make signoff SIGNOFF_ARGS=--record`` from a clean
+checkout of the release commit, which signs off release 1.0, ECO 1 and
+the recovery (``signoff/bongora_rsd_power1.toml``) in turn, followed by
+``make handoff``; its record names the commit. Figures below are from the
+working-tree run r15 and are replaced by r16's in its record.
+
+What changed
+~~~~~~~~~~~~
+
+- ``flow/14_power1.tcl`` (``make power1-layout``) reads the routed
+  database of ECO 1 and changes cells to their higher threshold-voltage
+  twin where every path through them keeps 10 ps of setup slack at SS and
+  the 5 ps hold margin at FF, in all three modes at once, with the
+  parasitics that sign-off extracts, in order of leakage saved per ps
+  lost (*Bongora-RSD specification*, Power recovery). Only the GDS is
+  written again; the DEF differs from ECO 1's in cell masters alone.
+- The clock network, the registers and the clock gates keep their cells,
+  so skew, insertion, duty cycle, pulse width and the switch-over phase
+  are those of release 1.1, and the clock arrivals from which the port
+  budgets count have not moved.
+- The sign-off configuration ``signoff/bongora_rsd_power1.toml`` freezes
+  ports, pins, pin order, outline, placement, logic (sizes may differ),
+  the clock tree and every routing and cut layer against the ECO 1 DEF,
+  and holds the leakage goal. ``make signoff`` now signs off all three
+  configurations; ``make handoff`` builds every view from the recovered
+  database.
+- ``make power1-analysis`` and ``make power1-power`` give where the LVT
+  and SLVT cells came from, the slack they sit on in each mode, and power
+  by group, threshold voltage and unit at TT and SS, before and after.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
++--------------------------------------+-----------------------+-----------------------+
+| figure                               | release 1.1 (r14)     | release 1.2 (r15)     |
++======================================+=======================+=======================+
+| standard-cell leakage, TT, sign-off  | 0.087 mW              | 0.031 mW              |
+| workload run (goal 0.040)            |                       |                       |
++--------------------------------------+-----------------------+-----------------------+
+| standard-cell leakage, SS, full-load | 0.591 mW              | 0.234 mW              |
+| window (project analysis)            |                       |                       |
++--------------------------------------+-----------------------+-----------------------+
+| standard-cell leakage in the idle    | 0.100 mW at TT,       | 0.035 mW at TT,       |
+| window                               | 0.680 mW at SS        | 0.274 mW at SS        |
++--------------------------------------+-----------------------+-----------------------+
+| standard cells, full load / idle, TT | 18.294 / 1.450 mW     | 18.071 / 1.385 mW     |
+|                                      | (7.9%)                | (7.7%)                |
++--------------------------------------+-----------------------+-----------------------+
+| block power, sign-off, TT            | 108.36 mW             | 108.23 mW             |
++--------------------------------------+-----------------------+-----------------------+
+| SLVT share                           | 11.28% (5,519)        | 1.25% (614)           |
++--------------------------------------+-----------------------+-----------------------+
+| cells changed, by class              |                       | SLVT to RVT 2,093,    |
+|                                      |                       | SLVT to LVT 2,812,    |
+|                                      |                       | LVT to RVT 5,369      |
++--------------------------------------+-----------------------+-----------------------+
+| setup at SS, full / low / shift      | 48.1 / 115.0 /        | 8.8 / 8.8 / 97.0 ps   |
+|                                      | 159.5 ps              |                       |
++--------------------------------------+-----------------------+-----------------------+
+| hold at FF, each mode                | 3.7 ps                | 3.7 ps                |
++--------------------------------------+-----------------------+-----------------------+
+| cells added / removed / moved, nets  | (ECO 1: 1 / 0 / 0, 3) | 0 / 0 / 0, 0          |
+| routed again                         |                       |                       |
++--------------------------------------+-----------------------+-----------------------+
+
+The idle-window leakage is the standard cells' leakage in the idle
+power check's window (Clock, Sequential and Combinational groups), from
+the project's analysis with the router's extraction. Every other target
+(slew, capacitance and fanout, port budgets, skew 27.4 ps, insertion
+240.8 and 245.2 ps, IR drop, outline, throughput, latency, switch-over
+phase) measures as in release 1.1. Buffers were not downsized: all the
+internal power of the 2,511 data buffers is 1.7% of the standard cells'
+power at full load, under the 3% that would justify moving cells (run
+r15).
+
+What was not run, and what stays open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Setup margin at SS is now 8.8 ps in full and low mode, where it was
+  48.1 and 115.0 ps: every limit is met, but the block has less room for
+  what no limit covers; crosstalk was not run (design review PR7).
+- The clock tree keeps 204 SLVT and 34 LVT cells (0.009 mW at TT), and
+  the 557 registers left out keep theirs; 410 SLVT data cells remain.
+- The hand-off views read setup at SS up to 1.5 ps better than sign-off
+  (full and low mode); the view check allows 3 ps (*Integration notes*,
+  View check).
+- As before: mutant 14 survives, timing with the neighbours, crosstalk and
+  ATPG were not run.
+
+Notes for the next full layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.0 flow stays frozen in this release. What the analysis of run r15
+found for the next full layout:
+
+- The SLVT cells came from the repairs, not from synthesis (LVT and RVT
+  only): 1,731 from the timing-driven global placement, which met an
+  estimate 5 ps short, 991 from the repair after the tree and 2,592 from
+  the repair at global routing. The routed design then held 47.8 ps of
+  setup at SS, and no SLVT cell sat on less than 40 ps. Barring SLVT from
+  the repairs before routing, and running a recovery like this one as a
+  stage of the flow, would keep the leakage down from the start.
+- The tree builder was given no buffer list, so it chose from all three
+  threshold voltages and took the fastest: 190 SLVT and 34 LVT buffers.
+  The specification asks for SLVT only at the mux and root gates, and the
+  tree has 109 ps of insertion in hand, so an LVT list is worth a try,
+  with skew and insertion checked.
+
+Sign-off on the current tools
+-----------------------------
+
+On the current machine (sign-off command 1.6d, running Yosys 0.69+post;
+``tools/versions.txt``), the release commits of 1.0 (b5dd972) and 1.1
+(1fb98e8) end SIGNOFF FAIL on the rtl check: its RTL reader keeps the two
+register arrays that a process writes whole (``delta`` in each engine and
+``u_syndrome.s1_point_value``) as flat vectors, and in a whole run it
+pairs their 672 flip-flops with nothing. Commit baae6e5 adds one
+``[[retimed]]`` entry for them, which every configuration includes, and
+runs the equivalence proof of each synthesized netlist in ``make
+signoff``; with it both releases end SIGNOFF PASS again on the same
+layouts, byte for byte (run r14). Their RTL, flow and databases did not
+change.
+
 Release 1.1
 -----------
 

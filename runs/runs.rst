@@ -53,9 +53,14 @@ the RAMs (3,090 um2).
 |     | current tools, shared   | both sign-offs    | (full)    |         | (FF)      |          |           |           |
 |     | [[retimed]] entry       | PASS              |           |         |           |          |           |           |
 +-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
+| r15 | power recovery in the   | recovered GDS,    | +8.8      | 0       | +3.7      | 0        | 0         | 6,501     |
+|     | working tree (first     | whole sign-off,   | (full,    |         | (FF)      |          |           |           |
+|     | attempt with registers  | FAIL (record      | low)      |         |           |          |           |           |
+|     | stopped by its check)   | only)             |           |         |           |          |           |           |
++-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
 
 r01 and r04 figures are the tools' estimates before routing. r05's,
-r06's and those of r09 to r14 come from the sign-off run's own extraction;
+r06's and those of r09 to r15 come from the sign-off run's own extraction;
 r10's figures are from the excerpt of its log in its record, which does
 not give TNS. ``runs/signoff.csv`` holds the main figures of r13's
 whole runs of both configurations, written by the sign-off command with

@@ -30,8 +30,9 @@ step() {
 }
 
 # every sign-off configuration includes the locked limits and the shared
-# [[retimed]] entry
-step configurations python3 scripts/check_configs.py
+# [[retimed]] entry, and the check refuses one that does not
+step configurations bash -c "python3 scripts/check_configs.py && \
+  ! python3 scripts/check_configs.py tests/cases/config_without_retimed.toml"
 
 # models and unit benches
 step model python3 -m unittest discover -s model

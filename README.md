@@ -17,59 +17,67 @@ cells coloured by unit, clock mux and root gates marked) is drawn by
 `scripts/floorplan_picture.py` (`make floorplan-picture`) from the routed
 layout of r11. The routed layout and congestion pictures of r11 are
 `doc/figures/layout.png` and `doc/figures/congestion.png` (`make pictures`).
-The ECO of release 1.1 adds one inverter and moves nothing, so the
-pictures stand for it too.
+The ECO of release 1.1 adds one inverter and moves nothing, and the power
+recovery of release 1.2 changes cells' threshold voltages alone, so the
+pictures stand for both.
 
 ## Status
 
-**Release 1.1 is commit 1fb98e8, signed off (run r13).** `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of that commit rebuilt
-release 1.0 and its sign-off (**SIGNOFF PASS**), then built ECO 1 on the
-routed database of release 1.0 and ran its own configuration,
-`signoff/bongora_rsd_eco1.toml` (**SIGNOFF PASS**), with every project
-check passed for both. `make handoff` in the same checkout built every
-view from the ECO's database, and its check passed. ECO 1 lets pclk stop
-while `presetn` is asserted: the core half of the APB bridge now takes the
-APB reset from the pclk reset synchronizer, so no request is taken twice.
-It adds one cell and routes three nets again; ports, pins, outline,
-placement and clock tree are those of release 1.0. The hand-off SPEF is
-now extracted as sign-off extracts, and the views read hold within
-0.1 ps of sign-off.
+**Release 1.2: power recovery on the routed layout of release 1.1.**
+10,274 cells off the clock network take a higher threshold voltage of the
+same function and drive; no cell moves and no wire changes. Standard-cell
+leakage at TT falls from 0.087 to 0.031 mW in sign-off's workload run
+(goal 0.040 mW), and the SLVT share from 11.28% to 1.25%. In the working
+tree (run r15) the recovery's own configuration,
+`signoff/bongora_rsd_power1.toml`, passed every check but `record`, which
+had no recorded figures for it yet, and every project check and the
+hand-off check passed. The release run, r16 (`make signoff
+SIGNOFF_ARGS=--record` and `make handoff` from a clean checkout of this
+commit, all three configurations), has its record in `runs/` and names
+the commit; until it lands, the figures below come from r15 and r14.
 
-**Release 1.0 is commit b5dd972 (tag v1.0), signed off (run r11).** Its
-RTL and testbench are frozen; `make` still rebuilds its database.
+**Release 1.1 is commit 1fb98e8 (tag v1.1), release 1.0 commit b5dd972
+(tag v1.0).** Both were signed off on the earlier machine (runs r13 and
+r11). On the current tools (sign-off command 1.6d with Yosys 0.69+post,
+`tools/versions.txt`) the release commits themselves end SIGNOFF FAIL on
+the rtl check, whose RTL reader names two register arrays apart from the
+netlist. Commit baae6e5 adds a shared `[[retimed]]` entry for them, and
+from it both releases end **SIGNOFF PASS** again on the current tools,
+with the same routed DEFs byte for byte (run r14,
+`runs/r14_rtl_check_names.rst`).
 
 `signoff/pending` is empty. What each release contains, what it meets and
 what was not run are in `doc/release_notes.rst`. Open, and not part of
 the sign-off: mutant 14, which survives with the reasoning of the
-verification plan, the weaknesses listed there, timing with the
-neighbours, power recovery (leakage 0.100 mW at TT, SLVT 11.3%),
-crosstalk and ATPG.
+verification plan, the weaknesses listed there, the setup margin at SS,
+now 8.8 ps in full and low mode against 48.1 and 115.0 ps before the
+recovery, timing with the neighbours, crosstalk and ATPG.
 
-| target | limit | measured (release 1.1) | run |
+| target | limit | measured (release 1.2) | run |
 |---|---|---|---|
-| clock, full rate | 888.9 ps at SS, 5% OCV, 27 ps uncertainty | setup +48.1 ps (SS), hold +3.7 ps (FF) | r13 ECO sign-off |
-| clock, low and shift | 1333.4 ps and 10 ns | setup +115.0 and +159.5 ps (SS), hold +3.7 ps (FF) | r13 ECO sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits | no violation | r13 ECO sign-off |
-| fast-path throughput | at least 71.9 GB/s | 71.99 GB/s | r13 ECO sign-off, bench workload |
-| fast-path latency | at most 7 cycles | 7 | r13 ECO sign-off, bench workload |
-| clk_core phase at switch-over | at least 444 ps | 444 ps | r13 ECO sign-off, bench switchover |
-| clk_core skew | at most 80 ps | 27.4 ps | r13 ECO project check |
-| clk_core insertion, mux included | at most 350 ps at SS | 240.8 ps (full), 245.2 ps (low) | r13 ECO project check |
-| idle standard-cell power | at most 15% of full load | 7.9% (1.450 against 18.294 mW) | r13 ECO project check |
-| SLVT cells | at most 35% | 11.28% | r13 ECO project check |
-| IR drop | at most 3% | 1.75% | r13 ECO sign-off |
-| outline | die area at most 19,210 um2 | 19,207 um2 (167.778 by 114.480 um) | r13 ECO sign-off |
-| ECO size | (ECO goals) 10 added, 20 removed, none resized or moved, 10 nets | 1 added, 0 removed, 0 resized, 0 moved, 3 nets | r13 ECO sign-off |
-| bridge reset order | APB reset first | margin 221.9 ps (SS), 105.0 ps (FF) | r13 ECO project check |
-| cells | about 50,000 planned | 48,940 placed | r13 |
+| clock, full rate | 888.9 ps at SS, 5% OCV, 27 ps uncertainty | setup +8.8 ps (SS), hold +3.7 ps (FF) | r15 sign-off |
+| clock, low and shift | 1333.4 ps and 10 ns | setup +8.8 and +97.0 ps (SS), hold +3.7 ps (FF) | r15 sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits | no violation | r15 sign-off |
+| standard-cell leakage, TT | (release goal) at most 0.040 mW | 0.031 mW (release 1.1: 0.087) | r15 sign-off |
+| standard-cell leakage, SS | reported | 0.234 mW in the full-load window (release 1.1: 0.591) | r15 analysis |
+| fast-path throughput | at least 71.9 GB/s | 71.99 GB/s | r15 sign-off, bench workload |
+| fast-path latency | at most 7 cycles | 7 | r15 sign-off, bench workload |
+| clk_core phase at switch-over | at least 444 ps | 444 ps | r15 sign-off, bench switchover |
+| clk_core skew | at most 80 ps | 27.4 ps | r15 project check |
+| clk_core insertion, mux included | at most 350 ps at SS | 240.8 ps (full), 245.2 ps (low) | r15 project check |
+| idle standard-cell power | at most 15% of full load | 7.7% (1.385 against 18.071 mW) | r15 project check |
+| SLVT cells | at most 35% | 1.25% (614 of 48,940) | r15 project check |
+| IR drop | at most 3% | 1.75% | r15 sign-off |
+| outline | die area at most 19,210 um2 | 19,207 um2 (167.778 by 114.480 um) | r15 sign-off |
+| recovery size | (goals) none added, removed or moved, no net rerouted | 0, 0, 0, 0; 10,274 resized | r15 sign-off |
+| bridge reset order | APB reset first | margin 221.9 ps (SS), 105.0 ps (FF) | r15 project check |
+| cells | about 50,000 planned | 48,940 placed | r15 |
 
-Every figure comes from run r13 at commit 1fb98e8; release 1.0 measured
-the same values in r11 at commit b5dd972, but for one cell fewer. The
-records are `runs/r13_release_1_1.rst`, `runs/r12_eco1.rst` and
-`runs/r11_release.rst`, `runs/signoff.csv` holds the figures that the
-sign-off runs of r13 recorded for both configurations, and every run is in
-`runs/runs.rst`.
+Every figure comes from run r15, the working tree of the recovery on the
+ECO 1 database that r14 rebuilt from commit baae6e5; the records are
+`runs/r15_power_recovery.rst` and `runs/r14_rtl_check_names.rst`.
+`runs/signoff.csv` holds the figures that the sign-off runs of r14
+recorded for release 1.0 and ECO 1, and every run is in `runs/runs.rst`.
 
 ## Using the repository
 
@@ -77,10 +85,13 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It runs the reference model's tests, the unit benches, the sign-off
+It checks that every sign-off configuration includes the shared files,
+runs the reference model's tests, the unit benches, the sign-off
 command on the sources (lock, design, bench, mutants, coverage), the same
-on the ECO's patched copy (lock, design, bench), the four-state
-reset check, synthesis with its equivalence proof, placement, the placed
+on the ECO's patched copy (lock, design, bench), the recovery's
+configuration (lock, design), the comparison of the kit's
+threshold-voltage twins (and its refusal of a twin with a moved pin), the
+four-state reset check, synthesis with its equivalence proof, placement, the placed
 netlist's proof, the early sign-off run on the placed DEF and the
 floorplan check, and takes about eleven minutes. Other targets:
 
@@ -95,9 +106,12 @@ floorplan check, and takes about eleven minutes. Other targets:
 | `make -k checks` | the project checks of clock tree, duty cycle and pulse width, SLVT, idle power, scan and exceptions |
 | `make eco1-src`, `make eco1-bench` | the patched copy of the ECO in `build/eco1/src`, and every bench run on it |
 | `make eco1-layout`, `make eco1-checks` | the ECO on the routed 1.0 database, and its project checks |
-| `make handoff` | hand-off views from the ECO's routed layout, then their check |
+| `make power1-layout`, `make power1-checks` | the power recovery on the ECO's routed database, and its project checks |
+| `make power1-analysis`, `make power1-power` | where the LVT and SLVT cells came from, their slack, and power by group, threshold voltage and unit at TT and SS, before and after the recovery |
+| `make tool-versions` | the tools' versions against `tools/versions.txt` |
+| `make handoff` | hand-off views from the recovered routed layout, then their check |
 | `make pictures`, `make floorplan-picture` | the layout, congestion and floorplan pictures in `doc/figures` |
-| `make signoff` | every stage from a clean checkout, the sign-off run and the checks, then the same for the ECO |
+| `make signoff` | the tools' versions, every stage from a clean checkout, the equivalence proofs, the sign-off runs and the project checks of release 1.0, ECO 1 and the power recovery |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
@@ -120,10 +134,10 @@ each step.
 | `murphi/` | models of the replay, credit and re-read rules |
 | `constraints/` | SDC for the modes full, low and shift; `eco1/` those of the ECO |
 | `eco/` | RTL and testbench patches of ECO 1, its changed registers, design file and make rules |
-| `flow/` | one script a stage, floorplan to ECO, the functional ECO and the hand-off, with the make rules |
+| `flow/` | one script a stage, floorplan to ECO, the functional ECO, the power recovery and the hand-off, with the make rules |
 | `scripts/` | project checks, CI steps and the README picture |
-| `tools/` | tool commands, synthesis script, equivalence jobs |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `tools/` | tool commands, synthesis script, equivalence jobs, tool versions |
+| `signoff/` | sign-off configurations (release 1.0, ECO 1, power recovery), locked limits, the shared `[[retimed]]` entry, open items |
 | `doc/` | specification, interface, design review, verification plan, checks, integration notes, release notes |
 | `runs/` | table of runs and a record of each that decided something |
 | `tests/cases/` | test inputs written here, with their generators |
