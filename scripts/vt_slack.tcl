@@ -8,6 +8,10 @@
 source [file join [file dirname [info script]] timed_layout.tcl]
 source [file join [file dirname [info script]] clock_cells.tcl]
 
+# The layout has its tree, so the port budgets count from the register
+# arrivals, as sign-off reads them.
+set ::clock_tree_built 1
+
 if {[catch {
   set mode [environment SLACK_MODE]
   set corner [environment SLACK_CORNER]
