@@ -4,16 +4,19 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 recovers leakage on the routed layout of release 1.1 without
-changing its function, netlist connections, placement or wiring: 10,274
-cells off the clock network take a higher threshold voltage of the same
-function and drive. Standard-cell leakage at TT falls from 0.087 to
-0.031 mW in sign-off's workload run, against the goal of 0.040 mW. The
-release run is r16, ``make signoff SIGNOFF_ARGS=--record`` from a clean
-checkout of the release commit, which signs off release 1.0, ECO 1 and
-the recovery (``signoff/bongora_rsd_power1.toml``) in turn, followed by
-``make handoff``; its record names the commit. Figures below are from the
-working-tree run r15 and are replaced by r16's in its record.
+Release 1.2 of Bongora-RSD is commit c98ed57 (tag v1.2), signed off by run
+r16: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of that
+commit rebuilt release 1.0 and ECO 1 and ended **SIGNOFF PASS** for both,
+then built the power recovery on the ECO's routed database and ended
+**SIGNOFF PASS** for its configuration, with every project check passed
+for all three, and ``make handoff`` built and checked every view from the
+recovered database.
+
+It recovers leakage on the routed layout of release 1.1 without changing
+its function, netlist connections, placement or wiring: 10,274 cells off
+the clock network take a higher threshold voltage of the same function
+and drive. Standard-cell leakage at TT falls from 0.087 to 0.031 mW in
+sign-off's workload run, against the goal of 0.040 mW.
 
 What changed
 ~~~~~~~~~~~~
@@ -43,7 +46,7 @@ Before and after
 ~~~~~~~~~~~~~~~~
 
 +--------------------------------------+-----------------------+-----------------------+
-| figure                               | release 1.1 (r14)     | release 1.2 (r15)     |
+| figure                               | release 1.1 (r14)     | release 1.2 (r16)     |
 +======================================+=======================+=======================+
 | standard-cell leakage, TT, sign-off  | 0.087 mW              | 0.031 mW              |
 | workload run (goal 0.040)            |                       |                       |
@@ -82,7 +85,12 @@ the project's analysis with the router's extraction. Every other target
 phase) measures as in release 1.1. Buffers were not downsized: all the
 internal power of the 2,511 data buffers is 1.7% of the standard cells'
 power at full load, under the 3% that would justify moving cells (run
-r15).
+r15). The working-tree run r15 measured every figure of the table as r16
+did, with the same DEF.
+
+Runs: r14 (releases 1.0 and 1.1 on the current tools), r15 (the
+recovery's development, with the failed first attempt) and r16 (the
+release). Records in ``runs/``.
 
 What was not run, and what stays open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -18,7 +18,7 @@ power1_libs = $(sort $(wildcard $(foreach group,AO OA SIMPLE INVBUF SEQ,$(foreac
 
 export POWER1_START POWER1_SPEF POWER1_PAIRS POWER1_LEAKAGE
 
-.PHONY: power1 power1-inputs power1-layout power1-analysis power1-power power1-checks power1-check-floorplan power1-signoff
+.PHONY: power1 power1-inputs power1-layout power1-analysis power1-power power1-picture power1-checks power1-check-floorplan power1-signoff
 
 power1: power1-layout
 
@@ -136,3 +136,9 @@ power1-signoff:
 	$(MAKE) -f $(TOP_MAKEFILE) power1-checks || status=1; \
 	signoff run $(POWER1_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
+
+# README picture: threshold-voltage map of ECO 1 (left) and the recovered
+# layout (right)
+power1-picture:
+	python3 scripts/vt_map_picture.py $(POWER1_START).def $(POWER1_BACKEND)/14_power1.def \
+	  --out doc/figures/vt_map.png --lef $(POWER1_VT_LEFS) $(POWER1_LEF_DIR)/fakeregfile_128x64.lef

@@ -74,3 +74,45 @@ bongora_rsd_eco1,setup_slack_ns,0.04811
 bongora_rsd_eco1,synth_cells,44457
 bongora_rsd_eco1,timed_endpoints,30924
 bongora_rsd_eco1,wire_length_um,435870
+bongora_rsd_power1,bench_apb_core_wait_states_max,3
+bongora_rsd_power1,bench_core_edge_trials_same_edge,8
+bongora_rsd_power1,bench_errors_codewords,1129
+bongora_rsd_power1,bench_fast_path_gbps,71.991
+bongora_rsd_power1,bench_fast_path_latency_cycles,7
+bongora_rsd_power1,bench_first_access_refusals,6
+bongora_rsd_power1,bench_full_end_ns,2916.02
+bongora_rsd_power1,bench_full_start_ns,910.436
+bongora_rsd_power1,bench_idle_end_ns,4208.49
+bongora_rsd_power1,bench_idle_start_ns,3208.49
+bongora_rsd_power1,bench_low_rate_gbps,48.012
+bongora_rsd_power1,bench_low_rate_latency_cycles,7
+bongora_rsd_power1,bench_min_core_phase_ps,444
+bongora_rsd_power1,bench_presetn_stopped_end_ns,87153.1
+bongora_rsd_power1,bench_rereads_taken,75
+bongora_rsd_power1,bench_reset_pairs_end_ns,17949.6
+bongora_rsd_power1,bench_slow_all_codewords_per_cycle,0.165
+bongora_rsd_power1,bench_slow_all_peak_entries,128
+bongora_rsd_power1,bench_slow_burst_peak_entries,128
+bongora_rsd_power1,bench_slow_latency_max_cycles,575
+bongora_rsd_power1,bench_slow_rate_gbps,63.932
+bongora_rsd_power1,bench_slow_rate_peak_entries,28
+bongora_rsd_power1,bench_sweep_steps_completed,45
+bongora_rsd_power1,bench_sweep_steps_not_taken,6
+bongora_rsd_power1,bench_sweep_steps_taken,94
+bongora_rsd_power1,bench_withdraw_steps_served_by_hbm,14
+bongora_rsd_power1,bench_withdraw_steps_served_by_soc,15
+bongora_rsd_power1,bench_workload_codewords,2680
+bongora_rsd_power1,cell_area_um2,6501.43
+bongora_rsd_power1,core_area_um2,18289.2
+bongora_rsd_power1,die_area_um2,19207.2
+bongora_rsd_power1,excepted_endpoints,4707
+bongora_rsd_power1,exceptions,28
+bongora_rsd_power1,hold_slack_ns,0.003741
+bongora_rsd_power1,max_delays_ns,0.8889
+bongora_rsd_power1,period_ns,0.8889
+bongora_rsd_power1,power_mw,108.23
+bongora_rsd_power1,setup_slack_ns,0.008771
+bongora_rsd_power1,stdcell_leakage_mw,0.0311667
+bongora_rsd_power1,synth_cells,44457
+bongora_rsd_power1,timed_endpoints,30924
+bongora_rsd_power1,wire_length_um,435870

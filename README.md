@@ -21,20 +21,29 @@ The ECO of release 1.1 adds one inverter and moves nothing, and the power
 recovery of release 1.2 changes cells' threshold voltages alone, so the
 pictures stand for both.
 
+![Threshold voltage of each cell, release 1.1 (left) and 1.2 (right), run r16](doc/figures/vt_map.png)
+
+Each cell of the routed layout of release 1.1 (left) and of release 1.2
+(right) in the colour of its threshold voltage: RVT grey, LVT blue, SLVT
+red; the RAMs are outlined. The SLVT cells that repair put in the four
+slow-path engines went to LVT or RVT; 614 SLVT cells remain, 204 of them
+in the clock tree and 410 registers and cells on the tightest paths. Drawn by `scripts/vt_map_picture.py` (`make power1-picture`) from
+the DEFs of r16.
+
 ## Status
 
-**Release 1.2: power recovery on the routed layout of release 1.1.**
-10,274 cells off the clock network take a higher threshold voltage of the
-same function and drive; no cell moves and no wire changes. Standard-cell
-leakage at TT falls from 0.087 to 0.031 mW in sign-off's workload run
-(goal 0.040 mW), and the SLVT share from 11.28% to 1.25%. In the working
-tree (run r15) the recovery's own configuration,
-`signoff/bongora_rsd_power1.toml`, passed every check but `record`, which
-had no recorded figures for it yet, and every project check and the
-hand-off check passed. The release run, r16 (`make signoff
-SIGNOFF_ARGS=--record` and `make handoff` from a clean checkout of this
-commit, all three configurations), has its record in `runs/` and names
-the commit; until it lands, the figures below come from r15 and r14.
+**Release 1.2 is commit c98ed57 (tag v1.2), signed off (run r16).** It
+recovers leakage on the routed layout of release 1.1: 10,274 cells off the
+clock network take a higher threshold voltage of the same function and
+drive; no cell moves and no wire changes. Standard-cell leakage at TT falls
+from 0.087 to 0.031 mW in sign-off's workload run (goal 0.040 mW), and the
+SLVT share from 11.28% to 1.25%. `make signoff SIGNOFF_ARGS=--record` from a
+clean checkout of that commit rebuilt release 1.0, ECO 1 and the recovery
+and ended **SIGNOFF PASS** for all three configurations
+(`signoff/bongora_rsd.toml`, `signoff/bongora_rsd_eco1.toml`,
+`signoff/bongora_rsd_power1.toml`), with every project check passed, and
+`make handoff` in the same checkout built every view from the recovered
+database and its check passed.
 
 **Release 1.1 is commit 1fb98e8 (tag v1.1), release 1.0 commit b5dd972
 (tag v1.0).** Both were signed off on the earlier machine (runs r13 and
@@ -43,8 +52,7 @@ r11). On the current tools (sign-off command 1.6d with Yosys 0.69+post,
 the rtl check, whose RTL reader names two register arrays apart from the
 netlist. Commit baae6e5 adds a shared `[[retimed]]` entry for them, and
 from it both releases end **SIGNOFF PASS** again on the current tools,
-with the same routed DEFs byte for byte (run r14,
-`runs/r14_rtl_check_names.rst`).
+with the same routed DEFs byte for byte (run r14, and again in r16).
 
 `signoff/pending` is empty. What each release contains, what it meets and
 what was not run are in `doc/release_notes.rst`. Open, and not part of
@@ -55,29 +63,30 @@ recovery, timing with the neighbours, crosstalk and ATPG.
 
 | target | limit | measured (release 1.2) | run |
 |---|---|---|---|
-| clock, full rate | 888.9 ps at SS, 5% OCV, 27 ps uncertainty | setup +8.8 ps (SS), hold +3.7 ps (FF) | r15 sign-off |
-| clock, low and shift | 1333.4 ps and 10 ns | setup +8.8 and +97.0 ps (SS), hold +3.7 ps (FF) | r15 sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits | no violation | r15 sign-off |
-| standard-cell leakage, TT | (release goal) at most 0.040 mW | 0.031 mW (release 1.1: 0.087) | r15 sign-off |
-| standard-cell leakage, SS | reported | 0.234 mW in the full-load window (release 1.1: 0.591) | r15 analysis |
-| fast-path throughput | at least 71.9 GB/s | 71.99 GB/s | r15 sign-off, bench workload |
-| fast-path latency | at most 7 cycles | 7 | r15 sign-off, bench workload |
-| clk_core phase at switch-over | at least 444 ps | 444 ps | r15 sign-off, bench switchover |
-| clk_core skew | at most 80 ps | 27.4 ps | r15 project check |
-| clk_core insertion, mux included | at most 350 ps at SS | 240.8 ps (full), 245.2 ps (low) | r15 project check |
-| idle standard-cell power | at most 15% of full load | 7.7% (1.385 against 18.071 mW) | r15 project check |
-| SLVT cells | at most 35% | 1.25% (614 of 48,940) | r15 project check |
-| IR drop | at most 3% | 1.75% | r15 sign-off |
-| outline | die area at most 19,210 um2 | 19,207 um2 (167.778 by 114.480 um) | r15 sign-off |
-| recovery size | (goals) none added, removed or moved, no net rerouted | 0, 0, 0, 0; 10,274 resized | r15 sign-off |
-| bridge reset order | APB reset first | margin 221.9 ps (SS), 105.0 ps (FF) | r15 project check |
-| cells | about 50,000 planned | 48,940 placed | r15 |
+| clock, full rate | 888.9 ps at SS, 5% OCV, 27 ps uncertainty | setup +8.8 ps (SS), hold +3.7 ps (FF) | r16 sign-off |
+| clock, low and shift | 1333.4 ps and 10 ns | setup +8.8 and +97.0 ps (SS), hold +3.7 ps (FF) | r16 sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits | no violation | r16 sign-off |
+| standard-cell leakage, TT | (release goal) at most 0.040 mW | 0.031 mW (release 1.1: 0.087) | r16 sign-off |
+| standard-cell leakage, SS | reported | 0.234 mW in the full-load window (release 1.1: 0.591) | r16 analysis |
+| fast-path throughput | at least 71.9 GB/s | 71.99 GB/s | r16 sign-off, bench workload |
+| fast-path latency | at most 7 cycles | 7 | r16 sign-off, bench workload |
+| clk_core phase at switch-over | at least 444 ps | 444 ps | r16 sign-off, bench switchover |
+| clk_core skew | at most 80 ps | 27.4 ps | r16 project check |
+| clk_core insertion, mux included | at most 350 ps at SS | 240.8 ps (full), 245.2 ps (low) | r16 project check |
+| idle standard-cell power | at most 15% of full load | 7.7% (1.385 against 18.071 mW) | r16 project check |
+| SLVT cells | at most 35% | 1.25% (614 of 48,940) | r16 project check |
+| IR drop | at most 3% | 1.75% | r16 sign-off |
+| outline | die area at most 19,210 um2 | 19,207 um2 (167.778 by 114.480 um) | r16 sign-off |
+| recovery size | (goals) none added, removed or moved, no net rerouted | 0, 0, 0, 0; 10,274 resized | r16 sign-off |
+| bridge reset order | APB reset first | margin 221.9 ps (SS), 105.0 ps (FF) | r16 project check |
+| cells | about 50,000 planned | 48,940 placed | r16 |
 
-Every figure comes from run r15, the working tree of the recovery on the
-ECO 1 database that r14 rebuilt from commit baae6e5; the records are
-`runs/r15_power_recovery.rst` and `runs/r14_rtl_check_names.rst`.
-`runs/signoff.csv` holds the figures that the sign-off runs of r14
-recorded for release 1.0 and ECO 1, and every run is in `runs/runs.rst`.
+Every figure comes from run r16 at commit c98ed57 (the working-tree run
+r15 measured the same). The records are `runs/r16_release_1_2.rst`,
+`runs/r15_power_recovery.rst` and `runs/r14_rtl_check_names.rst`;
+`runs/signoff.csv` holds the figures that the sign-off runs of r16
+recorded for all three configurations, and every run is in
+`runs/runs.rst`.
 
 ## Using the repository
 
@@ -93,7 +102,7 @@ configuration (lock, design), the comparison of the kit's
 threshold-voltage twins (and its refusal of a twin with a moved pin), the
 four-state reset check, synthesis with its equivalence proof, placement, the placed
 netlist's proof, the early sign-off run on the placed DEF and the
-floorplan check, and takes about eleven minutes. Other targets:
+floorplan check, and took 504 s on commit c98ed57. Other targets:
 
 | target | what it does |
 |---|---|
