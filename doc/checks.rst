@@ -326,6 +326,11 @@ layout of run r05.
 | versions     | changed to another version                        | ``tools/versions.txt`` (the diff is    |
 |              |                                                   | printed)                               |
 +--------------+---------------------------------------------------+----------------------------------------+
+| hand-off     | the views of r16's recovered database with the    | FAIL, 3 faults: ``bongora_rsd_full_TT``|
+| views        | leakage line taken out of the full-mode TT model  | states no cell_leakage_power; the low  |
+|              | and the low-mode SS model's set to 1.4 mW         | SS model leaks no more than the RAMs,  |
+|              |                                                   | and not more than at TT                |
++--------------+---------------------------------------------------+----------------------------------------+
 | recovery     | the first version of ``flow/14_power1.tcl``,      | the stage stopped: full_slow setup     |
 | stage's      | which changed registers too (run r15)             | 9.0 ps, under the guard of 10.0 ps;    |
 | final check  |                                                   | low_fast hold 3.6 ps, from 3.6 ps      |

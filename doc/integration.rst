@@ -150,7 +150,10 @@ against the 15% limit. Standard-cell leakage is 0.031 mW at TT in
 sign-off's workload run, and in the full-load window 0.030 mW at TT and
 0.234 mW at SS; release 1.1 leaked 0.087, 0.088 and 0.591 mW. The RAMs'
 view gives each 128.9 uW of leakage at every corner (1.418 mW for the
-eleven). The Liberty views of release 1.2 carry the new leakage.
+eleven). Each Liberty view of release 1.2 states the block's leakage at
+its corner as ``cell_leakage_power`` (every input state equally likely,
+RAMs included): 1.624 mW at SS, 1.444 mW at TT and 1.435 mW at FF, of
+which the RAMs are 1.418 mW (run r17). Release 1.1's views stated none.
 
 Scan and test mode
 ------------------
@@ -218,7 +221,8 @@ one bound, on the new link into ``u_apb_reset_in_core``.
 |                              | nine files in all                              |                                           |
 +------------------------------+------------------------------------------------+-------------------------------------------+
 | ``bongora_rsd_MODE_CORNER``  | timing model of one mode at SS, TT or FF,      | ``write_timing_model``, one session for   |
-| ``.lib``                     | nine files in all                              | each file                                 |
+| ``.lib``                     | nine files in all, with the block's leakage at | each file; the leakage from the timer's   |
+|                              | that corner as ``cell_leakage_power``          | power report in the same session          |
 +------------------------------+------------------------------------------------+-------------------------------------------+
 
 The timing models are written without driving cells on the inputs, since a
@@ -274,7 +278,9 @@ the netlist ports or the GDS labels, when a model's library, voltage and
 temperature do not match its corner or its clock tree delay does not fall
 from SS to TT to FF, when the two constraint sets differ by more than
 1 ps, or when the views read hold more than 0.5 ps or setup more than
-3 ps better than sign-off. It notes where they read more than 2 ps worse.
+3 ps better than sign-off, and when a model states no leakage, no more than
+the RAMs' 1.418 mW, less at SS than at TT, or at TT more than 5% away from
+sign-off's leakage. It notes where they read more than 2 ps worse.
 
 Worst slack in ps of release 1.2 (views and sign-off of run r16; r15 read the same):
 

@@ -208,7 +208,30 @@ switch $view {
     set timing_views 1
     set ::clock_tree_built 1
     read_mode_constraints $mode
-    write_timing_model -library_name bongora_rsd_${mode}_$corner $handoff_dir/bongora_rsd_${mode}_$corner.lib
+    set model $handoff_dir/bongora_rsd_${mode}_$corner.lib
+    write_timing_model -library_name bongora_rsd_${mode}_$corner $model
+
+    # The model carries no leakage of its own, so the block's leakage at
+    # this corner (standard cells and RAMs, every input state equally
+    # likely) goes in as cell_leakage_power, in the library's unit of 1 pW.
+    tee -quiet -variable power "report_power -format json -digits 6"
+    if {![regexp {"Total"\s*:\s*\{[^\}]*"leakage"\s*:\s*([-0-9.eE+]+)} $power -> leakage] || $leakage <= 0} {
+      error "no leakage in the power report of $mode $corner"
+    }
+    set stream [open $model]
+    set text [read $stream]
+    close $stream
+    if {![regexp {leakage_power_unit : 1pW;} $text]} {
+      error "$model does not state its leakage in pW"
+    }
+    set line [format "    cell_leakage_power : %.1f;" [expr {$leakage * 1e12}]]
+    if {![regsub {(\n  cell \("bongora_rsd"\) \{\n)} $text "\\1$line\n" text]} {
+      error "no cell group in $model"
+    }
+    set stream [open $model w]
+    puts -nonewline $stream $text
+    close $stream
+    puts [format "%s %s leakage %.4f mW" $mode $corner [expr {$leakage * 1e3}]]
   }
 
   default {

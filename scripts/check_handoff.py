@@ -437,8 +437,26 @@ def read_cell_report(path):
     return pins, arcs
 
 
+# The eleven RAMs' leakage from their Liberty view, the same at every corner
+# (128.9 uW each), in pW: a model's cell_leakage_power must exceed it.
+RAM_LEAKAGE_PW = 11 * 128.9e6
+LEAKAGE_TOLERANCE = 0.05
+
+
+def signoff_leakage(path):
+    if not path:
+        return None
+    try:
+        with open(path) as stream:
+            return 1e9 * float(json.load(stream)["figures"]["leakage_power_mw"])
+    except (OSError, KeyError, ValueError, TypeError) as error:
+        fail("sign-off leakage unreadable from %s (%s)" % (path, error))
+        return None
+
+
 def check_liberty(args, ports):
     insertion = {}
+    leakages = {}
     for mode in MODES:
         for corner in CORNERS:
             name = "%s_%s_%s" % (DESIGN, mode, corner)
@@ -471,6 +489,15 @@ def check_liberty(args, ports):
             if voltage is None or temperature is None or (float(voltage), float(temperature)) != expected:
                 fail("%s.lib is at %s V and %s C, the kit's %s at %s V and %s C"
                      % (name, voltage, temperature, corner, expected[0], expected[1]))
+            leakage = lib_attribute(text, "cell_leakage_power")
+            try:
+                leakages[(mode, corner)] = float(leakage)
+            except (TypeError, ValueError):
+                fail("%s.lib states no cell_leakage_power" % name)
+            else:
+                if leakages[(mode, corner)] <= RAM_LEAKAGE_PW:
+                    fail("%s.lib leaks %.0f pW, no more than the RAMs' %.0f pW"
+                         % (name, leakages[(mode, corner)], RAM_LEAKAGE_PW))
             tree = re.findall(r"timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*\"([-\d.]+)",
                               text)
             if not tree:
@@ -480,6 +507,21 @@ def check_liberty(args, ports):
             print("%s: %d pins, %d arcs (%s), at %s V %s C, clock tree up to %.1f ps"
                   % (name, len(signals), len(arcs), ", ".join("%d %s" % (count, role) for role, count in sorted(roles.items())),
                      voltage, temperature, insertion[(mode, corner)]))
+
+    # Leakage at SS, 100 C, above that at TT; TT within 5% of sign-off's
+    # figure, which weighs the states by the workload's activity.
+    reference = signoff_leakage(getattr(args, "signoff", ""))
+    for mode in MODES:
+        slow, typical = leakages.get((mode, "SS")), leakages.get((mode, "TT"))
+        if slow is None or typical is None:
+            continue
+        print("%s leakage: SS %.4f mW, TT %.4f mW, FF %s mW"
+              % (mode, slow * 1e-9, typical * 1e-9,
+                 "%.4f" % (leakages[(mode, "FF")] * 1e-9) if (mode, "FF") in leakages else "none"))
+        if slow <= typical:
+            fail("%s leakage at SS (%.0f pW) not above TT (%.0f pW)" % (mode, slow, typical))
+        if reference is not None and abs(typical - reference) > LEAKAGE_TOLERANCE * reference:
+            fail("%s leakage at TT %.4f mW, sign-off %.4f mW" % (mode, typical * 1e-9, reference * 1e-9))
 
     # The slow view must be slower than the typical, and that than the fast.
     for mode in MODES:
