@@ -130,7 +130,7 @@ Power
 -----
 
 Sign-off's power at the workload of the bench, at TT, is 108.2 mW for
-the block (release 1.2, run r16). The RAMs take most of it, and their
+the block (release 1.2, run r17). The RAMs take most of it, and their
 figures rest on the typical-only view of ``fakeregfile_128x64`` plus the
 3 mW of each accessed RAM that the specification sets, so they are
 estimates. The standard cells alone, from the project's analysis of the
@@ -282,7 +282,7 @@ from SS to TT to FF, when the two constraint sets differ by more than
 the RAMs' 1.418 mW, less at SS than at TT, or at TT more than 5% away from
 sign-off's leakage. It notes where they read more than 2 ps worse.
 
-Worst slack in ps of release 1.2 (views and sign-off of run r16; r15 read the same):
+Worst slack in ps of release 1.2 (views and sign-off of run r17; r15 and r16 read the same):
 
 +-------+--------+--------------+--------------+--------------+--------------+
 | mode  | corner | setup, views | setup,       | hold, views  | hold,        |

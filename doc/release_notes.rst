@@ -4,13 +4,16 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 of Bongora-RSD is commit c98ed57 (tag v1.2), signed off by run
-r16: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of that
+Release 1.2 of Bongora-RSD is commit 011412a (tag v1.2), signed off by run
+r17: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of that
 commit rebuilt release 1.0 and ECO 1 and ended **SIGNOFF PASS** for both,
 then built the power recovery on the ECO's routed database and ended
 **SIGNOFF PASS** for its configuration, with every project check passed
 for all three, and ``make handoff`` built and checked every view from the
-recovered database.
+recovered database, the Liberty views stating the block's leakage at each
+corner. Run r16 signed off commit c98ed57 with the same results, but its
+views stated no leakage; 011412a adds it and changes nothing that ``make
+signoff`` builds.
 
 It recovers leakage on the routed layout of release 1.1 without changing
 its function, netlist connections, placement or wiring: 10,274 cells off
@@ -46,7 +49,7 @@ Before and after
 ~~~~~~~~~~~~~~~~
 
 +--------------------------------------+-----------------------+-----------------------+
-| figure                               | release 1.1 (r14)     | release 1.2 (r16)     |
+| figure                               | release 1.1 (r14)     | release 1.2 (r17)     |
 +======================================+=======================+=======================+
 | standard-cell leakage, TT, sign-off  | 0.087 mW              | 0.031 mW              |
 | workload run (goal 0.040)            |                       |                       |
@@ -85,12 +88,12 @@ the project's analysis with the router's extraction. Every other target
 phase) measures as in release 1.1. Buffers were not downsized: all the
 internal power of the 2,511 data buffers is 1.7% of the standard cells'
 power at full load, under the 3% that would justify moving cells (run
-r15). The working-tree run r15 measured every figure of the table as r16
-did, with the same DEF.
+r15). The SS and idle-window figures come from the analysis of r16, on
+the same DEF; r15 and r16 measured every other figure as r17 did.
 
 Runs: r14 (releases 1.0 and 1.1 on the current tools), r15 (the
-recovery's development, with the failed first attempt) and r16 (the
-release). Records in ``runs/``.
+recovery's development, with the failed first attempt), r16 (c98ed57,
+views without leakage) and r17 (the release). Records in ``runs/``.
 
 What was not run, and what stays open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

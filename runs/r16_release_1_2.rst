@@ -1,5 +1,9 @@
-r16: release 1.2, releases 1.0, 1.1 and the power recovery from a clean checkout
-================================================================================
+r16: releases 1.0, 1.1 and the power recovery from a clean checkout of c98ed57
+===============================================================================
+
+Commit c98ed57 was the first release candidate of 1.2. Everything below
+passed, but its hand-off timing views stated no leakage, which the
+release asks of them; commit 011412a adds it, and run r17 is the release.
 
 r16 is ``make signoff SIGNOFF_ARGS=--record`` followed by ``make handoff``
 and ``make power1-analysis power1-power``, in a clean checkout of commit
@@ -75,4 +79,6 @@ The analysis of ``make power1-analysis`` and ``make power1-power`` gave the
 tables of r15 (``vt_origins.txt`` and both slack tables identical; the
 power figures in the release notes).
 
-Not run: timing with the neighbours, crosstalk, ATPG, leakage at FF.
+Not run: timing with the neighbours, crosstalk, ATPG. The views of r16
+state no leakage (``leakage_power_unit`` alone); that is the reason for
+r17.

@@ -58,16 +58,21 @@ the RAMs (3,090 um2).
 |     | attempt with registers  | FAIL (record      | low)      |         |           |          |           |           |
 |     | stopped by its check)   | only)             |           |         |           |          |           |           |
 +-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
-| r16 | release 1.2: 1.0, ECO 1 | GDS, ECO GDS and  | +8.8      | 0       | +3.7      | 0        | 0         | 6,501     |
-|     | and the recovery from a | recovered GDS,    | (full,    |         | (FF)      |          |           |           |
-|     | clean checkout          | three sign-offs   | low)      |         |           |          |           |           |
+| r16 | 1.0, ECO 1 and the      | GDS, ECO GDS and  | +8.8      | 0       | +3.7      | 0        | 0         | 6,501     |
+|     | recovery at c98ed57     | recovered GDS,    | (full,    |         | (FF)      |          |           |           |
+|     | (views lack leakage)    | three sign-offs   | low)      |         |           |          |           |           |
+|     |                         | PASS              |           |         |           |          |           |           |
++-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
+| r17 | release 1.2 at 011412a  | as r16, views     | +8.8      | 0       | +3.7      | 0        | 0         | 6,501     |
+|     | (views with leakage)    | with leakage;     | (full,    |         | (FF)      |          |           |           |
+|     |                         | three sign-offs   | low)      |         |           |          |           |           |
 |     |                         | PASS              |           |         |           |          |           |           |
 +-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
 
 r01 and r04 figures are the tools' estimates before routing. r05's,
-r06's and those of r09 to r16 come from the sign-off run's own extraction;
+r06's and those of r09 to r17 come from the sign-off run's own extraction;
 r10's figures are from the excerpt of its log in its record, which does
-not give TNS. ``runs/signoff.csv`` holds the main figures of r16's
+not give TNS. ``runs/signoff.csv`` holds the main figures of r17's
 whole runs of all three configurations, written by the sign-off command with
 ``--record``.
 

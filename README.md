@@ -21,18 +21,18 @@ The ECO of release 1.1 adds one inverter and moves nothing, and the power
 recovery of release 1.2 changes cells' threshold voltages alone, so the
 pictures stand for both.
 
-![Threshold voltage of each cell, release 1.1 (left) and 1.2 (right), run r16](doc/figures/vt_map.png)
+![Threshold voltage of each cell, release 1.1 (left) and 1.2 (right), run r17](doc/figures/vt_map.png)
 
 Each cell of the routed layout of release 1.1 (left) and of release 1.2
 (right) in the colour of its threshold voltage: RVT grey, LVT blue, SLVT
 red; the RAMs are outlined. The SLVT cells that repair put in the four
 slow-path engines went to LVT or RVT; 614 SLVT cells remain, 204 of them
 in the clock tree and 410 registers and cells on the tightest paths. Drawn by `scripts/vt_map_picture.py` (`make power1-picture`) from
-the DEFs of r16.
+the DEFs of r15, byte for byte those of r16 and r17.
 
 ## Status
 
-**Release 1.2 is commit c98ed57 (tag v1.2), signed off (run r16).** It
+**Release 1.2 is commit 011412a (tag v1.2), signed off (run r17).** It
 recovers leakage on the routed layout of release 1.1: 10,274 cells off the
 clock network take a higher threshold voltage of the same function and
 drive; no cell moves and no wire changes. Standard-cell leakage at TT falls
@@ -43,7 +43,10 @@ and ended **SIGNOFF PASS** for all three configurations
 (`signoff/bongora_rsd.toml`, `signoff/bongora_rsd_eco1.toml`,
 `signoff/bongora_rsd_power1.toml`), with every project check passed, and
 `make handoff` in the same checkout built every view from the recovered
-database and its check passed.
+database, the Liberty views with the block's leakage, and its check
+passed. Run r16 had signed off commit c98ed57 the same way, but its
+timing views stated no leakage; 011412a adds it to the views and their
+check, and changes nothing that `make signoff` builds.
 
 **Release 1.1 is commit 1fb98e8 (tag v1.1), release 1.0 commit b5dd972
 (tag v1.0).** Both were signed off on the earlier machine (runs r13 and
@@ -52,7 +55,7 @@ r11). On the current tools (sign-off command 1.6d with Yosys 0.69+post,
 the rtl check, whose RTL reader names two register arrays apart from the
 netlist. Commit baae6e5 adds a shared `[[retimed]]` entry for them, and
 from it both releases end **SIGNOFF PASS** again on the current tools,
-with the same routed DEFs byte for byte (run r14, and again in r16).
+with the same routed DEFs byte for byte (run r14, and again in r16 and r17).
 
 `signoff/pending` is empty. What each release contains, what it meets and
 what was not run are in `doc/release_notes.rst`. Open, and not part of
@@ -63,28 +66,30 @@ recovery, timing with the neighbours, crosstalk and ATPG.
 
 | target | limit | measured (release 1.2) | run |
 |---|---|---|---|
-| clock, full rate | 888.9 ps at SS, 5% OCV, 27 ps uncertainty | setup +8.8 ps (SS), hold +3.7 ps (FF) | r16 sign-off |
-| clock, low and shift | 1333.4 ps and 10 ns | setup +8.8 and +97.0 ps (SS), hold +3.7 ps (FF) | r16 sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits | no violation | r16 sign-off |
-| standard-cell leakage, TT | (release goal) at most 0.040 mW | 0.031 mW (release 1.1: 0.087) | r16 sign-off |
+| clock, full rate | 888.9 ps at SS, 5% OCV, 27 ps uncertainty | setup +8.8 ps (SS), hold +3.7 ps (FF) | r17 sign-off |
+| clock, low and shift | 1333.4 ps and 10 ns | setup +8.8 and +97.0 ps (SS), hold +3.7 ps (FF) | r17 sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits | no violation | r17 sign-off |
+| standard-cell leakage, TT | (release goal) at most 0.040 mW | 0.031 mW (release 1.1: 0.087) | r17 sign-off |
 | standard-cell leakage, SS | reported | 0.234 mW in the full-load window (release 1.1: 0.591) | r16 analysis |
-| fast-path throughput | at least 71.9 GB/s | 71.99 GB/s | r16 sign-off, bench workload |
-| fast-path latency | at most 7 cycles | 7 | r16 sign-off, bench workload |
-| clk_core phase at switch-over | at least 444 ps | 444 ps | r16 sign-off, bench switchover |
-| clk_core skew | at most 80 ps | 27.4 ps | r16 project check |
-| clk_core insertion, mux included | at most 350 ps at SS | 240.8 ps (full), 245.2 ps (low) | r16 project check |
-| idle standard-cell power | at most 15% of full load | 7.7% (1.385 against 18.071 mW) | r16 project check |
-| SLVT cells | at most 35% | 1.25% (614 of 48,940) | r16 project check |
-| IR drop | at most 3% | 1.75% | r16 sign-off |
-| outline | die area at most 19,210 um2 | 19,207 um2 (167.778 by 114.480 um) | r16 sign-off |
-| recovery size | (goals) none added, removed or moved, no net rerouted | 0, 0, 0, 0; 10,274 resized | r16 sign-off |
-| bridge reset order | APB reset first | margin 221.9 ps (SS), 105.0 ps (FF) | r16 project check |
-| cells | about 50,000 planned | 48,940 placed | r16 |
+| fast-path throughput | at least 71.9 GB/s | 71.99 GB/s | r17 sign-off, bench workload |
+| fast-path latency | at most 7 cycles | 7 | r17 sign-off, bench workload |
+| clk_core phase at switch-over | at least 444 ps | 444 ps | r17 sign-off, bench switchover |
+| clk_core skew | at most 80 ps | 27.4 ps | r17 project check |
+| clk_core insertion, mux included | at most 350 ps at SS | 240.8 ps (full), 245.2 ps (low) | r17 project check |
+| idle standard-cell power | at most 15% of full load | 7.7% (1.385 against 18.071 mW) | r17 project check |
+| SLVT cells | at most 35% | 1.25% (614 of 48,940) | r17 project check |
+| IR drop | at most 3% | 1.75% | r17 sign-off |
+| outline | die area at most 19,210 um2 | 19,207 um2 (167.778 by 114.480 um) | r17 sign-off |
+| recovery size | (goals) none added, removed or moved, no net rerouted | 0, 0, 0, 0; 10,274 resized | r17 sign-off |
+| bridge reset order | APB reset first | margin 221.9 ps (SS), 105.0 ps (FF) | r17 project check |
+| cells | about 50,000 planned | 48,940 placed | r17 |
 
-Every figure comes from run r16 at commit c98ed57 (the working-tree run
-r15 measured the same). The records are `runs/r16_release_1_2.rst`,
+Every figure comes from run r17 at commit 011412a, but the SS leakage,
+from the analysis of r16 at c98ed57 on the same DEF; r15 and r16 measured
+the same figures. The records are `runs/r17_release_1_2.rst`,
+`runs/r16_release_1_2.rst`,
 `runs/r15_power_recovery.rst` and `runs/r14_rtl_check_names.rst`;
-`runs/signoff.csv` holds the figures that the sign-off runs of r16
+`runs/signoff.csv` holds the figures that the sign-off runs of r17
 recorded for all three configurations, and every run is in
 `runs/runs.rst`.
 
@@ -102,7 +107,7 @@ configuration (lock, design), the comparison of the kit's
 threshold-voltage twins (and its refusal of a twin with a moved pin), the
 four-state reset check, synthesis with its equivalence proof, placement, the placed
 netlist's proof, the early sign-off run on the placed DEF and the
-floorplan check, and took 504 s on commit c98ed57. Other targets:
+floorplan check, and took 498 s on commit 011412a. Other targets:
 
 | target | what it does |
 |---|---|
