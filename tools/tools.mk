@@ -36,9 +36,9 @@ CTS_ARGS ?= -max_skew 60
 # for 5 ends under the margin. Only ends under the margin are repaired.
 HOLD_REPAIR_ARGS ?= -hold_missed_only
 
-# sim_bench_in FOLDER, TEST, SEED: a run of the top-level testbench in a copy of the project
+# sim_bench_in FOLDER, TEST, SEED[, PLUSARGS]: a run of the top-level testbench in a copy of the project
 define sim_bench_in
-( cd $(1) && $(SIM) $(SIM_FLAGS) -f tb/bench.f $(SIM_CELL_FLAGS) --top bongora_rsd_tb +test=$(2) +seed=$(3) )
+( cd $(1) && $(SIM) $(SIM_FLAGS) -f tb/bench.f $(SIM_CELL_FLAGS) --top bongora_rsd_tb +test=$(2) +seed=$(3) $(4) )
 endef
 
 # Versions of the tools against those recorded in tools/versions.txt. A
