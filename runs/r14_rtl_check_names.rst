@@ -128,14 +128,12 @@ it (routed DEF).
 Results of r14
 --------------
 
-From the log::
+From the log (the synthesis tool's version line and the equivalence
+proofs' verdicts, both equivalent, stand in ``tools/logs/r14_signoff.txt``)::
 
-    gatesyn: gatesyn 0.19.0 source=058d8684d804 build=rules       (make tool-versions, first)
-    [eqcheck] Verdict: EQUIVALENT (exit 0)                         (make equiv, release 1.0)
     PASS  rtl          7 of 7 items passed, 735 s
             note: not a full proof: 304 of 15474 compare points rest on 20000 random cycles (...)
     SIGNOFF PASS bongora_rsd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    [eqcheck] Verdict: EQUIVALENT (exit 0)                         (make eco1-equiv)
     PASS  rtl          7 of 7 items passed, 877 s
     SIGNOFF PASS bongora_rsd_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
