@@ -7,7 +7,14 @@ read_db $backend_dir/10_finish.odb
 set ::clock_tree_built 1
 read_all_timing
 set_routing_layers -signal [join $signal_layers -] -clock M5-M6
-read_spef $backend_dir/10_finish.spef
+
+# a speed grade times the routed design with the parasitics that sign-off
+# extracts, where release 1.0 took the router's own
+set spef $backend_dir/10_finish.spef
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+  set spef $::env(ECO_SPEF)
+}
+read_spef $spef
 
 # negative slack in any scene, hold under the repair margin, or a broken limit
 proc remaining_faults {} {

@@ -264,8 +264,44 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     -region bottom:[expr {$centre - 2}]-[expr {$centre + 2}]
 }
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -min_distance $pin_spacing_tracks -min_distance_in_tracks -corner_avoidance $keepout
+# A speed grade keeps the pins of release 1.0 where they are, read from its
+# placed DEF, since the placer of pins follows the netlist.
+if {[info exists ::env(FLOW_PIN_REFERENCE)] && $::env(FLOW_PIN_REFERENCE) ne ""} {
+  set stream [open $::env(FLOW_PIN_REFERENCE)]
+  set text [read $stream]
+  close $stream
+  if {![regexp {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text -> pins_text]} {
+    error "no PINS section in $::env(FLOW_PIN_REFERENCE)"
+  }
+  set pin_pattern {^- (\S+) \+ NET \S+ .*\+ LAYER (M[0-9]+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \) \+ (PLACED|FIXED) \( (-?[0-9]+) (-?[0-9]+) \) N$}
+  set placed 0
+  foreach statement [split $pins_text ";"] {
+    set statement [string trim [regsub -all {\s+} $statement " "]]
+    if {$statement eq "" || [string match "*+ SPECIAL*" $statement]} {
+      continue
+    }
+    if {![regexp $pin_pattern $statement -> name layer x0 y0 x1 y1 status x y]} {
+      error "unparsed pin in $::env(FLOW_PIN_REFERENCE): $statement"
+    }
+    set name [string map {\\ ""} $name]
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "the reference pin $name is no port of this netlist"
+    }
+    place_pin -pin_name $name -layer $layer -location [list [dbu_to_um $x] [dbu_to_um $y]] \
+      -pin_size [list [dbu_to_um [expr {$x1 - $x0}]] [dbu_to_um [expr {$y1 - $y0}]]]
+    foreach bpin [[$block findBTerm $name] getBPins] {
+      $bpin setPlacementStatus $status
+    }
+    incr placed
+  }
+  if {$placed != [llength $all_signal]} {
+    error "$placed pins in $::env(FLOW_PIN_REFERENCE), [llength $all_signal] signal ports here"
+  }
+  puts "pins placed as in $::env(FLOW_PIN_REFERENCE): $placed"
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -min_distance $pin_spacing_tracks -min_distance_in_tracks -corner_avoidance $keepout
+}
 
 # utilization
 set std_area 0.0

@@ -207,6 +207,9 @@ set cts_args {}
 if {[info exists ::env(CTS_ARGS)]} {
   set cts_args $::env(CTS_ARGS)
 }
+if {[info exists cts_buffers]} {
+  lappend cts_args -buf_list $cts_buffers
+}
 clock_tree_synthesis {*}$cts_args
 
 # The tree builder sizes the clock cells and may copy them. Without a skew

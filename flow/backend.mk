@@ -10,7 +10,10 @@ SIGNOFF_SYNTH   ?= equiv
 CTS_ARGS ?=
 HOLD_REPAIR_ARGS ?=
 
-export BACKEND_DIR CTS_ARGS HOLD_REPAIR_ARGS
+# parasitics for the ECO stage in place of the finish stage's own
+ECO_SPEF ?=
+
+export BACKEND_DIR CTS_ARGS HOLD_REPAIR_ARGS ECO_SPEF
 
 .PHONY: backend backend-clock-tree backend-global-route backend-detail-route \
   backend-finish backend-eco signoff
@@ -52,26 +55,26 @@ BACKEND_VIEWS = odb def v spef gds png congestion.png
 
 $(BACKEND_DIR)/7_clock_tree.odb: $(FLOW_DIR)/6_detail_place.odb FORCE
 	$(call backend_run,7_clock_tree,flow/7_clock_tree.tcl, \
-	  flow/settings.tcl flow/hold_buffers.tcl $(FLOW_DIR)/6_detail_place.odb $(FLOW_SDC_FILES),$@,$(CTS_ARGS) $(HOLD_REPAIR_ARGS))
+	  flow/settings.tcl $(FLOW_SETTINGS) flow/hold_buffers.tcl $(FLOW_DIR)/6_detail_place.odb $(FLOW_SDC_FILES),$@,$(CTS_ARGS) $(HOLD_REPAIR_ARGS))
 
 $(BACKEND_DIR)/8_global_route.odb: $(BACKEND_DIR)/7_clock_tree.odb FORCE
 	$(call backend_run,8_global_route,flow/8_global_route.tcl, \
-	  flow/settings.tcl flow/hold_buffers.tcl $(BACKEND_DIR)/7_clock_tree.odb $(FLOW_SDC_FILES),$@,$(HOLD_REPAIR_ARGS))
+	  flow/settings.tcl $(FLOW_SETTINGS) flow/hold_buffers.tcl $(BACKEND_DIR)/7_clock_tree.odb $(FLOW_SDC_FILES),$@,$(HOLD_REPAIR_ARGS))
 
 $(BACKEND_DIR)/9_detail_route.odb: $(BACKEND_DIR)/8_global_route.odb FORCE
 	$(call backend_run,9_detail_route,flow/9_detail_route.tcl, \
-	  flow/settings.tcl $(BACKEND_DIR)/8_global_route.odb $(FLOW_SDC_FILES),$@)
+	  flow/settings.tcl $(FLOW_SETTINGS) $(BACKEND_DIR)/8_global_route.odb $(FLOW_SDC_FILES),$@)
 
 $(BACKEND_DIR)/10_finish.odb: $(BACKEND_DIR)/9_detail_route.odb FORCE
 	$(call backend_run,10_finish,flow/10_finish.tcl, \
-	  flow/settings.tcl $(BACKEND_DIR)/9_detail_route.odb $(FLOW_SDC_FILES), \
+	  flow/settings.tcl $(FLOW_SETTINGS) $(BACKEND_DIR)/9_detail_route.odb $(FLOW_SDC_FILES), \
 	  $(addprefix $(BACKEND_DIR)/10_finish.,$(BACKEND_VIEWS)))
 
 # The ECO writes its views through the finish script, or copies the finish
 # stage's when nothing is left to repair.
 $(BACKEND_DIR)/11_eco.odb: $(BACKEND_DIR)/10_finish.odb FORCE
 	$(call backend_run,11_eco,flow/11_eco.tcl, \
-	  flow/settings.tcl flow/10_finish.tcl $(FLOW_SDC_FILES) \
+	  flow/settings.tcl $(FLOW_SETTINGS) flow/10_finish.tcl $(FLOW_SDC_FILES) $(ECO_SPEF) \
 	  $(addprefix $(BACKEND_DIR)/10_finish.,$(BACKEND_VIEWS)), \
 	  $(addprefix $(BACKEND_DIR)/11_eco.,$(BACKEND_VIEWS)),$(HOLD_REPAIR_ARGS))
 

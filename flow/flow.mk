@@ -4,6 +4,11 @@ FLOW_SDC     ?= constraints/bongora_rsd_full.sdc
 FLOW_THREADS := 4
 OPENROAD     ?= openroad
 
+# a speed grade's settings, read after flow/settings.tcl, and the DEF whose
+# pin positions it keeps
+FLOW_SETTINGS ?=
+FLOW_PIN_REFERENCE ?=
+
 # A mode's SDC sources files beside it, so all of them count as its content.
 FLOW_SDC_FILES ?= $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc))
 
@@ -19,7 +24,7 @@ flow-scan-stitch: $(FLOW_DIR)/5_scan_stitch.odb
 flow-detail-place: $(FLOW_DIR)/6_detail_place.odb
 flow-picture: $(FLOW_DIR)/6_detail_place.png
 
-export FLOW_DIR FLOW_NETLIST FLOW_SDC
+export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_SETTINGS FLOW_PIN_REFERENCE
 
 # Timestamps do not survive a fresh checkout, so every stage target runs its
 # recipe, which compares a hash of the stage's inputs (the tool's version, the
@@ -53,34 +58,34 @@ endef
 
 $(FLOW_DIR)/1_floorplan.odb: FORCE
 	$(call flow_run,1_floorplan,$(PNR),flow/1_floorplan.tcl, \
-	  flow/settings.tcl $(FLOW_NETLIST),$@)
+	  flow/settings.tcl $(FLOW_SETTINGS) $(FLOW_PIN_REFERENCE) $(FLOW_NETLIST),$@)
 
 $(FLOW_DIR)/2_power_grid.odb: $(FLOW_DIR)/1_floorplan.odb FORCE
 	$(call flow_run,2_power_grid,$(PNR),flow/2_power_grid.tcl, \
-	  flow/settings.tcl $(FLOW_DIR)/1_floorplan.odb,$@)
+	  flow/settings.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/1_floorplan.odb,$@)
 
 $(FLOW_DIR)/3_scan_swap.odb: $(FLOW_DIR)/2_power_grid.odb FORCE
 	$(call flow_run,3_scan_swap,$(PNR),flow/3_scan_swap.tcl, \
-	  flow/settings.tcl $(FLOW_DIR)/2_power_grid.odb,$@)
+	  flow/settings.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/2_power_grid.odb,$@)
 
 $(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/3_scan_swap.odb FORCE
 	$(call flow_run,4_global_place,$(PNR),flow/4_global_place.tcl, \
-	  flow/settings.tcl $(FLOW_DIR)/3_scan_swap.odb $(FLOW_SDC_FILES),$@)
+	  flow/settings.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/3_scan_swap.odb $(FLOW_SDC_FILES),$@)
 
 $(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_global_place.odb FORCE
 	$(call flow_run,5_scan_stitch,$(PNR),flow/5_scan_stitch.tcl, \
-	  flow/settings.tcl $(FLOW_DIR)/4_global_place.odb,$@ $(FLOW_DIR)/scan_chains.tsv)
+	  flow/settings.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/4_global_place.odb,$@ $(FLOW_DIR)/scan_chains.tsv)
 
 $(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/5_scan_stitch.odb FORCE
 	$(call flow_run,6_detail_place,$(PNR),flow/6_detail_place.tcl, \
-	  flow/settings.tcl $(FLOW_DIR)/5_scan_stitch.odb $(FLOW_SDC_FILES), \
+	  flow/settings.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/5_scan_stitch.odb $(FLOW_SDC_FILES), \
 	  $@ $(FLOW_DIR)/6_detail_place.def)
 
 # the router draws no picture
 $(FLOW_DIR)/6_detail_place.png: export QT_QPA_PLATFORM = offscreen
 $(FLOW_DIR)/6_detail_place.png: $(FLOW_DIR)/6_detail_place.odb FORCE
 	$(call flow_run,layout_picture,$(OPENROAD),flow/layout_picture.tcl, \
-	  flow/settings.tcl $(FLOW_DIR)/6_detail_place.def,$@)
+	  flow/settings.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/6_detail_place.def,$@)
 
 check-floorplan: $(FLOW_DIR)/6_detail_place.odb
 	$(PNR) -threads $(FLOW_THREADS) -exit -no_init scripts/check_floorplan.tcl

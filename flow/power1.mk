@@ -51,7 +51,7 @@ power1-layout:
 
 $(POWER1_BACKEND)/14_power1.odb: FORCE
 	$(call backend_run,14_power1,flow/14_power1.tcl, \
-	  flow/settings.tcl flow/10_finish.tcl scripts/clock_cells.tcl $(wildcard constraints/*.sdc) $(FLOW_SDC_FILES) \
+	  flow/settings.tcl $(FLOW_SETTINGS) flow/10_finish.tcl scripts/clock_cells.tcl $(wildcard constraints/*.sdc) $(FLOW_SDC_FILES) \
 	  $(POWER1_START).odb $(POWER1_SPEF) $(POWER1_PAIRS) $(POWER1_LEAKAGE), \
 	  $(addprefix $(POWER1_BACKEND)/14_power1.,$(BACKEND_VIEWS)))
 

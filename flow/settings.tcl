@@ -107,6 +107,26 @@ proc read_slow_libs {} {
   foreach lib $slow_libs {
     read_liberty $lib
   }
+  keep_out_before_routing
+}
+
+# A speed grade may bar cells, such as SLVT, from every repair until the
+# design is routed, in before_routing_dont_use.
+proc keep_out_before_routing {} {
+  if {![info exists ::before_routing_dont_use]} {
+    return
+  }
+  set block [ord::get_db_block]
+  if {$block ne "NULL"} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        return
+      }
+    }
+  }
+  set cells [get_lib_cells $::before_routing_dont_use]
+  set_dont_use $cells
+  puts "kept out until routing: [llength $cells] cells"
 }
 
 proc load_stage {name} {
@@ -178,8 +198,10 @@ proc is_scan_flop {inst} {
 }
 
 # buffers and inverters that repair puts on nets
+set repeater_masters {^(BUF|HB|INV)}
+
 proc is_repeater {inst} {
-  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+  return [regexp $::repeater_masters [[$inst getMaster] getName]]
 }
 
 # whether a net is driven from a port, back through repeaters
@@ -261,6 +283,7 @@ proc read_corner_libs {} {
   foreach lib [concat $slow_libs [fast_libs]] {
     read_liberty $lib
   }
+  keep_out_before_routing
 }
 
 proc fast_libs {} {
@@ -340,4 +363,9 @@ proc scene_slacks {stage} {
     }
   }
   return $faults
+}
+
+# a speed grade's own settings on top of these
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
 }

@@ -7,8 +7,11 @@ CHECK_DEF     ?= $(basename $(CHECK_DB)).def
 CHECK_SPEF    ?= $(wildcard $(basename $(CHECK_DB)).spef)
 CHECK_CHAINS  ?= $(BUILD)/flow/scan_chains.tsv
 CHECK_BENCH   ?= $(sort $(wildcard tb/rsd_tb_*.sv)) tb/bongora_rsd_tb.sv
-CHECK_PERIOD  := 0.8889
+CHECK_PERIOD  ?= 0.8889
 CHECK_TIMEOUT := 1800
+
+# the shortest clock phase that the duty-cycle report sets against clk_core_out
+CHECK_MIN_PHASE_PS ?= 444
 
 CHECK_NETLIST     = $(CHECKS_DIR)/netlist/bongora_rsd.v
 CHECK_SIM_NETLIST = $(CHECKS_DIR)/netlist/bongora_rsd_rvt.v
@@ -30,7 +33,7 @@ check-clock-tree:
 
 check-duty-cycle:
 	@mkdir -p $(CHECKS_DIR)/duty_cycle
-	@set -o pipefail; $(CHECK_ENV) CHECK_OUT=$(CHECKS_DIR)/duty_cycle \
+	@set -o pipefail; $(CHECK_ENV) CHECK_OUT=$(CHECKS_DIR)/duty_cycle CHECK_MIN_PHASE_PS=$(CHECK_MIN_PHASE_PS) \
 	  $(PNR) -threads $(CHECK_THREADS) -exit -no_init scripts/report_duty_cycle.tcl 2>&1 \
 	  | tee $(CHECKS_DIR)/duty_cycle.log
 

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] timed_layout.tcl]
 
-set min_phase_limit 444.0
+set min_phase_limit [environment CHECK_MIN_PHASE_PS]
 set modes {full low shift}
 set corners {SS TT FF}
 set core_clocks {full clk_core low clk_core shift scan_clk}
@@ -256,9 +256,10 @@ if {$slack < 0} {
   set status 0
 }
 
-# The 444 ps limit binds the switch-over simulation, which runs without
-# cell delays. Half a period is 444.45 ps, so any distortion with real
-# delays goes below it: the figures are reported for the integration notes.
+# The limit (444 ps, 416 ps in speed grade 1200) binds the switch-over
+# simulation, which runs without cell delays. It is half the clk_hbm period
+# rounded down, so any distortion with real delays goes below it, and the
+# figures are reported for the integration notes.
 set summary {}
 foreach mode $modes {
   foreach label {clk_core_out register ram} {
