@@ -5,19 +5,10 @@ set backend_dir $::env(BACKEND_DIR)
 set start $::env(POWER1_START)
 file mkdir $backend_dir/reports
 
-# Power recovery of release 1.2 on the routed database of ECO 1: cells move
-# to a higher threshold voltage of the same function and drive where the
-# slack allows. Twins of the kit share outline and pin shapes
-# (scripts/check_vt_pairs.py), so no cell moves and no wire changes.
-#
-# Setup guard: every path through a changed cell keeps this much setup slack
-# at the slow corner, by this timer with the parasitics that sign-off
-# extracts. On the ECO 1 database this timer read low mode 2.6 ps more slack
-# than sign-off, the largest gap on the unsafe side, and every other mode
-# within 0.3 ps (run r15). The guard is about four times that gap.
+# guards
+# The setup guard is four times the largest gap by which this timer read
+# more slack than sign-off on ECO 1 (2.6 ps in low mode, run r15).
 set setup_guard 10.0
-# Hold guard: no changed cell takes a path under the repair's hold margin,
-# or lower than it stood if it stood under it already.
 set hold_guard $hold_margin
 
 read_db $start.odb
@@ -58,12 +49,10 @@ if {![dict size $twins] || ![dict size $leakage]} {
   error "no twins or no leakage table"
 }
 
-# Candidates: logic cells at LVT or SLVT off the clock network, not held by
-# the flow (port buffers), with twins alike in the LEFs. Registers and
-# clock gates stay as they are: a clock pin's capacitance differs by about
-# 3% from one threshold voltage to the next, so a change would move the
-# tree's delays, its skew and the clock arrivals that the port budgets
-# count from.
+# candidates
+# Registers and clock gates keep their cells, since a clock pin's
+# capacitance moves about 3% a step and with it the clock arrivals that the
+# port budgets count from.
 set tree [clock_network_cells $block]
 set next_vt {SL L L R}
 proc step_of {master} {
@@ -113,9 +102,7 @@ proc output_pins {name} {
   return [get_pins -quiet -of_objects [get_cells $name] -filter "direction==output"]
 }
 
-# Pins whose paths a change of this cell can touch: its own, the drivers of
-# its inputs (whose load changes), and where an input is a clock pin, every
-# other register on that clock net (whose clock arrival changes with it).
+# pins that a change of this cell can touch
 proc check_pins {name} {
   global tree
   set pins [get_pins -quiet -of_objects [get_cells $name]]
@@ -163,8 +150,7 @@ proc swap {name master} {
   replace_cell [get_cells $name] $master
 }
 
-# Setup lost by each step, measured: the cell takes its twin, the worst
-# setup slack through its outputs is read, and it goes back.
+# setup lost by each step
 proc measure {names} {
   global leakage
   set steps {}
@@ -182,8 +168,7 @@ proc measure {names} {
   return [lsort -real -decreasing -index 5 $steps]
 }
 
-# A step stands only if every pin that it can touch keeps the setup guard
-# (or loses nothing) and the hold guard (or loses nothing).
+# a step stands if every pin that it touches keeps both guards
 proc try_step {step} {
   global setup_guard hold_guard
   lassign $step name master target
@@ -207,15 +192,12 @@ proc try_step {step} {
   return [list 1 [cell_setup $name]]
 }
 
-# Pass 1 takes each candidate's first step (SLVT to LVT, LVT to RVT), pass 2
-# the step to RVT of the cells that pass 1 took from SLVT to LVT; within a
-# pass, steps go in order of leakage saved per ps of setup lost.
+# passes, each in order of leakage saved per ps lost
 set swaps [open $backend_dir/reports/14_power1.swaps.tsv w]
 puts $swaps "# written by flow/14_power1.tcl: each step taken or refused, in order"
 puts $swaps "pass\tcell\tfrom\tto\tsaved_nW_TT\tsetup_lost_ps\tsetup_before_ps\tverdict\tsetup_after_ps_or_pin"
 set taken [dict create]
-# each changed cell: its master at the start, its master now, and the rank
-# of its last step
+# changed cells
 set changed [dict create]
 set names $candidates
 foreach pass {1 2} {
@@ -259,12 +241,7 @@ foreach pass {1 2} {
 }
 close $swaps
 
-# The whole design once more. Each step was judged on the pins that it can
-# touch; where a path still ends under the setup guard, the changed cells on
-# it go back to their starting masters, least saving per ps first, and where
-# a hold path ends under its starting hold (and the guard), changed cells
-# that load its nets go back, which slows it. Every change undone is
-# listed.
+# whole design once more, undoing the least saving first
 proc path_cells {path} {
   set names {}
   foreach point [get_property $path points] {
@@ -379,8 +356,7 @@ foreach name [lsort [dict keys $changed]] {
 }
 close $stream
 
-# No scene below the setup guard or under its starting hold, and no slew,
-# capacitance or fanout limit broken.
+# final check
 set faults [scene_slacks 14_power1]
 foreach mode $modes {
   foreach corner {slow fast} {
