@@ -1,8 +1,3 @@
-# Every cell of one database with its master, and whether it carries a clock:
-# CELL_DB (database), CELL_OUT (TSV). A cell carries a clock when a clock
-# port reaches one of its inputs through buffers, inverters, gates, muxes and
-# clock gates, before any register or ram. Taps and fill are left out.
-# Run with the router's Tcl (make power1-analysis).
 source [file join [file dirname [info script]] clock_cells.tcl]
 
 if {[catch {

@@ -1,7 +1,3 @@
-# Cells that carry a clock: reached from a clock port through buffers,
-# inverters, gates, muxes and clock gates, before any register or ram.
-# Returns a dict of their instance names. Sourced by scripts/cell_masters.tcl
-# and flow/14_power1.tcl.
 proc clock_network_cells {block {ports {clk_hbm clk_soc pclk scan_clk}}} {
   set tree [dict create]
   set nets {}

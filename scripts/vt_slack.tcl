@@ -1,15 +1,7 @@
-# Setup slack on which each cell sits, in one mode at one corner: the worst
-# setup slack of any path through one of its output pins, with the layout's
-# clock tree propagated and the parasitics of CHECK_SPEF.
-#   CHECK_DB, CHECK_SPEF, CHECK_SDC_DIR, SLACK_MODE, SLACK_CORNER, SLACK_OUT
-# Writes a TSV of cell, master, clock-net cell (0/1) and slack in ps, with
-# 'none' for a cell that no constrained path passes. Run with the router's
-# Tcl (make power1-analysis).
 source [file join [file dirname [info script]] timed_layout.tcl]
 source [file join [file dirname [info script]] clock_cells.tcl]
 
-# The layout has its tree, so the port budgets count from the register
-# arrivals, as sign-off reads them.
+# port budgets from the register arrivals, as sign-off reads them
 set ::clock_tree_built 1
 
 if {[catch {
