@@ -50,6 +50,7 @@ unit-%:
 -include murphi/model.mk
 include eco/eco1.mk
 include flow/power1.mk
+include grade1200/grade1200.mk
 
 # README pictures from the final routed DEF
 .PHONY: pictures
