@@ -69,6 +69,22 @@ step equivalence make --no-print-directory equiv-placed PLACED_DB="$FLOW_DIR/6_d
 step early signoff run "$SIGNOFF_CONFIG" -j 4 --early "$FLOW_DIR/6_detail_place.def" --out "$CI_DIR/early"
 step floorplan make --no-print-directory check-floorplan FLOW_DIR="$FLOW_DIR"
 
+# speed grade 1200: its patched copy, lock, design, bench, mutants and
+# coverage, its units and four-state check, then synthesis and its proof,
+# placement in the 1.0 floorplan, the placed netlist's proof, the floorplan
+# against 1.0's and the one period in every constraint
+step g1200-function bash -c "make --no-print-directory g1200-src && \
+  signoff run signoff/bongora_rsd_1200.toml -j 4 --only lock,design,bench,mutants,coverage --out $CI_DIR/g1200-function"
+for unit in engine replay; do
+  step "g1200-unit-$unit" make --no-print-directory "g1200-unit-$unit"
+done
+step g1200-xcheck make --no-print-directory g1200-xcheck
+step g1200-synthesis make --no-print-directory g1200-equiv
+step g1200-placement make --no-print-directory g1200-flow
+step g1200-equivalence make --no-print-directory g1200-equiv-placed
+step g1200-floorplan make --no-print-directory g1200-check-placed-floorplan
+step g1200-period make --no-print-directory g1200-check-period
+
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi
