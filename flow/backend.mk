@@ -92,8 +92,8 @@ CHECK_MAKE = $(MAKE)
 SIGNOFF_ARGS ?=
 
 # The tools' versions first, then release 1.0 from synthesis and its proof
-# against the RTL, then the ECO of release 1.1 on its routed database, then
-# the power recovery of release 1.2 on the ECO's.
+# against the RTL, then the ECO of release 1.1 on its routed database, the
+# power recovery of release 1.2 on the ECO's, and speed grade 1200.
 signoff:
 	$(MAKE) -f $(TOP_MAKEFILE) tool-versions
 	$(MAKE) -f $(TOP_MAKEFILE) $(SIGNOFF_SYNTH)
@@ -103,10 +103,11 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(CHECK_MAKE) -f $(TOP_MAKEFILE) eco1-signoff || status=1; \
 	$(CHECK_MAKE) -f $(TOP_MAKEFILE) power1-signoff || status=1; \
+	$(CHECK_MAKE) -f $(TOP_MAKEFILE) g1200-signoff || status=1; \
 	exit $$status
 
-# hand-off views from the routed database of the latest release, the power
-# recovery of release 1.2, then their check
+# hand-off views from the routed database of release 1.2 (the power
+# recovery) and of speed grade 1200, each with its check
 HANDOFF_DIR     ?= $(BUILD)/handoff
 HANDOFF_MODES   := full low shift
 HANDOFF_CORNERS := SS TT FF
@@ -135,8 +136,12 @@ endef
 
 # The router's extractor reads about 8% more capacitance than sign-off from
 # the same rules, so the SPEF comes from OpenROAD's own extractor.
-.PHONY: handoff
-handoff: $(HANDOFF_BACKEND)
+.PHONY: handoff handoff-views
+handoff:
+	$(MAKE) -f $(TOP_MAKEFILE) handoff-views
+	$(MAKE) -f $(TOP_MAKEFILE) g1200-handoff
+
+handoff-views: $(HANDOFF_BACKEND)
 	@test -n "$(HANDOFF_DIR)" || { echo "handoff: HANDOFF_DIR is empty"; exit 1; }
 	@for input in $(HANDOFF_INPUTS); do \
 	  test -f $$input || { echo "handoff: missing input $$input"; exit 1; }; \

@@ -218,3 +218,10 @@ g1200-check-placed-floorplan:
 	CHECK_DB=$(G1200_FLOW)/6_detail_place.odb CHECK_CHAINS=$(G1200_FLOW)/scan_chains.tsv FLOW_DIR=$(G1200_FLOW) \
 	  FLOW_SDC=$(G1200_SDC) $(PNR) -threads $(FLOW_THREADS) -exit -no_init scripts/check_floorplan.tcl
 	python3 scripts/compare_floorplan.py $(G1200_FLOW)/6_detail_place.def $(G1200_PIN_REFERENCE)
+
+# hand-off views of the grade from its recovered database, as for release 1.2
+.PHONY: g1200-handoff
+g1200-handoff:
+	$(MAKE) -f $(TOP_MAKEFILE) handoff-views HANDOFF_DIR=$(G1200_DIR)/handoff HANDOFF_DB_DIR=$(G1200_POWER) \
+	  HANDOFF_STAGE=14_power1 HANDOFF_SDC=$(G1200_SDC) HANDOFF_BACKEND=g1200-layout \
+	  HANDOFF_SIGNOFF=$(BUILD)/signoff/bongora_rsd_1200/report.json FLOW_DIR=$(G1200_FLOW) FLOW_SETTINGS=$(G1200_SETTINGS)

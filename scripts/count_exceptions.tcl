@@ -46,6 +46,19 @@ proc normalize_command {text} {
   return [regsub -all {\s+} [string trim [regsub -all {\\\n} $text " "]] " "]
 }
 
+# whether a mode file sources the set one folder up, as an ECO's do
+proc sources_parent {paths} {
+  foreach path $paths {
+    set stream [open $path]
+    set text [read $stream]
+    close $stream
+    if {[regexp {source \[file join \[file dirname \[info script\]\] \.\.} $text]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # every exception command written in the constraint files, as {file line
 # text}; the mode files of an ECO source those of the release as well
 proc written_exceptions {dir} {
@@ -53,7 +66,7 @@ proc written_exceptions {dir} {
   set pattern "(^|\[\\s\\\[;\{\])([join $exception_commands |])(\\s|$)"
   set found {}
   set paths [glob -nocomplain -directory $dir *.sdc]
-  if {$dir ne [file normalize $project_dir/constraints]} {
+  if {$dir ne [file normalize $project_dir/constraints] && [sources_parent $paths]} {
     lappend paths {*}[glob -nocomplain -directory $project_dir/constraints *.sdc]
   }
   foreach path [lsort $paths] {
