@@ -19,9 +19,15 @@ read_spef $::env(POWER1_SPEF)
 set block [ord::get_db_block]
 set before_slacks [scene_slacks 14_power1_start]
 set start_hold [dict create]
+set setup_floor [dict create]
 foreach mode $modes {
   foreach corner {slow fast} {
-    dict set start_hold ${mode}_$corner [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ${mode}_$corner] min]}]
+    set scene [sta::find_scene ${mode}_$corner]
+    dict set start_hold ${mode}_$corner [expr {1e12 * [sta::worst_slack_scene $scene min]}]
+
+    # a scene that starts under the setup guard may not lose more
+    set start_setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]
+    dict set setup_floor ${mode}_$corner [expr {$start_setup < $setup_guard ? $start_setup - 1e-3 : $setup_guard}]
   }
 }
 
@@ -293,7 +299,7 @@ while 1 {
   foreach mode $modes {
     set scene ${mode}_slow
     set path [worst_path max $scene]
-    if {$path ne "" && [get_property $path slack] < $setup_guard} {
+    if {$path ne "" && [get_property $path slack] < [dict get $setup_floor $scene]} {
       set on {}
       foreach name [path_cells $path] {
         if {[dict exists $changed $name]} {
@@ -363,8 +369,8 @@ foreach mode $modes {
     set scene [sta::find_scene ${mode}_$corner]
     set setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]
     set hold [expr {1e12 * [sta::worst_slack_scene $scene min]}]
-    if {$corner eq "slow" && $setup < $setup_guard} {
-      lappend faults [format "%s setup %.1f ps, under the guard of %.1f ps" ${mode}_$corner $setup $setup_guard]
+    if {$corner eq "slow" && $setup < [dict get $setup_floor ${mode}_$corner]} {
+      lappend faults [format "%s setup %.1f ps, under the guard of %.1f ps or its start" ${mode}_$corner $setup $setup_guard]
     }
     if {$hold < min([dict get $start_hold ${mode}_$corner], $hold_guard) - 1e-3} {
       lappend faults [format "%s hold %.1f ps, from %.1f ps" ${mode}_$corner $hold [dict get $start_hold ${mode}_$corner]]
