@@ -145,8 +145,10 @@ g1200-check-period:
 	done
 	python3 scripts/check_grade_period.py --period-file $(G1200_SDC_DIR)/bongora_rsd_period.sdc \
 	  --design grade1200/design_1200.json --written $(addprefix $(G1200_DIR)/period/g1200/,full.sdc low.sdc shift.sdc)
+	@echo "the same check on release 1.0's constraints, which it must refuse:"
 	! python3 scripts/check_grade_period.py --period-file $(G1200_SDC_DIR)/bongora_rsd_period.sdc \
 	  --design grade1200/design_1200.json --written $(addprefix $(G1200_DIR)/period/release_1_0/,full.sdc low.sdc shift.sdc)
+	@echo "release 1.0's constraints refused, as they must be"
 
 # The placed netlist proved equal to the grade's RTL, as equiv-placed does for
 # release 1.0, with the reference read in the copy.
