@@ -14,10 +14,13 @@ G1200_CONFIG  := signoff/bongora_rsd_1200.toml
 G1200_PERIOD_PS := $(shell sed -n 's/^set hbm_period \([0-9.]*\)$$/\1/p' $(G1200_SDC_DIR)/bongora_rsd_period.sdc)
 G1200_PERIOD_NS := $(shell python3 -c 'print(round($(G1200_PERIOD_PS) / 1000, 4))')
 
-# the ECO 1 runs and the runs that the grade adds, at the grade's period
+# the ECO 1 runs and the runs that the grade adds, at the grade's period.
+# Sign-off takes at most 12 runs from a design file, so slow_mix_long, the
+# long random run, is left out of the grade's and runs here and in CI.
 G1200_BENCH_RUNS := $(ECO1_BENCH_RUNS) slow_mix:11 slow_burst:12 slow_mix_long:13
+G1200_LONG_RUNS  := slow_mix_long:13
 
-.PHONY: g1200-src g1200-bench g1200-synth g1200-equiv g1200-period
+.PHONY: g1200-src g1200-bench g1200-bench-long g1200-synth g1200-equiv g1200-period
 
 g1200-period:
 	@test -n "$(G1200_PERIOD_PS)" || { echo "g1200: no hbm_period line in $(G1200_SDC_DIR)/bongora_rsd_period.sdc"; exit 1; }
@@ -36,9 +39,9 @@ g1200-src: g1200-period eco1-src
 	rm -rf $(G1200_SRC)/constraints
 	cp -r $(G1200_SDC_DIR) $(G1200_SRC)/constraints
 
-g1200-bench: g1200-src
+g1200-bench g1200-bench-long: g1200-src
 	@mkdir -p $(G1200_DIR)/bench
-	@for run in $(G1200_BENCH_RUNS); do \
+	@for run in $(if $(filter g1200-bench-long,$@),$(G1200_LONG_RUNS),$(G1200_BENCH_RUNS)); do \
 	  log=$(G1200_DIR)/bench/bench_$${run%%:*}.log; \
 	  $(call sim_bench_in,$(G1200_SRC),$${run%%:*},$${run##*:},+period_ns=$(G1200_PERIOD_NS)) > $$log 2>&1; \
 	  tail -1 $$log | grep -qx 'BENCH PASS' \

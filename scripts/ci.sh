@@ -70,7 +70,8 @@ step early signoff run "$SIGNOFF_CONFIG" -j 4 --early "$FLOW_DIR/6_detail_place.
 step floorplan make --no-print-directory check-floorplan FLOW_DIR="$FLOW_DIR"
 
 # speed grade 1200: its patched copy, lock, design, bench, mutants and
-# coverage, its units and four-state check, then synthesis and its proof,
+# coverage, its units, the long random run that sign-off's limit of 12 runs
+# leaves out and the four-state check, then synthesis and its proof,
 # placement in the 1.0 floorplan, the placed netlist's proof, the floorplan
 # against 1.0's and the one period in every constraint
 step g1200-function bash -c "make --no-print-directory g1200-src && \
@@ -78,6 +79,7 @@ step g1200-function bash -c "make --no-print-directory g1200-src && \
 for unit in engine replay; do
   step "g1200-unit-$unit" make --no-print-directory "g1200-unit-$unit"
 done
+step g1200-bench-long make --no-print-directory g1200-bench-long
 step g1200-xcheck make --no-print-directory g1200-xcheck
 step g1200-synthesis make --no-print-directory g1200-equiv
 step g1200-placement make --no-print-directory g1200-flow
