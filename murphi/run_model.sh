@@ -82,7 +82,7 @@ check() {
       fail "$name" "exit $status, see $output/$name.log"
     fi
   elif [ $status == 1 ] && grep -qF -- "$expected" "$output/$name.log"; then
-    echo "$name: counterexample as expected ($expected), $states"
+    echo "$name: counterexample as expected ($expected), $states, $seconds s"
     passed=$((passed + 1))
   else
     fail "$name" "exit $status without '$expected', see $output/$name.log"
@@ -150,6 +150,46 @@ check pipeline_fault_codeword_port replay_pipeline \
 check pipeline_fault_syndrome_port replay_pipeline \
   'syndrome RAM entry read in the cycle it is written' \
   'fault:s/    syndrome_write_entry := s2.entry;/    syndrome_write_entry := dispatch_entry;/'
+
+# grade 1200 pipeline model, with six entries for a full slow-entry queue
+check pipeline_1200 replay_pipeline_1200 pass
+check pipeline_1200_six_entries replay_pipeline_1200 pass \
+  ENTRIES=6 UNCORRECTABLE=false
+check pipeline_1200_no_reservation replay_pipeline_1200 \
+  're-read queue overflow' \
+  RESERVE=false
+check pipeline_1200_fault_release_queue replay_pipeline_1200 \
+  'engine result of another codeword' \
+  'fault:s/  release_engine := release_rr;/  release_engine := (release_rr + 1) % ENGINES;/'
+check pipeline_1200_fault_copy_full replay_pipeline_1200 \
+  'result queue overflow' \
+  'fault:s/    copy\[k\] := engines\[k\].state = DONE & result_counts\[k\] < RESULT_QUEUE_DEPTH;/    copy[k] := engines[k].state = DONE;/'
+check pipeline_1200_fault_start_order replay_pipeline_1200 \
+  'engine result of another codeword' \
+  'fault:s/    starter_entry := slow_queue\[0\];/    starter_entry := slow_queue[slow_count - 1];/'
+check pipeline_1200_fault_fast_push replay_pipeline_1200 \
+  'fast entry in the slow-entry queue' \
+  'fault:s/    current_slow := slow_flags\[dispatch_entry\];/    current_slow := true;/'
+check pipeline_1200_fault_acknowledge replay_pipeline_1200 \
+  'engine started before its result was copied' \
+  'fault:s/    acknowledge\[k\] := copy\[k\];/    acknowledge[k] := engines[k].state = DONE;/'
+check pipeline_1200_fault_copy_twice replay_pipeline_1200 \
+  'engine result copied twice' \
+  'fault:s/    acknowledge\[k\] := copy\[k\];/    acknowledge[k] := false;/'
+check pipeline_1200_fault_full_push replay_pipeline_1200 \
+  'push into a full slow-entry queue' \
+  ENTRIES=6 UNCORRECTABLE=false \
+  'fault:s/(!current_slow | slow_count < SLOW_QUEUE_DEPTH)/true/'
+check pipeline_1200_fault_empty_pop replay_pipeline_1200 \
+  'pop from an empty slow-entry queue' \
+  'fault:s/  syndrome_read_enable := slow_count > 0 & (!loaded | start);/  syndrome_read_enable := !loaded | start;/'
+check pipeline_1200_fault_loaded_overwrite replay_pipeline_1200 \
+  'engine result of another codeword' \
+  'fault:s/  syndrome_read_enable := slow_count > 0 & (!loaded | start);/  syndrome_read_enable := slow_count > 0;/'
+check pipeline_1200_fault_stale_flag replay_pipeline_1200 \
+  'read of undefined value in slow_flags' \
+  'fault:s/  if dispatch_pointer != known then/  if dispatch_pointer != tail then/' \
+  'fault:s/  walking := dispatch_pointer != known$/  walking := dispatch_pointer != tail/'
 
 echo "$passed passed, $failed failed"
 [ $failed == 0 ]
