@@ -856,6 +856,119 @@ asks for first.
   is a second step, taken only if it would gain at least 3% of the
   standard-cell power at full load.
 
+Speed grade 1200
+----------------
+
+Speed grade 1200 is the function of release 1.1 with clk_hbm at 1.2 GHz
+(833.3 ps), for stacks at 9.6 Gb/s a pin. At one codeword a cycle it
+releases 76.8 GB/s, the peak of both pseudo-channels, so the grade has no
+rate headroom. The low rate (clk_soc at 750 MHz), pclk, scan_clk, the three
+modes, the outline, the pin positions, the RAM row and the power grid are
+those of release 1.x, and the port budgets keep their absolute values
+(read input 400 and 600 ps, outputs 355 and 535 ps, APB 5 ns), since the
+PHY and the base die do not speed up with the core clock. Setup
+uncertainty stays 27 ps at full rate, the shortest clk_core phase at a
+switch-over is half the clk_hbm period (416 ps), and the static drop is
+judged with 3.2 mW for each accessed RAM. The grade is built from the
+release 1.1 sources with its own patches, constraint set and sign-off
+configuration.
+
++-------------------------------+-------------------+-------------------+
+| item                          | release 1.x       | speed grade 1200  |
++===============================+===================+===================+
+| clk_hbm, full-rate clk_core   | 888.9 ps          | 833.3 ps          |
++-------------------------------+-------------------+-------------------+
+| fast-path throughput          | 72.0 GB/s         | 76.8 GB/s         |
++-------------------------------+-------------------+-------------------+
+| release, one in 16 slow       | 16 in 17 cycles   | one a cycle       |
++-------------------------------+-------------------+-------------------+
+| slow-path latency, alone      | 32 cycles         | 34 cycles         |
++-------------------------------+-------------------+-------------------+
+| fast-path latency             | 7 cycles          | 7 cycles          |
++-------------------------------+-------------------+-------------------+
+| shortest phase at switch-over | 444 ps            | 416 ps            |
++-------------------------------+-------------------+-------------------+
+
+Slow-path dispatch
+~~~~~~~~~~~~~~~~~~
+
+In release 1.x dispatch spends two cycles on a slow entry (the syndrome
+read, then the start) and one on a fast one, and each engine stays done
+until release takes its result. At one read a cycle with one slow
+codeword in 16, that is 16 entries in 17 cycles, release waits on
+dispatch, and the buffer fills after about 1,700 cycles, after which
+credits hold the scheduler to 72.3 GB/s. At full load release can never
+gain on ingress, so every cycle that release loses stays in the buffer for
+good. The grade removes each such loss that does not come from the engine
+count itself.
+
+``rsd_slow_dispatch`` has a walker and a starter. The walker keeps the
+dispatch pointer and walks the classified entries one a cycle. It passes a
+fast entry and pushes the index of a slow one into a queue of slow entries,
+8 deep. It stops only at the known pointer, or at a slow entry while the
+queue is full, judged on the registered count. The starter reads the
+syndromes of the queue's head from the syndrome RAM when no syndrome is
+loaded, or when the loaded one starts in that cycle, and pops the queue.
+The RAM holds its read data until the next read, and a loaded syndrome
+starts on engine ``rr`` when that engine is idle. ``rr`` advances round
+robin on each start.
+
+``rsd_release`` holds a result queue of two entries for each engine. An
+engine that is done copies its result (uncorrectable flag, error count,
+positions and values, 64 bits) into its queue when the queue has room, and
+is acknowledged in the same cycle, so it is idle in the next. Release
+takes the oldest result of the engine whose turn it is, as release 1.x
+took the engine's own, so engines and results stay paired by order alone.
+An engine that is done while its queue is full waits in done. The release
+clock gate stays enabled while dispatch holds work (a classified entry
+behind the walker, a queued entry or a loaded syndrome), an engine is
+busy or done, or a result queue holds an entry.
+
+The engine limit of 24 cycles counts from start to done, and a result
+reaches release one cycle after done at the earliest. A slow codeword sent
+alone takes 34 cycles from read to release, 2 more than in release 1.x
+(the queue and the copy). With 4 engines of 23 cycles the slow path serves
+one slow codeword in 6 reads, and the grade refuses to elaborate with fewer
+than four engines. Bursts beyond four slow codewords within about 24 reads
+hold release for the engines' own time once, 21 cycles for each further
+four, which the 128 entries absorb. The replay pipeline model of the grade
+checks ownership, data and order through the queue and the result queues
+(*Replay model*).
+
+Period and constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clk_hbm period appears in the clock, in the period of the virtual port
+clock that synthesis times the read-input budgets against, and in every
+crossing bound. The grade's constraint set takes all three from one line
+(``hbm_period``), and make reads the checks' period (the idle-power
+workload and the duty-cycle limit) from the same line. ``make
+g1200-check-period`` reads each mode's constraints back from the timer and
+checks that they, the design file and every bench run state that period,
+and that the check refuses the 1.0 set.
+
+Layout
+~~~~~~
+
+The grade runs the flow of release 1.0 in a build folder of its own, with
+these differences:
+
+- The pins are placed where the placed DEF of release 1.0 has them, since
+  the pin placer follows the netlist. The floorplan check compares die,
+  rows, pins, RAMs and power grid with release 1.2's routed DEF.
+- The tree builder takes LVT buffers only (BUFx4f to BUFx16f). Left to
+  choose, it took 190 SLVT buffers of 224 in release 1.0.
+- The repairs before routing choose from RVT and LVT only. In release 1.0
+  they put in 2,592 SLVT cells where the routed design kept 47.8 ps at SS
+  and no SLVT cell sat on a path under 40 ps. They may choose SLVT again
+  after routing.
+- The ECO stage times the finished layout with the parasitics that
+  sign-off extracts (OpenROAD's extractor with the kit's rules) where
+  release 1.0 took the router's own, which reads about 8% more
+  capacitance.
+- The threshold-voltage recovery of release 1.2 runs as the last stage,
+  with its guards.
+
 Scan
 ----
 
