@@ -183,7 +183,7 @@ g1200-xcheck: g1200-src
 G1200_MIN_PHASE_PS := $(shell python3 -c 'print(int($(G1200_PERIOD_PS) / 2))')
 G1200_CHECKS_DIR := $(G1200_DIR)/checks
 G1200_CHECK_VARIABLES := CHECK_BACKEND=$(G1200_POWER) CHECK_DB=$(G1200_POWER)/14_power1.odb \
-  CHECKS_DIR=$(G1200_CHECKS_DIR) FLOW_SDC=$(G1200_SDC) FLOW_DIR=$(G1200_FLOW) \
+  CHECKS_DIR=$(G1200_CHECKS_DIR) FLOW_SDC=$(G1200_SDC) FLOW_DIR=$(G1200_FLOW) FLOW_SETTINGS=$(G1200_SETTINGS) \
   CHECK_CHAINS=$(G1200_FLOW)/scan_chains.tsv CHECK_PERIOD=$(G1200_PERIOD_NS) CHECK_MIN_PHASE_PS=$(G1200_MIN_PHASE_PS) \
   CHECK_BENCH="$(addprefix $(G1200_SRC)/,$(sort $(wildcard tb/rsd_tb_*.sv)) tb/bongora_rsd_tb.sv)"
 
@@ -202,6 +202,7 @@ g1200-checks:
 
 g1200-check-floorplan:
 	CHECK_DB=$(G1200_POWER)/14_power1.odb CHECK_CHAINS=$(G1200_FLOW)/scan_chains.tsv FLOW_DIR=$(G1200_FLOW) FLOW_SDC=$(G1200_SDC) \
+	  FLOW_SETTINGS=$(G1200_SETTINGS) \
 	  $(PNR) -threads $(FLOW_THREADS) -exit -no_init scripts/check_floorplan.tcl
 	python3 scripts/compare_floorplan.py $(G1200_POWER)/14_power1.def $(G1200_FLOORPLAN_REFERENCE)
 
@@ -221,7 +222,7 @@ g1200-unit-%: g1200-src
 .PHONY: g1200-check-placed-floorplan
 g1200-check-placed-floorplan:
 	CHECK_DB=$(G1200_FLOW)/6_detail_place.odb CHECK_CHAINS=$(G1200_FLOW)/scan_chains.tsv FLOW_DIR=$(G1200_FLOW) \
-	  FLOW_SDC=$(G1200_SDC) $(PNR) -threads $(FLOW_THREADS) -exit -no_init scripts/check_floorplan.tcl
+	  FLOW_SDC=$(G1200_SDC) FLOW_SETTINGS=$(G1200_SETTINGS) $(PNR) -threads $(FLOW_THREADS) -exit -no_init scripts/check_floorplan.tcl
 	python3 scripts/compare_floorplan.py $(G1200_FLOW)/6_detail_place.def $(G1200_PIN_REFERENCE)
 
 # hand-off views of the grade from its recovered database, as for release 1.2

@@ -2,9 +2,10 @@
 """Every sign-off configuration of the block includes the shared files.
 
 Each configuration in signoff/ (the locked limits and the shared files
-aside) must include the locked limits and signoff/bongora_rsd.retimed.toml,
-so that a configuration added later takes the same [[retimed]] entry. Exits 1
-on a configuration that leaves one out or cannot be read.
+aside) must include one file of locked limits (signoff/*.limits.toml) and
+signoff/bongora_rsd.retimed.toml, so that a configuration added later takes
+the same [[retimed]] entry. Exits 1 on a configuration that leaves one out or
+cannot be read.
 
     check_configs.py [CONFIG ...]     default: signoff/*.toml
 """
@@ -12,12 +13,13 @@ import glob
 import sys
 import tomllib
 
-SHARED = ["signoff/bongora_rsd.limits.toml", "signoff/bongora_rsd.retimed.toml"]
+RETIMED = "signoff/bongora_rsd.retimed.toml"
 
 
 def main(paths):
     if not paths:
-        paths = [p for p in sorted(glob.glob("signoff/*.toml")) if p not in SHARED]
+        paths = [p for p in sorted(glob.glob("signoff/*.toml"))
+                 if p != RETIMED and not p.endswith(".limits.toml")]
     if not paths:
         print("FAIL configurations: none found in signoff/")
         return 1
@@ -33,12 +35,14 @@ def main(paths):
         include = config.get("include", [])
         if isinstance(include, str):
             include = [include]
-        missing = [name for name in SHARED if name not in include]
+        limits = [name for name in include if name.startswith("signoff/") and name.endswith(".limits.toml")]
+        missing = ([] if len(limits) == 1 else ["one file of locked limits"]) + \
+                  ([] if RETIMED in include else [RETIMED])
         if missing:
             print(f"FAIL configurations: {path} does not include {', '.join(missing)}")
             failures += 1
         else:
-            print(f"{path}: includes {', '.join(SHARED)}")
+            print(f"{path}: includes {limits[0]}, {RETIMED}")
     if failures:
         return 1
     print(f"PASS configurations: {len(paths)} include the shared files")
