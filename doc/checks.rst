@@ -354,13 +354,14 @@ writing to ``build/power1/checks/``. The recovery adds these:
   read. On the kit it passes for 212 of 212 cells; the stage changes only
   twins that it lists as alike.
 - ``scripts/check_configs.py`` fails when a configuration in ``signoff/``
-  does not include both the locked limits and
+  does not include one file of locked limits and
   ``signoff/bongora_rsd.retimed.toml``, or cannot be read.
 - ``make tool-versions`` prints every tool's version and fails when the
   list differs from ``tools/versions.txt`` or a tool is missing. ``make
   signoff`` runs it first.
 - The recovery stage checks itself after its passes: every slow scene's
-  worst setup at least the 10 ps guard, every scene's worst hold at least
+  worst setup at least the 10 ps guard (or where it started, if lower),
+  every scene's worst hold at least
   where it started (or the 5 ps margin), and no slew, capacitance or
   fanout limit broken with the test inputs free; any miss stops the stage.
 
@@ -371,4 +372,26 @@ and corner with the clock tree built, as sign-off reads the port budgets.
 
 Not checked by the project: the recovered layout's leakage at FF, and the
 threshold voltage of cells by area.
+
+Speed grade 1200
+----------------
+
+The grade runs every project check of release 1.2 on its recovered
+database (``make g1200-checks``), with the period, the duty-cycle limit
+(416 ps) and the bench of the grade, and adds these:
+
+- ``make g1200-check-period`` writes each mode's constraints back from
+  the timer and fails unless clk_hbm and every crossing bound are the
+  period of ``constraints/g1200/bongora_rsd_period.sdc``, no 888.9 is
+  left, and the design file and every bench run state the same period.
+  The same check on release 1.0's constraint set must fail, and does.
+- ``scripts/compare_floorplan.py`` fails unless units, die area, rows,
+  every pin (supply pins included), the RAMs' places and orientations and
+  the special nets of the grade's DEF equal those of release 1.2. Its
+  first run failed on the grade's placement with the pins that the pin
+  placer chose (620 of 1,255 pins moved, run r18).
+- ``make g1200-xcheck`` is the four-state reset check on the grade's RTL.
+- ``make g1200-unit-slack`` reports the worst setup slack by unit of the
+  endpoint for a stage of the grade's layout. It is a report; it fails
+  only when the table would be empty or a session fails.
 

@@ -238,3 +238,148 @@ timer with sign-off.
 |      |          | less room for effects that no limit    | figure that chip integration asks for  |                                        |
 |      |          | covers (crosstalk is not run).         | first.                                 |                                        |
 +------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+
+Speed grade 1200
+----------------
+
+The plan of speed grade 1200 was reviewed against the requirements by
+working its cases at 833.3 ps (rows GR1 to GR3). The change of dispatch
+that GR1 calls for was then reviewed in three rounds against the
+requirements and the change alone, each round on the revision that the
+round before led to, with a cycle model of the revised rules. Rows GD1 to
+GD7 come from the first round, on a dispatch that reads a slow entry and
+walks on; GD8 to GD13 from the second, which added a result register per
+engine; GD14 to GD21 from the third, which added the queue of slow
+entries. The design as built is the third with the changes that its rows
+ask for (*Bongora-RSD specification*, Speed grade 1200). Figures marked as
+from the cycle model are its estimates, not runs of the design.
+
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| id   | severity | failing case                           | fix, or reason for none                | covered by                             |
++======+==========+========================================+========================================+========================================+
+| GR1  | high     | One read a cycle at 1.2 GHz, one in 16 | Dispatch splits into a walker that     | bench runs slow_mix (fails on the 1.x  |
+|      |          | slow: dispatch spends two cycles on a  | never waits for an engine and pushes   | dispatch at 72.3 GB/s), slow_mix_long  |
+|      |          | slow entry, so release leaves 16       | slow entries into an 8-deep queue, and | and slow_burst; replay pipeline model  |
+|      |          | codewords in 17 cycles, the buffer     | a starter that reads the queue's head; | of the grade with its faults; run r20  |
+|      |          | fills after about 1,700 cycles and     | each engine gets a two-entry result    |                                        |
+|      |          | credits hold the scheduler to 72.3     | queue, so it is free once its result   |                                        |
+|      |          | GB/s against 76.8 offered.             | is copied (rows GD1 to GD21).          |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| GR2  | medium   | The plan aimed the engine fix at the   | The plan names the Chien search and    | worst paths by unit at placement and   |
+|      |          | riBM update, which is on no failing    | Forney's selection and allows one      | after routing (runs r18, r19 and r20); |
+|      |          | path, and ruled out the spare cycle of | register after the zero detects, with  | engine unit bench (23 cycles, limit    |
+|      |          | the 23-cycle engine.                   | the engine at 24 cycles or fewer. The  | 24)                                    |
+|      |          |                                        | engine needed no change: at 833.3 ps   |                                        |
+|      |          |                                        | the flow closed its paths, the worst   |                                        |
+|      |          |                                        | of them Forney's inverse, which the    |                                        |
+|      |          |                                        | spare cycle does not shorten (run      |                                        |
+|      |          |                                        | r18), so it stays at 23 cycles. The    |                                        |
+|      |          |                                        | one RTL change for timing is the       |                                        |
+|      |          |                                        | ingress enable fan-out, the worst      |                                        |
+|      |          |                                        | routed path (run r19).                 |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| GR3  | low      | Changing only create_clock leaves the  | The grade's constraint set takes       | make g1200-check-period: each mode's   |
+|      |          | virtual port clock of synthesis and    | clk_hbm, the full-mode port clock and  | constraints as the timer reads them,   |
+|      |          | the crossing bounds at 888.9 ps, so    | every crossing bound from one period   | the design file and every bench run    |
+|      |          | synthesis reads 64.8 ps on rd_valid to | line; the checks take the period and   | state 833.3 ps (refuses the 1.0 set);  |
+|      |          | the data enables where sign-off reads  | the duty-cycle limit from the same     | checks' reports at 833.3 ps            |
+|      |          | 9.2 ps, and the idle-power workload    | line through make.                     |                                        |
+|      |          | and the duty-cycle limit keep 1.x      |                                        |                                        |
+|      |          | values.                                |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| id   | severity | failing case                           | fix, or reason for none                | covered by                             |
++======+==========+========================================+========================================+========================================+
+| GD1  | high     | An engine of 1.x stays done until      | Each engine copies its result into a   | bench run slow_burst; grade model      |
+|      |          | release takes its result. After five   | result queue and is free again the     |                                        |
+|      |          | slow reads in a row, the fifth waits   | cycle after.                           |                                        |
+|      |          | for the first engine's release, about  |                                        |                                        |
+|      |          | 21 cycles of release stall that full-  |                                        |                                        |
+|      |          | rate traffic never makes up, and the   |                                        |                                        |
+|      |          | hold time grows with occupancy.        |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| GD2  | high     | With one or two engines the slow rate  | The grade needs four engines;          | elaboration of NUM_ENGINES = 2 fails   |
+|      |          | caps near 0.84 a cycle.                | elaboration stops for fewer (GD19).    |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| GD3  | medium   | With a single held syndrome, every     | Walker and starter are split by a      | bench run slow_mix_long                |
+|      |          | cycle in which dispatch reaches a slow | queue of slow entries (GD8).           |                                        |
+|      |          | entry while the loaded one waits for a |                                        |                                        |
+|      |          | busy engine is lost for good at full   |                                        |                                        |
+|      |          | load.                                  |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| GD4  | medium   | The head can be a slow entry that is   | Release waits on a non-empty result    | grade model (result belongs to the     |
+|      |          | loaded but not started while the       | queue of the engine in turn, which     | codeword released); assertions         |
+|      |          | dispatch pointer is past it, so a rule | only the engine's own copy fills.      |                                        |
+|      |          | that treats entries behind the pointer |                                        |                                        |
+|      |          | as started breaks.                     |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| GD5  | medium   | A single 5,000-cycle random run passes | The per-group run measures a fixed     | bench runs slow_mix, slow_mix_long,    |
+|      |          | or fails by seed.                      | window; a long random run and directed | slow_burst                             |
+|      |          |                                        | bursts are added (GD10).               |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| GD6  | low      | The syndrome waits in the RAM's read   | The two-port model and the RAM view    | replay unit bench; bench run           |
+|      |          | register for many cycles (up to about  | hold read data until the next read, as | slow_burst                             |
+|      |          | 95).                                   | 1.x relied on; no other reader uses    |                                        |
+|      |          |                                        | the port.                              |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| GD7  | low      | The start decision drives the walker   | The walker no longer depends on engine | worst paths by unit (dispatch)         |
+|      |          | and the RAM read enable at 833 ps.     | state.                                 |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| GD8  | high     | Random one-in-16 traffic with a single | Queue of slow entry indices, 8 deep,   | bench run slow_mix_long                |
+|      |          | held syndrome and result registers     | filled by the walker; the cycle model  |                                        |
+|      |          | still fills the buffer at about 0.997  | gives 1.000 over 100,000 cycles.       |                                        |
+|      |          | a cycle (cycle model).                 |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| GD9  | high     | A 5,000-cycle window measures the ramp | Warm-up of 20,000 cycles and a window  | bench run slow_mix_long                |
+|      |          | of occupancy, not the long-run rate.   | of 80,000 in the long random run.      |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| GD10 | medium   | A result register loaded and emptied   | A copy only into a queue with room,    | assertions (one copy a start, no       |
+|      |          | in one cycle, or a copy from a         | acknowledged in the same cycle;        | overflow); grade model faults          |
+|      |          | registered acknowledge, loses or       | release empties only a full entry.     |                                        |
+|      |          | doubles a result.                      |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| GD11 | medium   | The copy enable behind the head flag,  | The copy depends on the engine's done  | worst paths by unit (release)          |
+|      |          | release turn and full flags is a new   | and the queue's registered flags only. |                                        |
+|      |          | path at 833 ps.                        |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| GD12 | low      | An engine done while its result        | Two entries per engine (GD14); the     | bench run slow_burst (done while full) |
+|      |          | register is full still waits, so N/25  | specification states the engine limit  |                                        |
+|      |          | a cycle is not a bound.                | from start to done.                    |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| GD13 | low      | A result reaches release a cycle after | The 24-cycle limit is measured from    | engine unit bench                      |
+|      |          | done.                                  | start to done.                         |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| GD14 | high     | Nine slow reads in a row at an         | Two result registers per engine.       | bench run slow_burst (nine in a row    |
+|      |          | occupancy of 70 hold the fifth to      |                                        | every 1,000 reads)                     |
+|      |          | eighth results behind the first four   |                                        |                                        |
+|      |          | until their release, and the ninth     |                                        |                                        |
+|      |          | stalls release about 18 cycles (cycle  |                                        |                                        |
+|      |          | model).                                |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| GD15 | high     | If the slow path's clock gate leaves   | The gate stays enabled while the       | bench run slow_burst (first read after |
+|      |          | out the walker's push, the first slow  | walker can push, the queue holds an    | idle and after reset)                  |
+|      |          | read after an idle gap is never        | entry, a syndrome is loaded, an engine |                                        |
+|      |          | started.                               | is busy or done, or a result queue     |                                        |
+|      |          |                                        | holds an entry.                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| GD16 | medium   | A 5,000-cycle window passes 17 of 20   | As GD9.                                | bench run slow_mix_long                |
+|      |          | seeds of random traffic.               |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| GD17 | low      | The syndrome waits in the RAM's read   | As GD6.                                | as GD6                                 |
+|      |          | register.                              |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| GD18 | low      | A push into a full queue in the cycle  | The walker pushes only when the        | assertions; bench run slow_burst (13   |
+|      |          | of a pop is undefined.                 | registered count shows room;           | and 16 in a row)                       |
+|      |          |                                        | assertions against a push when full    |                                        |
+|      |          |                                        | and a pop when empty.                  |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| GD19 | low      | Three engines fill the buffer under    | Elaboration stops for fewer than four  | elaboration check                      |
+|      |          | random traffic.                        | engines.                               |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| GD20 | low      | The result register limit is stated    | As GD13.                               | as GD13                                |
+|      |          | against an engine time of 25 cycles.   |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| GD21 | low      | The Murphi model has neither the queue | The grade's pipeline model adds both,  | make model (pipeline_1200 and its      |
+|      |          | nor the result queues.                 | with faults.                           | faults)                                |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+

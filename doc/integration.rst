@@ -329,3 +329,58 @@ untimed in shift mode, because with ``scan_en`` held at 1 the timer
 disables the gate's clock arc, and hold there read 6.8 ps at FF against
 sign-off's 3.7 ps. Shift-mode hold must be taken from sign-off, or from a
 timer that keeps that arc.
+
+Speed grade 1200
+----------------
+
+Release 2.0 (speed grade 1200) drops into the slot of release 1.x: the same
+outline, pins, pin layers, RAM row and power grid (``make
+g1200-check-floorplan`` compares die, rows, every pin, the RAMs and the
+special nets with release 1.2's routed DEF), the same ports and register
+map, and the same rules for the surrounding logic. What differs at the
+ports:
+
++--------------------------------------+-----------------------+-----------------------+
+| item                                 | release 1.x           | release 2.0           |
++======================================+=======================+=======================+
+| clk_hbm, full-rate clk_core          | 1.125 GHz (888.9 ps)  | 1.2 GHz (833.3 ps)    |
++--------------------------------------+-----------------------+-----------------------+
+| release rate, one read a cycle, one  | 72.3 GB/s once the    | 76.8 GB/s             |
+| slow codeword in 16                  | buffer fills          |                       |
++--------------------------------------+-----------------------+-----------------------+
+| slow codeword alone, read to release | 32 cycles             | 34 cycles             |
++--------------------------------------+-----------------------+-----------------------+
+| shortest clk_core phase at a         | 444 ps                | 416 ps                |
+| switch-over (zero-delay cells)       |                       |                       |
++--------------------------------------+-----------------------+-----------------------+
+
+Unchanged: the read-input budgets (400 ps at full rate, 600 ps at low
+rate), the output budgets (355 and 535 ps), APB (5 ns), the 20 ps that a
+neighbour's tree may differ from this block's mean arrival, fast-path
+latency (7 cycles), the credit rules, low rate on clk_soc at 750 MHz, and
+pclk and scan_clk at 100 MHz. The controller must offer at most one read a
+cycle, as before; at 1.2 GHz the block keeps pace with that at one slow
+codeword in 16, and longer bursts of slow codewords hold release for the
+engines' own time, which the 128 credits absorb.
+
+The grade's tree is built from LVT buffers. Delays from the timed layout
+of the grade's recovered database (the project's clock-tree check, full
+mode; low mode adds about 1 ps at every corner), in ps:
+
++--------+------------------------------+-----------------------------+-------------------------+
+| corner | source port to               | source port to mean         | tree delay a neighbour  |
+|        | ``clk_core_out``             | register arrival            | must add                |
++========+==============================+=============================+=========================+
+| SS     | 148.4                        | 256.4                       | 108.0                   |
++--------+------------------------------+-----------------------------+-------------------------+
+| TT     | 112.1                        | 191.6                       | 79.6                    |
++--------+------------------------------+-----------------------------+-------------------------+
+| FF     | 92.2                         | 156.2                       | 64.1                    |
++--------+------------------------------+-----------------------------+-------------------------+
+
+The shortest phase at SS in full mode, both edges from late arrivals, is
+404.0 ps at ``clk_core_out``, 396.5 ps at a register pin and 394.7 ps at a
+RAM pin (416.65 ps is half the period), against 431.7, 428.5 and 428.1 ps
+of 444.45 ps in release 1.x. The hand-off views of the grade are built by
+``make g1200-handoff`` into ``build/g1200/handoff`` in the same form as
+release 1.2's.

@@ -1,6 +1,75 @@
 Release notes
 =============
 
+Release 2.0 (speed grade 1200)
+------------------------------
+
+Release 2.0 of Bongora-RSD is speed grade 1200: the function of release
+1.1 with clk_hbm at 1.2 GHz (833.3 ps), laid out again in the outline, pin
+positions, RAM row and power grid of release 1.x, for stacks at 9.6 Gb/s a
+pin (76.8 GB/s at one codeword a cycle). Its sign-off configuration is
+``signoff/bongora_rsd_1200.toml`` with the locked limits of the grade.
+The commit, the sign-off run and its figures are in the README and in
+run record r20.
+
+What changed
+~~~~~~~~~~~~
+
+- Slow-path dispatch (*Bongora-RSD specification*, Speed grade 1200). The
+  dispatch of 1.x spends two cycles on a slow entry, so at one read a cycle
+  with one slow codeword in 16 the buffer filled and credits held the
+  scheduler to 72.3 GB/s. A walker now passes fast entries and queues slow
+  ones (8 deep), a starter feeds the engines, and each engine copies its
+  result into a two-entry queue in release, so it is free at once. The
+  change was reviewed in three rounds (*Design review*, GD1 to GD21), the
+  replay pipeline model follows it, and the bench runs ``slow_mix``,
+  ``slow_burst`` and ``slow_mix_long`` fail on the 1.x dispatch and pass on
+  the grade.
+- Ingress. ``s0_data`` and ``s0_tag`` load whenever the ingress clock runs,
+  so ``rd_valid`` drives no enable of 588 registers, which was the worst
+  routed path (run r19).
+- No RAM read in reset, where the new queues may hold any value (sign-off's
+  gate simulation from all-ones registers).
+- The engine keeps its 23 cycles: at 833.3 ps the flow closes its paths,
+  and the worst of them, Forney's inverse, is one that the spare cycle does
+  not shorten (run r18).
+- Constraints. The grade's own set takes the clk_hbm period, the
+  full-mode port clock of synthesis and every crossing bound from one line
+  (``constraints/g1200/bongora_rsd_period.sdc``), and the checks take their
+  period and duty-cycle limit from it (``make g1200-check-period``).
+- Layout (``make g1200-layout``): the flow of release 1.0 with the pins of
+  release 1.0, an LVT tree, no SLVT in the repairs before routing, the ECO
+  stage timed with sign-off's extraction, and the threshold-voltage
+  recovery of release 1.2 as the last stage.
+
+Not changed
+~~~~~~~~~~~
+
+Releases 1.0, 1.1 and 1.2 stay as they were: ``rtl/``, ``tb/``, the ECO 1
+patches and their constraints are untouched, and ``make signoff`` rebuilds
+their routed DEFs byte for byte. The flow changes that the grade needs are
+settings that release 1.0 does not set, checked by those DEFs.
+
+What was not run, and what stays open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Setup margin at SS is held at the recovery's guard of 10 ps in full mode
+  by the flow's timer; sign-off's figure is in the README. Crosstalk,
+  timing with the neighbours and ATPG are not run.
+- Mutant 6 of the grade's draw (the walker waiting at a fast entry while
+  the queue of slow entries is full) and mutant 13 (the inverted RAM write
+  clock of 1.x) survive (*Verification plan*, Speed grade 1200).
+- The grade's bench weaknesses are listed in the verification plan.
+  Among them: bursts of 13 or more slow codewords in a row exceed four
+  engines with two queued results each, and at one read a cycle each such
+  burst adds about 14 cycles of occupancy that full load never makes up,
+  so repeated bursts of that size can bring the scheduler to wait for
+  credits. Deeper result queues would remove it; they are not in 2.0.
+- The router's own extraction reads the recovered layout at -15.7 ps in
+  full mode at SS, where OpenROAD's extraction, which sign-off's matches,
+  reads +10.0 ps; the flow's routed stages are judged with the latter
+  (*Bongora-RSD specification*, Speed grade 1200, Layout).
+
 Release 1.2
 -----------
 

@@ -299,6 +299,266 @@ Figures from ``make model`` with three threads, logs in
 
 All 18 counterexample runs ended in the error expected of them.
 
+Grade 1200 pipeline model
+-------------------------
+
+``murphi/replay_pipeline_1200.m`` is the pipeline model with the slow-path
+dispatch of speed grade 1200 (*Bongora-RSD specification*, Speed grade
+1200). The ingress, the stages S0 to S4, the RAMs, the
+release decision in S5, S6, the credits and the re-read queue with its
+reservation are those of the pipeline model. Dispatch is split into a walker
+and a starter, and each engine has a result queue between it and release.
+
+The walker holds the dispatch pointer and reads one slow flag a cycle behind
+the known pointer. It passes a fast entry and pushes the index of a slow entry
+into the slow-entry queue. It stops at the known pointer, or at a slow entry
+while the queue is full. Full is judged on the registered count, so a pop in
+the same cycle does not let a push in. The starter reads the syndromes of the
+entry at the head of the queue, and pops it, when no syndrome is loaded or the
+loaded one starts in that cycle. A loaded syndrome starts on the engine whose
+turn it is once that engine is idle, and the turn advances round robin. A done
+engine copies its result (tag and uncorrectable flag) into its result queue
+when the queue held fewer than two results at the start of the cycle. The
+engine is acknowledged in the same cycle and is idle in the next one. Release
+waits for a result in the queue of the engine whose release turn it is, takes
+the head result with the codeword and steps its turn. A push and a pop of the
+slow-entry queue, a start and the next read, and a copy and a pop of one
+result queue can each fall in one cycle.
+
+.. list-table:: Grade 1200 model sizes
+   :header-rows: 1
+
+   * - quantity
+     - model
+     - design
+   * - buffer entries and credits
+     - 5, and 6 in ``pipeline_1200_six_entries``
+     - 128
+   * - engines
+     - 2
+     - 4
+   * - slow-entry queue
+     - 2
+     - 8
+   * - result queue of each engine
+     - 2
+     - 2
+   * - re-read queue
+     - 2
+     - 4
+   * - tags
+     - twice the entries, in arrival order
+     - 4096
+   * - engine latency
+     - 1 cycle or more, free
+     - up to 24 cycles from start to done
+
+Two engines are the smallest number at which release chooses between result
+queues by its turn. Starts follow engine order, so while the head waits for
+its own engine no later codeword can start on that engine, and every other
+engine holds at most one result beyond the head. A result queue therefore
+fills only while release holds a head whose result is ready, which happens
+when the head is uncorrectable and no re-read slot is free. An engine that is
+done while its queue is full then takes five slow codewords. The first and
+third are in the queue of engine 0, the second and fourth are with engine 1
+and the fifth is done in engine 0. A walker stopped by a full slow-entry queue
+takes both engines busy, a loaded syndrome, two queued entries and a sixth
+slow codeword. The model is run at five entries with uncorrectable results
+(``pipeline_1200``) and at six entries with corrected results only
+(``pipeline_1200_six_entries``). At six entries with uncorrectable results the
+verifier explored about 10.5 million states and had not finished the liveness
+check after five minutes. Four engines would need nine entries for the first
+case and eight for the second.
+
+.. list-table:: Grade 1200 model checks added to those of the pipeline model
+   :header-rows: 1
+
+   * - check
+     - kind
+   * - no push into a full slow-entry queue, judged on the registered count
+     - assertion
+   * - no pop from an empty slow-entry queue
+     - assertion
+   * - the starter reads only slow entries
+     - assertion
+   * - no copy into a full result queue
+     - assertion
+   * - an engine copies exactly once for each start and is not started again
+       before its result is copied
+     - assertions
+   * - the result released with a slow codeword is its own, carried from the
+       engine through the result queue
+     - assertion, as in the pipeline model
+   * - from every state the pipeline can drain, with both queues and the
+       result queues empty
+     - liveness, as in the pipeline model
+
+The credit invariant, the RAM port checks (the syndrome RAM is now read by
+the starter), the data and order checks, the class check, the re-read queue
+check and the reads of undefined fields are kept unchanged.
+
+The following runs must end in the error named. The first changes a design
+choice, and the others put a fault into a copy of the model. Two of them,
+``pipeline_1200_fault_copy_full`` and ``pipeline_1200_fault_acknowledge``,
+need release to wait for a re-read slot, and ``pipeline_1200_fault_full_push``
+runs at six entries with corrected results only.
+
+.. list-table:: Grade 1200 counterexamples
+   :header-rows: 1
+
+   * - run
+     - change
+     - outcome
+   * - ``pipeline_1200_no_reservation``
+     - release checks only the re-read queue count
+     - Two uncorrectable codewords are released in consecutive cycles with
+       one re-read queued, and the second push finds the re-read queue full.
+   * - ``pipeline_1200_fault_release_queue``
+     - fault: release reads the result queue of the other engine
+     - The first slow codeword is released with the result of the second.
+   * - ``pipeline_1200_fault_copy_full``
+     - fault: an engine copies whatever its queue holds
+     - With an uncorrectable head waiting for a re-read slot, engine 0 copies
+       its third result into a queue that holds two.
+   * - ``pipeline_1200_fault_start_order``
+     - fault: the starter reads the tail of the slow-entry queue
+     - The newer of two queued entries is read first, the older one never
+       reaches an engine, and it is released with the newer one's result.
+   * - ``pipeline_1200_fault_fast_push``
+     - fault: the walker takes every entry as slow
+     - The starter reads a fast entry from the queue.
+   * - ``pipeline_1200_fault_acknowledge``
+     - fault: a done engine is acknowledged also when its queue is full
+     - The result is lost, and the engine is started again before it was
+       copied.
+   * - ``pipeline_1200_fault_copy_twice``
+     - fault: an engine is never acknowledged
+     - The engine stays done and copies the same result in the next cycle.
+   * - ``pipeline_1200_fault_full_push``
+     - fault: the walker ignores a full slow-entry queue
+     - With both engines busy, a syndrome loaded and two entries queued, the
+       walker pushes a sixth slow entry.
+   * - ``pipeline_1200_fault_empty_pop``
+     - fault: the starter reads without looking at the queue count
+     - The starter pops the empty queue in the first cycle.
+   * - ``pipeline_1200_fault_loaded_overwrite``
+     - fault: the starter reads while a loaded syndrome waits
+     - A loaded syndrome that waits for an engine in its copy cycle is
+       replaced, and its codeword is released with the next one's result.
+   * - ``pipeline_1200_fault_stale_flag``
+     - fault: the walker walks up to the tail
+     - A slow flag is read before its entry is classified.
+
+Figures from ``make model`` with three threads:
+
+.. list-table:: Grade 1200 model runs
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - time
+     - result
+   * - ``pipeline_1200``
+     - 2,259,222
+     - 10,758,784
+     - 149 s
+     - no error
+   * - ``pipeline_1200_six_entries``
+     - 1,239,670
+     - 3,723,388
+     - 64 s
+     - no error
+   * - ``pipeline_1200_no_reservation``
+     - 150,468
+     - 333,720
+     - 3 s
+     - re-read queue overflow
+   * - ``pipeline_1200_fault_release_queue``
+     - 38,851
+     - 73,164
+     - 1 s
+     - engine result of another codeword
+   * - ``pipeline_1200_fault_copy_full``
+     - 1,285,807
+     - 5,275,174
+     - 45 s
+     - result queue overflow
+   * - ``pipeline_1200_fault_start_order``
+     - 262,912
+     - 769,579
+     - 7 s
+     - engine result of another codeword
+   * - ``pipeline_1200_fault_fast_push``
+     - 399
+     - 414
+     - under 1 s
+     - fast entry in the slow-entry queue
+   * - ``pipeline_1200_fault_acknowledge``
+     - 2,304,252
+     - 10,765,732
+     - 93 s
+     - engine started before its result was copied
+   * - ``pipeline_1200_fault_copy_twice``
+     - 11,256
+     - 17,203
+     - 1 s
+     - engine result copied twice
+   * - ``pipeline_1200_fault_full_push``
+     - 28,638
+     - 47,489
+     - 1 s
+     - push into a full slow-entry queue
+   * - ``pipeline_1200_fault_empty_pop``
+     - 1
+     - 0
+     - under 1 s
+     - pop from an empty slow-entry queue
+   * - ``pipeline_1200_fault_loaded_overwrite``
+     - 201,310
+     - 510,385
+     - 5 s
+     - engine result of another codeword
+   * - ``pipeline_1200_fault_stale_flag``
+     - 9
+     - 8
+     - under 1 s
+     - read of undefined value in slow_flags
+
+The times are those of the verifier alone. The counterexample runs use one
+thread. All 33 runs of ``make model`` ended as expected, and the whole run
+took 8 minutes.
+
+The grade model was cut down to run within five minutes. With tags chosen by
+the scheduler, the class of a corrected pin and tags in the re-read queue, as
+in the pipeline model, it had explored 19.5 million states at five entries
+when it was stopped after five minutes. These three were taken out, and the
+dispatch change touches none of them.
+
+* Tags are given in arrival order, modulo twice the buffer size, so no two
+  codewords in flight share a tag. No rule depends on a tag value, so a
+  codeword released with the data, tag or result of another one still fails a
+  check, and tags chosen by the scheduler would add states but no cases.
+* A codeword is clean or slow. A codeword with a corrected pin takes the fast
+  path of a clean one and differs only in its status.
+* The re-read queue holds a count and no tags. The tags of re-read requests
+  are checked in the message model.
+
+The grade model also leaves out the following.
+
+* Two of the four engines and six of the eight places of the slow-entry queue
+  are left out.
+* An engine may be done one cycle after its start, so the engines' own timing
+  and the limit of 24 cycles from start to done are not checked.
+* The release rate and the occupancy that the change is made for are
+  measured by the testbench, not by the model.
+* Reset, the clock gate of the slow path and the elaboration error for fewer
+  than four engines are not modelled.
+* The design keeps a started syndrome in the read register until the next
+  read. The model leaves it undefined after the start, since nothing reads it.
+* As in the pipeline model, the head class and the head of the re-read queue,
+  which the RTL keeps in registers, are computed combinationally.
+
 What the models leave out
 -------------------------
 

@@ -931,7 +931,9 @@ alone takes 34 cycles from read to release, 2 more than in release 1.x
 one slow codeword in 6 reads, and the grade refuses to elaborate with fewer
 than four engines. Bursts beyond four slow codewords within about 24 reads
 hold release for the engines' own time once, 21 cycles for each further
-four, which the 128 entries absorb. The replay pipeline model of the grade
+four, which the 128 entries absorb. From 13 slow codewords in a row the
+13th also waits until release takes the oldest result of its engine, so at
+full load each such burst adds about 14 cycles of occupancy for good. The replay pipeline model of the grade
 checks ownership, data and order through the queue and the result queues
 (*Replay model*).
 

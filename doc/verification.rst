@@ -553,6 +553,125 @@ Weaknesses left
   is caught only because the bench tracks every count, and a read has no
   side effect in this register map.
 
+Speed grade 1200
+~~~~~~~~~~~~~~~~
+
+The grade's bench is the bench of release 1.1 with the grade's bench patch
+(``grade1200/``), which ``make g1200-src`` applies to a copy, run at
+``+period_ns=0.8333``. It adds three runs. Sign-off takes at most 12 runs
+from a design file, so the grade's design file lists ``slow_mix`` and
+``slow_burst`` and leaves ``slow_mix_long`` to ``make g1200-bench-long``,
+which continuous integration runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - covers
+   * - ``slow_mix``, seed 11
+     - one read every cycle that a credit allows, 6,400 reads, one slow
+       read at a random place in each group of 16; the release rate over
+       releases 2,400 to 6,200 must be at least 0.9974 of a codeword a
+       cycle (76.6 GB/s at 833.3 ps), and neither the entries occupied nor
+       the credits out may reach 128
+     - GR1; specification: Speed grade 1200
+   * - ``slow_burst``, seed 12
+     - 5, 9, 13 and 16 slow reads in a row after reset and inside fast
+       traffic, 9 in a row every 1,000 reads over 10,000 reads, one slow
+       read in every j reads for j = 6 to 26, and a lone slow read first
+       after reset, in traffic and after an idle gap; release may be held
+       no longer than four engines of 24 cycles impose, occupancy may not
+       grow from one periodic burst to the next, and no read may wait for a
+       credit
+     - GD1, GD12, GD14, GD15, GD18
+   * - ``slow_mix_long``, seed 13
+     - each read slow with probability 1/16, 20,000 cycles of warm-up, then
+       80,000 releases measured as in ``slow_mix``
+     - GD3, GD8, GD9, GD16
+
+On the 1.x dispatch with the bench patch, all three fail: ``slow_mix`` at
+72.320 GB/s with the buffer full, ``slow_mix_long`` at 71.959 GB/s, and
+``slow_burst`` in 24 of its checks (release held 434 cycles against 67
+allowed over the periodic bursts). On the grade's RTL (commit 4a2baae,
+``make g1200-bench`` in the working tree) all 13 runs pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - ``fast_path_gbps`` (``workload``)
+     - 76.831
+   * - ``min_core_phase_ps`` (``switchover``)
+     - 416
+   * - ``slow_mix_gbps``, peak entries, credits out, credit stalls
+     - 76.831, 34, 36, 0
+   * - ``slow_mix_long_gbps``, peak entries, credit stalls
+     - 76.830, 54, 0
+   * - ``burst_lone_latency_cycles`` (a slow read alone, read to release)
+     - 34 (32 in release 1.x)
+   * - ``burst_stall_cycles`` against ``burst_stall_allowed_cycles``
+     - 67 against 69
+   * - ``burst_peak_entries``, ``burst_growth_entries``
+     - 94, 0
+   * - ``low_rate_gbps`` (``low``)
+     - 48.012
+
+The replay unit bench's check that a held slow codeword has a finished
+engine now reads the result queue of the engine in turn, and the ingress
+unit bench compares ``s0_tag`` and ``s0_data`` only under ``s0_valid``,
+since they now load whenever the ingress clock runs (``g1200_unit_tb.patch``).
+Elaboration with fewer than four engines stops with an error in the
+simulator and in synthesis.
+
+Sign-off's mutant draw on the grade's sources (CI run at commit afeff12)
+caught 28 of 30 in all modules and 20 of 20 in the control logic, with
+coverage of 99.35% of lines and 98.11% of branches. Mutant 13 is the
+inverted RAM write clock of mutant 14 in release 1.x, with the same
+reasoning. Mutant 6 holds ``entry_slow`` at 1 in the walker's stop, so the
+walker also waits at a fast entry while the queue of slow entries is
+full. It cannot be seen at the ports while the engine time is fixed. While
+the walker waits, the queue holds eight slow entries older than anything
+behind it, and release must pass those and the fast entries that the
+walker then walks before it reaches the next slow entry, which by then has
+started. A directed search of 1,701 cases (bursts of 13 to 21 slow reads,
+then 0 to 120 fast, then bursts of 1 to 24, at spacings of 1 to 3, with
+and without an earlier burst) gave the same release timing, credits and
+occupancy with and without the mutant, while the mutant's walker waited
+at a fast entry in 60,284 cycles. An assertion inside the dispatch would
+see it; no port can.
+
+Weaknesses of the grade's runs:
+
+* The bounds of ``slow_burst`` count from the measured latency of a lone
+  slow read, so a design whose slow reads are all slower by the same
+  cycles still passes, and with engines of 24 cycles the results would sit
+  on the bounds.
+* Bursts inside traffic are surrounded by fast reads only, not by random
+  slow traffic with the engines already busy.
+* In ``slow_mix_long`` occupancy at the end of the window was 1 to 12
+  entries higher than at its start on five seeds, which is not checked.
+* An engine done while its result queue is full, and a copy and a release
+  on one engine in one cycle, are reached by the replay unit bench (two
+  modelled engines) and the grade's model, not by a top-level run.
+* A reset or a clock switch with slow entries queued or a syndrome loaded
+  is not reached at top level.
+* The enables of the release clock gate added for dispatch and the engines
+  are covered by ``head_known`` whenever they are needed, so no run can
+  fail without them.
+* One slow read in j for j = 1 to 5 is not run.
+* Bursts of 13 or more slow reads in a row exceed the four engines with
+  two results queued each: the 13th waits until release takes the first
+  engine's oldest result. In a search outside the listed runs, bursts of
+  13 in a row every 300 reads at one read a cycle held release about 87
+  cycles for the first burst and 14 more for each later one (157 over six
+  bursts), which full load never makes up, and a burst of 13, then 30 to
+  48 fast reads, then 16 slow made the scheduler wait 1 to 5 cycles for a
+  credit. Such bursts lie far above the specification's sustained share of
+  one in 16 but are not ruled out by it; the runs of the bench stay at or
+  below 9 in a row when repeated.
+
 Not checked
 -----------
 

@@ -68,8 +68,22 @@ the RAMs (3,090 um2).
 |     |                         | three sign-offs   | low)      |         |           |          |           |           |
 |     |                         | PASS              |           |         |           |          |           |           |
 +-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
+| r18 | speed grade 1200 on the | placement twice,  | +8.6      | 0       | +2.7      | 0        | 0 (router)| not       |
+|     | 1.1 sources             | routed trial to   | (full,    |         | (FF, flow)|          |           | recorded  |
+|     |                         | the ECO           | flow)     |         |           |          |           |           |
++-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
+| r19 | grade RTL, first layout | recovery stage,   | +3.9      | 0       | +5.3      | 0        | 0 (router)| not       |
+|     | (dispatch change)       | stopped by its    | (full,    |         | (FF, flow)|          |           | recorded  |
+|     |                         | final check       | flow)     |         |           |          |           |           |
++-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
+| r20 | 1.0, ECO 1, recovery    | four sign-offs    | see the   |         |           | 0        | 0         |           |
+|     | and speed grade 1200    | from a clean      | record    |         |           |          |           |           |
+|     | at bb48b95              | checkout          |           |         |           |          |           |           |
++-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
 
-r01 and r04 figures are the tools' estimates before routing. r05's,
+r01 and r04 figures are the tools' estimates before routing; r18's and
+r19's come from the flow's own timer, with OpenROAD's extraction where
+marked in their records. r05's,
 r06's and those of r09 to r17 come from the sign-off run's own extraction;
 r10's figures are from the excerpt of its log in its record, which does
 not give TNS. ``runs/signoff.csv`` holds the main figures of r17's
