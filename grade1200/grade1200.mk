@@ -226,8 +226,20 @@ g1200-check-placed-floorplan:
 	python3 scripts/compare_floorplan.py $(G1200_FLOW)/6_detail_place.def $(G1200_PIN_REFERENCE)
 
 # hand-off views of the grade from its recovered database, as for release 1.2
+G1200_HANDOFF_SIGNOFF ?= $(BUILD)/signoff/bongora_rsd_1200/report.json
 .PHONY: g1200-handoff
 g1200-handoff:
 	$(MAKE) -f $(TOP_MAKEFILE) handoff-views HANDOFF_DIR=$(G1200_DIR)/handoff HANDOFF_DB_DIR=$(G1200_POWER) \
 	  HANDOFF_STAGE=14_power1 HANDOFF_SDC=$(G1200_SDC) HANDOFF_BACKEND=g1200-layout \
-	  HANDOFF_SIGNOFF=$(BUILD)/signoff/bongora_rsd_1200/report.json FLOW_DIR=$(G1200_FLOW) FLOW_SETTINGS=$(G1200_SETTINGS)
+	  HANDOFF_SIGNOFF=$(G1200_HANDOFF_SIGNOFF) FLOW_DIR=$(G1200_FLOW) FLOW_SETTINGS=$(G1200_SETTINGS)
+
+# README pictures of the grade from its recovered DEF
+.PHONY: g1200-pictures
+g1200-pictures:
+	@mkdir -p $(G1200_DIR)/pictures
+	FLOW_DIR=$(G1200_FLOW) FLOW_SETTINGS=$(G1200_SETTINGS) PICTURE_DEF=$(G1200_POWER)/14_power1.def \
+	  PICTURE_DIR=$(G1200_DIR)/pictures QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_init scripts/doc_pictures.tcl > $(G1200_DIR)/pictures/pictures.log 2>&1 \
+	  || { tail -5 $(G1200_DIR)/pictures/pictures.log; exit 1; }
+	cp $(G1200_DIR)/pictures/layout.png doc/figures/g1200_layout.png
+	cp $(G1200_DIR)/pictures/congestion.png doc/figures/g1200_congestion.png

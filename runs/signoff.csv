@@ -33,6 +33,60 @@ bongora_rsd,setup_slack_ns,0.04811
 bongora_rsd,synth_cells,44162
 bongora_rsd,timed_endpoints,30924
 bongora_rsd,wire_length_um,435868
+bongora_rsd_1200,bench_apb_core_wait_states_max,3
+bongora_rsd_1200,bench_burst_credit_stall_cycles,0
+bongora_rsd_1200,bench_burst_growth_entries,0
+bongora_rsd_1200,bench_burst_lone_latency_cycles,34
+bongora_rsd_1200,bench_burst_peak_entries,94
+bongora_rsd_1200,bench_burst_stall_allowed_cycles,69
+bongora_rsd_1200,bench_burst_stall_cycles,67
+bongora_rsd_1200,bench_core_edge_trials_same_edge,8
+bongora_rsd_1200,bench_errors_codewords,1129
+bongora_rsd_1200,bench_fast_path_gbps,76.831
+bongora_rsd_1200,bench_fast_path_latency_cycles,7
+bongora_rsd_1200,bench_first_access_refusals,6
+bongora_rsd_1200,bench_full_end_ns,2745.67
+bongora_rsd_1200,bench_full_start_ns,866.42
+bongora_rsd_1200,bench_idle_end_ns,4026.01
+bongora_rsd_1200,bench_idle_start_ns,3026.01
+bongora_rsd_1200,bench_low_rate_gbps,48.012
+bongora_rsd_1200,bench_low_rate_latency_cycles,7
+bongora_rsd_1200,bench_min_core_phase_ps,416
+bongora_rsd_1200,bench_presetn_stopped_end_ns,86642.4
+bongora_rsd_1200,bench_rereads_taken,75
+bongora_rsd_1200,bench_reset_pairs_end_ns,17919.6
+bongora_rsd_1200,bench_slow_all_codewords_per_cycle,0.165
+bongora_rsd_1200,bench_slow_all_peak_entries,128
+bongora_rsd_1200,bench_slow_burst_peak_entries,128
+bongora_rsd_1200,bench_slow_latency_max_cycles,575
+bongora_rsd_1200,bench_slow_mix_codewords,6400
+bongora_rsd_1200,bench_slow_mix_codewords_per_cycle,1
+bongora_rsd_1200,bench_slow_mix_credit_stall_cycles,0
+bongora_rsd_1200,bench_slow_mix_gbps,76.831
+bongora_rsd_1200,bench_slow_mix_peak_credits_out,36
+bongora_rsd_1200,bench_slow_mix_peak_entries,34
+bongora_rsd_1200,bench_slow_rate_gbps,68.23
+bongora_rsd_1200,bench_slow_rate_peak_entries,30
+bongora_rsd_1200,bench_sweep_steps_completed,45
+bongora_rsd_1200,bench_sweep_steps_not_taken,7
+bongora_rsd_1200,bench_sweep_steps_taken,93
+bongora_rsd_1200,bench_withdraw_steps_served_by_hbm,13
+bongora_rsd_1200,bench_withdraw_steps_served_by_soc,15
+bongora_rsd_1200,bench_workload_codewords,2680
+bongora_rsd_1200,cell_area_um2,6837.29
+bongora_rsd_1200,core_area_um2,18289.2
+bongora_rsd_1200,die_area_um2,19207.2
+bongora_rsd_1200,excepted_endpoints,4711
+bongora_rsd_1200,exceptions,28
+bongora_rsd_1200,hold_slack_ns,0.003012
+bongora_rsd_1200,max_delays_ns,0.8333
+bongora_rsd_1200,period_ns,0.8333
+bongora_rsd_1200,power_mw,115.475
+bongora_rsd_1200,setup_slack_ns,0.010059
+bongora_rsd_1200,stdcell_leakage_mw,0.0143985
+bongora_rsd_1200,synth_cells,45576
+bongora_rsd_1200,timed_endpoints,34488
+bongora_rsd_1200,wire_length_um,438755
 bongora_rsd_eco1,bench_apb_core_wait_states_max,3
 bongora_rsd_eco1,bench_core_edge_trials_same_edge,8
 bongora_rsd_eco1,bench_errors_codewords,1129

@@ -5,10 +5,11 @@ Every 64-byte read arrives as an RS(72,64) codeword over GF(256). The
 decoder takes one codeword a cycle, corrects a failed pin in line, sends
 codewords with up to four symbol errors to four slow-path engines, and
 releases the data to the controller in order, with read credits, re-read
-requests and APB registers. It is one flat ASAP7 block at 1.125 GHz with
-about 50,000 standard cells and eleven 128x64 register-file macros, closed
-in three modes (full rate on clk_hbm, low rate on clk_soc, scan shift) on
-one layout.
+requests and APB registers. It is one flat ASAP7 block with about 50,000
+standard cells and eleven 128x64 register-file macros, closed in three
+modes (full rate on clk_hbm, low rate on clk_soc, scan shift) on one
+layout, in two speed grades in one outline: releases 1.x at 1.125 GHz and
+release 2.0 (speed grade 1200) at 1.2 GHz.
 
 ![Floorplan, run r11](doc/figures/floorplan.png)
 
@@ -32,66 +33,58 @@ the DEFs of r15, byte for byte those of r16 and r17.
 
 ## Status
 
-**Release 1.2 is commit 011412a (tag v1.2), signed off (run r17).** It
-recovers leakage on the routed layout of release 1.1: 10,274 cells off the
-clock network take a higher threshold voltage of the same function and
-drive; no cell moves and no wire changes. Standard-cell leakage at TT falls
-from 0.087 to 0.031 mW in sign-off's workload run (goal 0.040 mW), and the
-SLVT share from 11.28% to 1.25%. `make signoff SIGNOFF_ARGS=--record` from a
-clean checkout of that commit rebuilt release 1.0, ECO 1 and the recovery
-and ended **SIGNOFF PASS** for all three configurations
-(`signoff/bongora_rsd.toml`, `signoff/bongora_rsd_eco1.toml`,
-`signoff/bongora_rsd_power1.toml`), with every project check passed, and
-`make handoff` in the same checkout built every view from the recovered
-database, the Liberty views with the block's leakage, and its check
-passed. Run r16 had signed off commit c98ed57 the same way, but its
-timing views stated no leakage; 011412a adds it to the views and their
-check, and changes nothing that `make signoff` builds.
-
-**Release 1.1 is commit 1fb98e8 (tag v1.1), release 1.0 commit b5dd972
-(tag v1.0).** Both were signed off on the earlier machine (runs r13 and
-r11). On the current tools (sign-off command 1.6d with Yosys 0.69+post,
-`tools/versions.txt`) the release commits themselves end SIGNOFF FAIL on
-the rtl check, whose RTL reader names two register arrays apart from the
-netlist. Commit baae6e5 adds a shared `[[retimed]]` entry for them, and
-from it both releases end **SIGNOFF PASS** again on the current tools,
-with the same routed DEFs byte for byte (run r14, and again in r16 and r17).
-
-`signoff/pending` is empty. What each release contains, what it meets and
-what was not run are in `doc/release_notes.rst`. Open, and not part of
-the sign-off: mutant 14, which survives with the reasoning of the
-verification plan, the weaknesses listed there, the setup margin at SS,
-now 8.8 ps in full and low mode against 48.1 and 115.0 ps before the
-recovery, timing with the neighbours, crosstalk and ATPG.
-
-| target | limit | measured (release 1.2) | run |
+| release | commit | what it is | signed off |
 |---|---|---|---|
-| clock, full rate | 888.9 ps at SS, 5% OCV, 27 ps uncertainty | setup +8.8 ps (SS), hold +3.7 ps (FF) | r17 sign-off |
-| clock, low and shift | 1333.4 ps and 10 ns | setup +8.8 and +97.0 ps (SS), hold +3.7 ps (FF) | r17 sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits | no violation | r17 sign-off |
-| standard-cell leakage, TT | (release goal) at most 0.040 mW | 0.031 mW (release 1.1: 0.087) | r17 sign-off |
-| standard-cell leakage, SS | reported | 0.234 mW in the full-load window (release 1.1: 0.591) | r16 analysis |
-| fast-path throughput | at least 71.9 GB/s | 71.99 GB/s | r17 sign-off, bench workload |
-| fast-path latency | at most 7 cycles | 7 | r17 sign-off, bench workload |
-| clk_core phase at switch-over | at least 444 ps | 444 ps | r17 sign-off, bench switchover |
-| clk_core skew | at most 80 ps | 27.4 ps | r17 project check |
-| clk_core insertion, mux included | at most 350 ps at SS | 240.8 ps (full), 245.2 ps (low) | r17 project check |
-| idle standard-cell power | at most 15% of full load | 7.7% (1.385 against 18.071 mW) | r17 project check |
-| SLVT cells | at most 35% | 1.25% (614 of 48,940) | r17 project check |
-| IR drop | at most 3% | 1.75% | r17 sign-off |
-| outline | die area at most 19,210 um2 | 19,207 um2 (167.778 by 114.480 um) | r17 sign-off |
-| recovery size | (goals) none added, removed or moved, no net rerouted | 0, 0, 0, 0; 10,274 resized | r17 sign-off |
-| bridge reset order | APB reset first | margin 221.9 ps (SS), 105.0 ps (FF) | r17 project check |
-| cells | about 50,000 planned | 48,940 placed | r17 |
+| 2.0 | bb48b95 (tag v2.0) | speed grade 1200: release 1.1's function at 1.2 GHz, new slow-path dispatch, laid out again in the 1.x slot | run r20 (see below) |
+| 1.2 | 011412a (tag v1.2) | power recovery on the routed layout of 1.1 | r17, and again in r20 |
+| 1.1 | 1fb98e8 (tag v1.1) | ECO 1 (APB reset order into the core half) | r13; r14, r16, r17, r20 on the current tools |
+| 1.0 | b5dd972 (tag v1.0) | first release | r11; r14, r16, r17, r20 on the current tools |
 
-Every figure comes from run r17 at commit 011412a, but the SS leakage,
-from the analysis of r16 at c98ed57 on the same DEF; r15 and r16 measured
-the same figures. The records are `runs/r17_release_1_2.rst`,
-`runs/r16_release_1_2.rst`,
-`runs/r15_power_recovery.rst` and `runs/r14_rtl_check_names.rst`;
-`runs/signoff.csv` holds the figures that the sign-off runs of r17
-recorded for all three configurations, and every run is in
-`runs/runs.rst`.
+**Run r20**, `make signoff SIGNOFF_ARGS=--record` from a clean checkout (afeff12, pulled to bb48b95 before the grade's part; the 1.x files are the same in both), ended **SIGNOFF PASS** for all four configurations (28, 29, 29 and 28 passed), with the three 1.x DEFs byte for byte those of r17. The grade's hand-off views were built in the working tree; their check fails on one item: shift-mode hold at SS reads 1.3 ps better on the views than in sign-off (a reset removal check in the clock mux), over the 0.5 ps that the check allows. Use sign-off's figure; this stays open.
+
+Release 2.0 keeps the outline, pins, RAM row and power grid of 1.x (the
+floorplan comparison with release 1.2's DEF passes), and changes at the
+ports only the clk_hbm frequency and the release rate under slow
+codewords (*doc/integration.rst*, Speed grade 1200). Its RTL and bench
+changes are patches in `grade1200/` on a copy of the 1.1 sources; `rtl/`,
+`tb/` and `eco/` are those of release 1.x.
+
+`signoff/pending` is empty. What each release contains, meets and leaves
+open is in `doc/release_notes.rst`. Open, and not part of the sign-off:
+the setup margin at SS (2.0: 10.1 ps full, 12.1 ps low; 1.2: 8.8 ps),
+mutant 14 of 1.x and mutants 6 and 13 of 2.0, which survive with the
+reasoning of the verification plan, bursts of 13 or more slow codewords
+in a row at full load in 2.0 (each adds about 14 cycles of occupancy), the
+bench weaknesses listed there, timing with the neighbours, crosstalk and
+ATPG.
+
+| target | limit (1.x) | release 1.2 (r17) | limit (2.0) | release 2.0 (r20) |
+|---|---|---|---|---|
+| clock, full rate | 888.9 ps; 2.0: 833.3 ps; SS, 5% OCV, 27 ps uncertainty | setup +8.8 ps (SS), hold +3.7 ps (FF) | 833.3 ps, as 1.x otherwise | setup +10.1 ps (SS), hold +5.7 ps (FF) |
+| clock, low and shift | 1333.4 ps and 10 ns | setup +8.8 and +97.0 ps (SS), hold +3.7 ps (FF) | the same | setup +12.1 and +18.6 ps (SS), hold +3.0 ps (FF, shift) |
+| slew, capacitance, fanout | Liberty and SDC limits | no violation | the same | no violation |
+| standard-cell leakage, TT | (goal) at most 0.040 mW | 0.031 mW | (goal) at most 0.087 mW (1.1's) | 0.014 mW |
+| fast-path throughput | at least 71.9 GB/s | 71.99 GB/s | at least 76.7 GB/s | 76.83 GB/s |
+| release rate, one slow in 16 | none | (72.3 GB/s at 1.2 GHz on the 1.x dispatch) | at least 76.6 GB/s | 76.83 GB/s |
+| fast-path latency | at most 7 cycles | 7 | at most 7 cycles | 7 |
+| clk_core phase at switch-over | at least 444 ps | 444 ps | at least 416 ps | 416 ps |
+| clk_core skew | at most 80 ps | 27.4 ps | the same | 17.4 ps |
+| clk_core insertion, mux included | at most 350 ps at SS | 240.8 ps (full), 245.2 ps (low) | the same | 285.3 ps (full), 286.6 ps (low), LVT tree |
+| idle standard-cell power | at most 15% of full load | 7.7% | the same | 8.3% (1.637 against 19.824 mW) |
+| SLVT cells | at most 35% | 1.25% | the same | 0.04% (19 of 50,862, the clock mux and root gates) |
+| IR drop | at most 3% | 1.75% (3 mW a RAM) | at most 3% (3.2 mW a RAM) | 1.86% |
+| outline | die area at most 19,210 um2 | 19,207 um2 | the same | 19,207 um2, pins, RAMs and grid as 1.2 |
+| bridge reset order | APB reset first | margin 221.9 ps (SS), 105.0 ps (FF) | the same | passes |
+| cells | about 50,000 planned | 48,940 placed | the same | 50,862 placed |
+
+The release 2.0 column comes from r20. Records of the grade:
+`runs/r18_grade_1200_bring_up.rst` (the 1.1 sources at 833.3 ps),
+`runs/r19_grade_1200_first_layout.rst` (first layout of its RTL, and the
+two fixes it led to) and `runs/r20_release_2_0.rst`. Release 1.2's column
+comes from run r17 at commit 011412a (`runs/r17_release_1_2.rst`), whose
+three routed DEFs r20 rebuilt byte for byte. `runs/signoff.csv` holds the
+figures that the sign-off runs of r20 recorded for all four
+configurations, and every run is in `runs/runs.rst`.
 
 ## Using the repository
 
