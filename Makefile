@@ -22,7 +22,11 @@ help:
 	@echo "model         the Murphi models of the replay rules"
 	@echo "synth equiv   synthesis, and its equivalence with the RTL"
 	@echo "flow          floorplan through detailed placement"
-	@echo "signoff       every stage to GDS, then the sign-off run and the project checks"
+	@echo "eco1-*        release 1.1 (ECO 1): eco1-src eco1-bench eco1-layout eco1-checks eco1-signoff"
+	@echo "power1-*      release 1.2 (power recovery): power1-layout power1-checks power1-analysis power1-power power1-signoff"
+	@echo "g1200-*       speed grade 1200 (release 2.0): g1200-src g1200-bench g1200-synth g1200-flow g1200-layout g1200-checks g1200-signoff g1200-handoff"
+	@echo "handoff       hand-off views of release 1.2 and of speed grade 1200, each with its check"
+	@echo "signoff       every stage to GDS, then the sign-off runs and the project checks of all four configurations"
 
 ci:
 	bash scripts/ci.sh

@@ -383,4 +383,20 @@ The shortest phase at SS in full mode, both edges from late arrivals, is
 RAM pin (416.65 ps is half the period), against 431.7, 428.5 and 428.1 ps
 of 444.45 ps in release 1.x. The hand-off views of the grade are built by
 ``make g1200-handoff`` into ``build/g1200/handoff`` in the same form as
-release 1.2's.
+release 1.2's. Their worst slacks in the timer that writes them, against
+sign-off's, in ps (run r20's layout, check at commit 1ab7480)::
+
+    mode   corner    setup  sign-off      hold  sign-off
+    full   SS          8.5      10.1      30.4      30.3
+    full   TT        121.6     130.9      17.4      17.4
+    full   FF        178.8     186.7       5.7       5.7
+    low    SS         11.8      12.1      30.4      30.3
+    shift  SS         18.6      18.6      28.2      26.9
+    shift  FF        262.2     262.2       3.5       3.0
+
+Two hold figures read better on the views than in sign-off: shift mode at
+SS by 1.3 ps and at FF by 0.5 ps, both on ``scan_in[4]`` to a scan input
+of engine 2. At SS the two timers give the scan clock test mux a
+different late output slew at the same load (25.0 against 32.4 ps), which
+moves the capture clock. Budget the scan inputs' hold at the top with
+sign-off's figures (26.9 ps at SS, 3.0 ps at FF).

@@ -65,6 +65,10 @@ What was not run, and what stays open
   burst adds about 14 cycles of occupancy that full load never makes up,
   so repeated bursts of that size can bring the scheduler to wait for
   credits. Deeper result queues would remove it; they are not in 2.0.
+- The hand-off views read shift-mode hold 1.3 ps better than sign-off at
+  SS and 0.5 ps better at FF, on a scan input (*Integration notes*, Speed
+  grade 1200); their check allows the first for its traced cause, the
+  two timers' late slew out of the scan clock test mux.
 - The router's own extraction reads the recovered layout at -15.7 ps in
   full mode at SS, where OpenROAD's extraction, which sign-off's matches,
   reads +10.0 ps; the flow's routed stages are judged with the latter

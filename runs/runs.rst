@@ -76,9 +76,9 @@ the RAMs (3,090 um2).
 |     | (dispatch change)       | stopped by its    | (full,    |         | (FF, flow)|          |           | recorded  |
 |     |                         | final check       | flow)     |         |           |          |           |           |
 +-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
-| r20 | 1.0, ECO 1, recovery    | four sign-offs    | see the   |         |           | 0        | 0         |           |
-|     | and speed grade 1200    | from a clean      | record    |         |           |          |           |           |
-|     | at bb48b95              | checkout          |           |         |           |          |           |           |
+| r20 | 1.0, ECO 1, recovery    | four sign-offs    | +10.1     | 0       | +3.0      | 0        | 0         | 6,837     |
+|     | and speed grade 1200    | from a clean      | (grade,   |         | (grade,   |          |           | (grade)   |
+|     | at afeff12 / bb48b95    | checkout, PASS    | full)     |         | shift FF) |          |           |           |
 +-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
 
 r01 and r04 figures are the tools' estimates before routing; r18's and
@@ -86,8 +86,9 @@ r19's come from the flow's own timer, with OpenROAD's extraction where
 marked in their records. r05's,
 r06's and those of r09 to r17 come from the sign-off run's own extraction;
 r10's figures are from the excerpt of its log in its record, which does
-not give TNS. ``runs/signoff.csv`` holds the main figures of r17's
-whole runs of all three configurations, written by the sign-off command with
+not give TNS. r20's row gives the grade's figures; its 1.x figures are
+r17's. ``runs/signoff.csv`` holds the main figures of r20's whole runs of
+all four configurations, written by the sign-off command with
 ``--record``.
 
 RTL freeze
