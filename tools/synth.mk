@@ -36,6 +36,9 @@ equiv: synth
 # synthesis that layout started from guide the proof.
 PLACED_DB ?= $(BUILD)/flow/6_detail_place.odb
 EQUIV_PLACED_DIR := $(SYNTH_DIR)/equiv_placed
+# the placed-netlist proof's two scripts, relative to a source tree
+EQUIV_PLACED_NETLIST_SCRIPT   := tools/eqcheck/placed_netlist.tcl
+EQUIV_PLACED_REFERENCE_SCRIPT := tools/eqcheck/placed_reference.tcl
 
 equiv-placed:
 	test -f $(PLACED_DB)
@@ -43,9 +46,9 @@ equiv-placed:
 	rm -rf $(EQUIV_PLACED_DIR)
 	mkdir -p $(EQUIV_PLACED_DIR)/in
 	PLACED_DB=$(PLACED_DB) PLACED_NETLIST=$(EQUIV_PLACED_DIR)/in/bongora_rsd.v \
-	  $(PNR) -threads $(SYNTH_THREADS) -exit -no_init tools/eqcheck/placed_netlist.tcl > $(EQUIV_PLACED_DIR)/netlist.log 2>&1 \
+	  $(PNR) -threads $(SYNTH_THREADS) -exit -no_init $(EQUIV_PLACED_NETLIST_SCRIPT) > $(EQUIV_PLACED_DIR)/netlist.log 2>&1 \
 	  || { tail -20 $(EQUIV_PLACED_DIR)/netlist.log; exit 1; }
-	$(SYNTH) tools/eqcheck/placed_reference.tcl $(EQUIV_PLACED_DIR) $(NUM_ENGINES) > $(EQUIV_PLACED_DIR)/reference.log 2>&1 \
+	$(SYNTH) $(EQUIV_PLACED_REFERENCE_SCRIPT) $(EQUIV_PLACED_DIR) $(NUM_ENGINES) > $(EQUIV_PLACED_DIR)/reference.log 2>&1 \
 	  || { tail -20 $(EQUIV_PLACED_DIR)/reference.log; exit 1; }
 	cp -r $(SYNTH_DIR)/equiv/in/stages $(EQUIV_PLACED_DIR)/in/
 	cd $$(realpath $(EQUIV_PLACED_DIR)) && $(EQUIV) --config job.yaml
