@@ -163,9 +163,9 @@ g1200-equiv-placed:
 	rm -rf $(G1200_EQUIV_PLACED)
 	mkdir -p $(G1200_EQUIV_PLACED)/in
 	PLACED_DB=$(G1200_FLOW)/6_detail_place.odb PLACED_NETLIST=$(G1200_EQUIV_PLACED)/in/bongora_rsd.v \
-	  $(PNR) -threads $(SYNTH_THREADS) -exit -no_init tools/eqcheck/placed_netlist.tcl > $(G1200_EQUIV_PLACED)/netlist.log 2>&1 \
+	  $(PNR) -threads $(SYNTH_THREADS) -exit -no_init $(EQUIV_PLACED_NETLIST_SCRIPT) > $(G1200_EQUIV_PLACED)/netlist.log 2>&1 \
 	  || { tail -20 $(G1200_EQUIV_PLACED)/netlist.log; exit 1; }
-	cd $(G1200_SRC) && $(SYNTH) tools/eqcheck/placed_reference.tcl $(abspath $(G1200_EQUIV_PLACED)) $(NUM_ENGINES) \
+	cd $(G1200_SRC) && $(SYNTH) $(EQUIV_PLACED_REFERENCE_SCRIPT) $(abspath $(G1200_EQUIV_PLACED)) $(NUM_ENGINES) \
 	  > $(abspath $(G1200_EQUIV_PLACED))/reference.log 2>&1 || { tail -20 $(abspath $(G1200_EQUIV_PLACED))/reference.log; exit 1; }
 	cp -r $(G1200_DIR)/synth/equiv/in/stages $(G1200_EQUIV_PLACED)/in/
 	cd $$(realpath $(G1200_EQUIV_PLACED)) && $(EQUIV) --config job.yaml
