@@ -111,7 +111,9 @@ the floorplan check. For speed grade 1200 it adds the sign-off command on
 the grade's sources (lock, design, bench, mutants, coverage), the grade's
 unit benches, the long random bench run, the four-state check, synthesis
 with its proof, placement with the placed netlist's proof, the floorplan
-comparison with 1.x and the period check. Other targets:
+comparison with 1.x and the period check. On a fresh clone of commit
+1ef7b61 with an empty HOME it passed 28 of 28 steps in 1,096 s, with a
+sign-off run of four threads beside it. Other targets:
 
 | what it does | release 1.x | speed grade 1200 |
 |---|---|---|
