@@ -75,9 +75,18 @@ last timing, OpenROAD's extraction, slow and fast libraries)::
 In full and low mode the flow is within 0.3 ps of sign-off. In shift mode
 sign-off's worst hold paths run from the scan inputs (``scan_in[4]`` to
 ``g_engine[2].u_engine.theta[2][0]``, 26.9 ps at SS and 3.0 ps at FF),
-which the flow reads up to 3.5 ps better; the hand-off views read them
-1.3 ps (SS) and 0.5 ps (FF) better. Part of it is the scan clock test
-mux's late output slew (below); the rest was not traced.
+which the flow reads 3.5 ps (SS) and 2.7 ps (FF) better; the hand-off
+views read them 1.3 ps and 0.5 ps better. The same path timed on the
+recovered database as the flow times it (all six scenes in one session,
+OpenROAD's extraction) reads 30.6 ps at SS and 6.7 ps at FF. Its input
+delay counts from the register nearest the mean clock arrival, which in
+that session is ``u_ingress.s0_data[101]``, arriving at 207.2 ps (SS) and
+129.3 ps (FF), where sign-off's reference arrives at 205.2 ps and
+126.1 ps: 2.0 and 3.2 ps of the gap. The rest at SS is the scan clock
+test mux's late output slew (below). Full and low mode, whose references
+agree, show no such gap. The flow's hold margin of 5 ps still covers the
+3.0 ps that sign-off reads, but a shift-mode hold figure of the flow on a
+scan input is not to be taken as sign-off's.
 
 Project checks of the grade::
 
