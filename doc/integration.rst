@@ -277,8 +277,9 @@ fails when a file is missing or unreadable, when the LEF pins differ from
 the netlist ports or the GDS labels, when a model's library, voltage and
 temperature do not match its corner or its clock tree delay does not fall
 from SS to TT to FF, when the two constraint sets differ by more than
-1 ps, or when the views read hold more than 0.5 ps or setup more than
-3 ps better than sign-off, and when a model states no leakage, no more than
+1 ps, or when the views read hold more than 0.5 ps (2.0 ps in shift mode
+at SS, for the scan clock test mux's slew, Speed grade 1200 below) or
+setup more than 3 ps better than sign-off, and when a model states no leakage, no more than
 the RAMs' 1.418 mW, less at SS than at TT, or at TT more than 5% away from
 sign-off's leakage. It notes where they read more than 2 ps worse.
 
