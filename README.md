@@ -52,12 +52,12 @@ the DEFs of r15, byte for byte those of r16 and r17.
 Release 2.0 keeps the outline, pins, RAM row and power grid of 1.x (the
 floorplan comparison with release 1.2's DEF passes), and changes at the
 ports only the clk_hbm frequency and the release rate under slow
-codewords (*doc/integration.rst*, Speed grade 1200). Its RTL and bench
+codewords (*Integration notes*, Speed grade 1200). Its RTL and bench
 changes are patches in `grade1200/` on a copy of the 1.1 sources; `rtl/`,
 `tb/` and `eco/` are those of release 1.x.
 
 `signoff/pending` is empty. What each release contains, meets and leaves
-open is in `doc/release_notes.rst`. Open, and not part of the sign-off:
+open is in the *Release notes* (`doc/`). Open, and not part of the sign-off:
 the setup margin at SS (2.0: 10.1 ps full, 12.1 ps low; 1.2: 8.8 ps),
 mutant 14 of 1.x and mutants 6 and 13 of 2.0, which survive with the
 reasoning of the verification plan, bursts of 13 or more slow codewords
