@@ -210,6 +210,7 @@ g1200-signoff:
 	$(MAKE) -f $(TOP_MAKEFILE) g1200-layout
 	@status=0; \
 	$(MAKE) -f $(TOP_MAKEFILE) g1200-equiv || status=1; \
+	$(MAKE) -f $(TOP_MAKEFILE) g1200-equiv-placed || status=1; \
 	$(MAKE) -f $(TOP_MAKEFILE) g1200-checks || status=1; \
 	signoff run $(G1200_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

@@ -103,7 +103,10 @@ Project checks of the grade::
     PASS grade period: 833.3 ps in the design file, 12 bench runs and 3 written constraint sets
     release 1.0's constraints refused, as they must be
     g1200 xcheck: pass
-    both equivalence proofs (synthesis, placed netlist): EQUIVALENT
+    equivalence proof of synthesis: EQUIVALENT
+
+The placed netlist's proof was not part of ``make g1200-signoff`` in r20;
+it ran in continuous integration and, from r21 on, in ``make signoff``.
 
 Clock ``clk_core_out`` leaves 148.4 ps (SS), 112.1 ps (TT) and 92.2 ps
 (FF) after the source, 108.0, 79.6 and 64.1 ps before the mean register
