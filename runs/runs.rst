@@ -80,14 +80,19 @@ the RAMs (3,090 um2).
 |     | and speed grade 1200    | from a clean      | (grade,   |         | (grade,   |          |           | (grade)   |
 |     | at afeff12 / bb48b95    | checkout, PASS    | full)     |         | shift FF) |          |           |           |
 +-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
+| r21 | 1.0, ECO 1, recovery    | four sign-offs    | +10.1     | 0       | +3.0      | 0        | 0         | 6,837     |
+|     | and speed grade 1200    | and both hand-offs| (grade,   |         | (grade,   |          |           | (grade)   |
+|     | at dc2a50f (release 2.0)| from one clean    | full)     |         | shift FF) |          |           |           |
+|     |                         | checkout, PASS    |           |         |           |          |           |           |
++-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
 
 r01 and r04 figures are the tools' estimates before routing; r18's and
 r19's come from the flow's own timer, with OpenROAD's extraction where
 marked in their records. r05's,
 r06's and those of r09 to r17 come from the sign-off run's own extraction;
 r10's figures are from the excerpt of its log in its record, which does
-not give TNS. r20's row gives the grade's figures; its 1.x figures are
-r17's. ``runs/signoff.csv`` holds the main figures of r20's whole runs of
+not give TNS. r20's and r21's rows give the grade's figures; their 1.x figures are
+r17's. ``runs/signoff.csv`` holds the main figures of r21's whole runs of
 all four configurations, written by the sign-off command with
 ``--record``.
 
