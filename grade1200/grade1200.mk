@@ -229,9 +229,12 @@ g1200-check-placed-floorplan:
 # hand-off views of the grade from its recovered database, as for release 1.2
 G1200_HANDOFF_SIGNOFF ?= $(BUILD)/signoff/bongora_rsd_1200/report.json
 .PHONY: g1200-handoff
+# layout first, on its own: with the views' FLOW_DIR its make placed
+# release 1.0's netlist in the grade's folder on the way
 g1200-handoff:
+	$(MAKE) -f $(TOP_MAKEFILE) g1200-layout
 	$(MAKE) -f $(TOP_MAKEFILE) handoff-views HANDOFF_DIR=$(G1200_DIR)/handoff HANDOFF_DB_DIR=$(G1200_POWER) \
-	  HANDOFF_STAGE=14_power1 HANDOFF_SDC=$(G1200_SDC) HANDOFF_BACKEND=g1200-layout \
+	  HANDOFF_STAGE=14_power1 HANDOFF_SDC=$(G1200_SDC) HANDOFF_BACKEND= \
 	  HANDOFF_SIGNOFF=$(G1200_HANDOFF_SIGNOFF) FLOW_DIR=$(G1200_FLOW) FLOW_SETTINGS=$(G1200_SETTINGS)
 
 # README pictures of the grade from its recovered DEF
