@@ -9,10 +9,10 @@ Release 2.0 of Bongora-RSD is speed grade 1200: the function of release
 positions, RAM row and power grid of release 1.x, for stacks at 9.6 Gb/s a
 pin (76.8 GB/s at one codeword a cycle). Its sign-off configuration is
 ``signoff/bongora_rsd_1200.toml`` with the locked limits of the grade.
-It is the commit tagged v2.0; run r21, from a clean checkout, signed off
-all four configurations and built both releases' hand-off views, and the
-README and run record r21 give the commits, the figures and what the
-later commits changed.
+It is commit a35adec (tag v2.0). Run r22, from a clean checkout of that
+commit, signed off all four configurations and built both releases'
+hand-off views; run r21 did the same from dc2a50f. The README and run
+records r21 and r22 give the figures.
 
 What changed
 ~~~~~~~~~~~~

@@ -87,6 +87,9 @@ both checks passed::
     PASS handoff views in build/g1200/handoff
 
 The shift-mode hold gap and its allowance are traced in r20's record.
+On its way, ``make g1200-handoff`` placed release 1.0's netlist in the
+grade's flow folder and then the grade's again, which the later stages
+found unchanged (``runs/r22_release_2_0_tag.rst``, fixed in d76b04b).
 
 ``make ci`` on a fresh clone of 1ef7b61 with an empty HOME, beside the
 run: 28 of 28 steps in 1,096 s.

@@ -85,14 +85,18 @@ the RAMs (3,090 um2).
 |     | at dc2a50f (release 2.0)| from one clean    | full)     |         | shift FF) |          |           |           |
 |     |                         | checkout, PASS    |           |         |           |          |           |           |
 +-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
+| r22 | release 2.0 at its tag  | as r21, from one  | +10.1     | 0       | +3.0      | 0        | 0         | 6,837     |
+|     | a35adec                 | commit; PASS      | (grade,   |         | (grade,   |          |           | (grade)   |
+|     |                         |                   | full)     |         | shift FF) |          |           |           |
++-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
 
 r01 and r04 figures are the tools' estimates before routing; r18's and
 r19's come from the flow's own timer, with OpenROAD's extraction where
 marked in their records. r05's,
 r06's and those of r09 to r17 come from the sign-off run's own extraction;
 r10's figures are from the excerpt of its log in its record, which does
-not give TNS. r20's and r21's rows give the grade's figures; their 1.x figures are
-r17's. ``runs/signoff.csv`` holds the main figures of r21's whole runs of
+not give TNS. r20's to r22's rows give the grade's figures; their 1.x figures are
+r17's. ``runs/signoff.csv`` holds the main figures of r22's whole runs of
 all four configurations, written by the sign-off command with
 ``--record``.
 

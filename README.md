@@ -42,12 +42,12 @@ the DEFs of r15, byte for byte those of r16 and r17.
 
 | release | commit | what it is | signed off |
 |---|---|---|---|
-| 2.0 | tag v2.0, the commit that adds run r21's record | speed grade 1200: release 1.1's function at 1.2 GHz, new slow-path dispatch, laid out again in the 1.x slot | r21 (see below); r20 before it |
-| 1.2 | 011412a (tag v1.2) | power recovery on the routed layout of 1.1 | r17, and again in r20 and r21 |
-| 1.1 | 1fb98e8 (tag v1.1) | ECO 1 (APB reset order into the core half) | r13; r14, r16, r17, r20, r21 on the current tools |
-| 1.0 | b5dd972 (tag v1.0) | first release | r11; r14, r16, r17, r20, r21 on the current tools |
+| 2.0 | a35adec (tag v2.0) | speed grade 1200: release 1.1's function at 1.2 GHz, new slow-path dispatch, laid out again in the 1.x slot | r22 at the tag; r21 and r20 before it |
+| 1.2 | 011412a (tag v1.2) | power recovery on the routed layout of 1.1 | r17, and again in r20, r21 and r22 |
+| 1.1 | 1fb98e8 (tag v1.1) | ECO 1 (APB reset order into the core half) | r13; r14, r16, r17, r20 to r22 on the current tools |
+| 1.0 | b5dd972 (tag v1.0) | first release | r11; r14, r16, r17, r20 to r22 on the current tools |
 
-**Run r21**, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of dc2a50f, ended **SIGNOFF PASS** for all four configurations (28, 29, 29 and 28 passed) with every project check passed, and rebuilt the three 1.x DEFs byte for byte those of r17 and the grade's byte for byte that of r20. In the same checkout, pulled to 9989488, `make handoff` built the views of release 1.2 and of the grade, and both checks passed; pulled to 7027f2b, the grade's placed-netlist proof, which `make signoff` runs from then on, ended EQUIVALENT. The commits after dc2a50f change no input of any stage (`runs/r21_release_2_0.rst`). The grade's views read shift-mode hold at SS 1.3 ps better than sign-off (path `scan_in[4]` to engine 2's `theta`), which the check allows up to 2.0 ps because the two timers give the scan clock test mux a different late output slew at the same load (25.0 against 32.4 ps, `runs/r20_release_2_0.rst`); take sign-off's figure there.
+**Run r22**, `make signoff SIGNOFF_ARGS=--record` and then `make handoff` from a clean checkout of a35adec (tag v2.0), ended **SIGNOFF PASS** for all four configurations (28, 29, 29 and 28 passed) with every project check passed, the grade's placed-netlist proof among them, rebuilt the three 1.x DEFs byte for byte those of r17 and the grade's byte for byte that of r20 and r21, and built the hand-off views of release 1.2 and of the grade, both checks passing (`runs/r22_release_2_0_tag.rst`; r21, `runs/r21_release_2_0.rst`, gave the same from dc2a50f). `make ci` on a fresh clone of a35adec with an empty HOME passed 28 of 28 steps in 861 s. The grade's views read shift-mode hold at SS 1.3 ps better than sign-off (path `scan_in[4]` to engine 2's `theta`), which the check allows up to 2.0 ps because the two timers give the scan clock test mux a different late output slew at the same load (25.0 against 32.4 ps, `runs/r20_release_2_0.rst`); take sign-off's figure there. After the tag, d76b04b mended `make g1200-handoff`, which in r21 and r22 placed release 1.0's netlist in the grade's flow folder and then the grade's again before building the views from the unchanged layout.
 
 Release 2.0 keeps the outline, pins, RAM row and power grid of 1.x (the
 floorplan comparison with release 1.2's DEF passes), and changes at the
@@ -62,10 +62,11 @@ the setup margin at SS (2.0: 10.1 ps full, 12.1 ps low; 1.2: 8.8 ps),
 mutant 14 of 1.x and mutants 6 and 13 of 2.0, which survive with the
 reasoning of the verification plan, bursts of 13 or more slow codewords
 in a row at full load in 2.0 (each adds about 14 cycles of occupancy), the
-bench weaknesses listed there, timing with the neighbours, crosstalk and
+bench weaknesses listed there, the flow's shift-mode hold on scan inputs
+(up to 3.7 ps more than sign-off's, `runs/r20_release_2_0.rst`), timing with the neighbours, crosstalk and
 ATPG.
 
-| target | limit (1.x) | release 1.2 (r17) | limit (2.0) | release 2.0 (r21) |
+| target | limit (1.x) | release 1.2 (r17) | limit (2.0) | release 2.0 (r22) |
 |---|---|---|---|---|
 | clock, full rate | 888.9 ps at SS, 5% OCV, 27 ps uncertainty | setup +8.8 ps (SS), hold +3.7 ps (FF) | 833.3 ps, as 1.x otherwise | setup +10.1 ps (SS), hold +5.7 ps (FF) |
 | clock, low and shift | 1333.4 ps and 10 ns | setup +8.8 and +97.0 ps (SS), hold +3.7 ps (FF) | the same | setup +12.1 and +18.6 ps (SS), hold +3.0 ps (FF, shift) |
@@ -84,13 +85,13 @@ ATPG.
 | bridge reset order | APB reset first | margin 221.9 ps (SS), 105.0 ps (FF) | the same | passes |
 | cells | about 50,000 planned | 48,940 placed | the same | 50,862 placed |
 
-The release 2.0 column comes from r21, which repeated r20's figures. Records of the grade:
+The release 2.0 column comes from r22, which repeated the figures of r20 and r21. Records of the grade:
 `runs/r18_grade_1200_bring_up.rst` (the 1.1 sources at 833.3 ps),
 `runs/r19_grade_1200_first_layout.rst` (first layout of its RTL, and the
-two fixes it led to), `runs/r20_release_2_0.rst` and `runs/r21_release_2_0.rst`. Release 1.2's column
+two fixes it led to), `runs/r20_release_2_0.rst`, `runs/r21_release_2_0.rst` and `runs/r22_release_2_0_tag.rst`. Release 1.2's column
 comes from run r17 at commit 011412a (`runs/r17_release_1_2.rst`), whose
-three routed DEFs r20 and r21 rebuilt byte for byte. `runs/signoff.csv` holds the
-figures that the sign-off runs of r20 and r21 recorded for all four
+three routed DEFs r20 to r22 rebuilt byte for byte. `runs/signoff.csv` holds the
+figures that the sign-off runs of r20 to r22 recorded for all four
 configurations, and every run is in `runs/runs.rst`.
 
 ## Using the repository
@@ -112,7 +113,7 @@ the grade's sources (lock, design, bench, mutants, coverage), the grade's
 unit benches, the long random bench run, the four-state check, synthesis
 with its proof, placement with the placed netlist's proof, the floorplan
 comparison with 1.x and the period check. On a fresh clone of commit
-1ef7b61 with an empty HOME it passed 28 of 28 steps in 1,096 s, with a
+a35adec with an empty HOME it passed 28 of 28 steps in 861 s, with a
 sign-off run of four threads beside it. Other targets:
 
 | what it does | release 1.x | speed grade 1200 |
