@@ -22,8 +22,8 @@ From the log::
     SIGNOFF PASS bongora_rsd_power1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS bongora_rsd_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     signoff_rc=0
-    PASS handoff views in /work/clean_r22/build/handoff
-    PASS handoff views in /work/clean_r22/build/g1200/handoff
+    PASS handoff views in build/handoff
+    PASS handoff views in build/g1200/handoff
     handoff_rc=0
 
 Every project check of the four configurations passed with r21's figures;

@@ -1,15 +1,4 @@
 #!/usr/bin/env python3
-"""Leakage of each standard cell at one corner, from the kit's Liberty files.
-
-Each cell's figure is its unconditional leakage_power, the state average that
-the library states beside the conditional values, or where it states none,
-the mean of the conditional values over the states listed. The
-recovery stage ranks threshold-voltage swaps by it. Writes a TSV of cell and
-leakage in nW, and exits 1 on a file it cannot read or a cell with no
-leakage value.
-
-    cell_leakage.py --out leakage_TT.tsv LIB [LIB ...]
-"""
 import argparse
 import gzip
 import re
@@ -68,7 +57,7 @@ def cells_of(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
+    parser = argparse.ArgumentParser(description="Leakage of each standard cell at one corner, from the kit's Liberty files")
     parser.add_argument("--out", required=True)
     parser.add_argument("libs", nargs="+")
     args = parser.parse_args()

@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Every sign-off configuration of the block includes the shared files.
-
-Each configuration in signoff/ (the locked limits and the shared files
-aside) must include one file of locked limits (signoff/*.limits.toml) and
-signoff/bongora_rsd.retimed.toml, so that a configuration added later takes
-the same [[retimed]] entry. Exits 1 on a configuration that leaves one out or
-cannot be read.
-
-    check_configs.py [CONFIG ...]     default: signoff/*.toml
-"""
 import glob
 import sys
 import tomllib

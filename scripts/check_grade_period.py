@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Check that a speed grade judges one clk_hbm period everywhere.
-
-The period comes from the grade's period file (set hbm_period PS). The
-design file's clk_hbm clock and every bench run must state it, and the
-constraints as the timer wrote them back must hold it for clk_hbm and for
-every crossing bound, and no other release's period.
-"""
 import argparse
 import json
 import re
@@ -18,7 +11,7 @@ def fail(message):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description='Check that a speed grade judges one clk_hbm period everywhere')
     parser.add_argument("--period-file", required=True)
     parser.add_argument("--design", required=True)
     parser.add_argument("--written", nargs="*", default=[], help="constraints as the timer wrote them, one a mode")

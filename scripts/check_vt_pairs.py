@@ -1,16 +1,4 @@
 #!/usr/bin/env python3
-"""Threshold-voltage twins in the kit's cell LEFs.
-
-A cell may change threshold voltage on a routed layout only if its twin has
-the same outline, site, symmetry and pin shapes, and the same obstructions on
-every layer but the implant layer that marks the threshold voltage. This
-script reads the three LEFs, compares every cell that all three hold, and
-writes one row for each: the base name and 'same', or what differs. It exits
-1 when any twin differs or a line cannot be read, so that a swap between
-twins rests on this comparison.
-
-    check_vt_pairs.py --lef R.lef L.lef SL.lef --out pairs.tsv
-"""
 import argparse
 import re
 import sys
@@ -135,7 +123,7 @@ def compare(twins):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
+    parser = argparse.ArgumentParser(description="Threshold-voltage twins in the kit's cell LEFs")
     parser.add_argument("--lef", nargs=3, required=True, metavar=("R", "L", "SL"))
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

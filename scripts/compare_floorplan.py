@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Compare the floorplan of a layout with that of an earlier release.
-
-Die area, rows, every pin (supply pins too), the RAMs' places and
-orientations and the power grid (special nets) must be the same, so that
-the layout drops into the earlier release's slot.
-"""
 import argparse
 import re
 import sys
@@ -52,7 +46,7 @@ def floorplan(path, ram_master):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description='Compare the floorplan of a layout with that of an earlier release')
     parser.add_argument("layout", help="DEF of the layout")
     parser.add_argument("reference", help="DEF of the earlier release")
     parser.add_argument("--ram", default="fakeregfile_128x64", help="RAM master")

@@ -1,22 +1,4 @@
 #!/usr/bin/env python3
-"""Write the netlist edits of a functional ECO as router Tcl.
-
-Both netlists are flat structural Verilog from synthesis, the one that the
-routed database was built from and the one of the patched RTL. Every
-register, clock gate and macro input and every output port is a sink, and
-its support is the set of registers, ports and constants that its cone
-reads. The registers that the patch changes are named in a list. Their
-cones in the new netlist are copied into the database with new names, and
-each must read other leaves than before, or the list is wrong. Registers
-keep their names from synthesis to layout, so the cone's inputs are found
-in the database by the name of the register and pin that drive them.
-
-Synthesis of the patched RTL also restructures logic that the patch does
-not touch, and can then drop or keep a redundant input. Such sinks are
-listed in the report and left as they are. Sign-off's equivalence check
-compares every register of the routed netlist with the new netlist, and so
-decides both the list and those sinks.
-"""
 import argparse
 import re
 import sys
@@ -270,7 +252,7 @@ def tcl_word(text):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description='Write the netlist edits of a functional ECO as router Tcl')
     parser.add_argument("--old", required=True, help="netlist that the database was built from")
     parser.add_argument("--new", required=True, help="netlist of the patched RTL")
     parser.add_argument("--lef", nargs="+", required=True)

@@ -1,16 +1,4 @@
 #!/usr/bin/env python3
-"""Power of one database by group, and its standard-cell leakage by
-threshold voltage and by unit, from the idle power check's reports.
-
-Reads, for each corner folder given, the full-load and idle windows' group
-reports (full.power.json, idle.power.json) and instance tables
-(full.instances.json) that scripts/check_idle_power.py --instances wrote,
-and the database's cell table from scripts/cell_masters.tcl, which says each
-cell's master and whether it carries a clock. Exits 1 on a missing or
-unread file.
-
-    power_breakdown.py --cells CELLS.tsv CORNER=FOLDER [CORNER=FOLDER ...]
-"""
 import argparse
 import json
 import re
@@ -40,7 +28,7 @@ def load_json(path):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="Power of one database by group, and its standard-cell leakage by threshold voltage and by unit, from the idle power check's reports")
     parser.add_argument("--cells", required=True)
     parser.add_argument("corners", nargs="+")
     args = parser.parse_args()

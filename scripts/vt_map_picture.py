@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Threshold-voltage map of routed layouts, side by side, as one PNG.
-
-Each standard cell of each DEF is drawn at its place and size in the colour
-of its threshold voltage: RVT light grey, LVT blue, SLVT red; taps, fill,
-decaps and the RAMs dark grey outlines. Cell sizes come from the LEFs.
-Exits 1 on a DEF or LEF that it cannot read.
-
-    vt_map_picture.py DEF [DEF ...] --out map.png --lef A.lef [B.lef ...]
-"""
 import argparse
 import re
 import struct
@@ -109,7 +100,7 @@ def write_png(path, width, height, rows):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
+    parser = argparse.ArgumentParser(description='Threshold-voltage map of routed layouts, side by side, as one PNG')
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("defs", nargs="+")

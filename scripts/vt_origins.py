@@ -1,15 +1,4 @@
 #!/usr/bin/env python3
-"""Where the cells of each threshold voltage came from, stage by stage.
-
-Reads the cell tables that scripts/cell_masters.tcl wrote for each stage's
-database, in flow order, and prints (1) the cells of each threshold voltage
-after every stage, clock-net cells apart, and (2) for the last stage's LVT
-and SLVT cells, the stage at which each took its threshold voltage: added
-there, or an existing cell changed there. Exits 1 on a missing or unread
-table.
-
-    vt_origins.py STAGE=TABLE [STAGE=TABLE ...]
-"""
 import re
 import sys
 from collections import Counter, defaultdict
@@ -40,7 +29,7 @@ def vt_of(master):
 
 def main(arguments):
     if len(arguments) < 2 or any("=" not in a for a in arguments):
-        print(__doc__)
+        print("usage: vt_origins.py STAGE=TABLE [STAGE=TABLE ...]: where the cells of each threshold voltage came from, stage by stage")
         return 1
     stages = []
     try:

@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""How much setup slack the cells of each threshold voltage sit on.
-
-Reads the tables of scripts/vt_slack.tcl, one for each mode, and prints for
-LVT and SLVT cells (clock-net cells apart) how many sit on slack in each band
-and on what leakage (from a table of scripts/cell_leakage.py). Exits 1 on a
-missing or unread table.
-
-    vt_slack_table.py --leakage leakage_TT.tsv MODE=TABLE [MODE=TABLE ...]
-"""
 import argparse
 import re
 import sys
@@ -25,7 +16,7 @@ def band_name(low, high):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description='How much setup slack the cells of each threshold voltage sit on')
     parser.add_argument("--leakage", required=True)
     parser.add_argument("tables", nargs="+")
     args = parser.parse_args()

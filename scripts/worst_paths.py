@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Five worst setup paths at SS and hold paths at FF in each mode, from the
-path reports of a sign-off run, as a reStructuredText table."""
-
 import re
 import sys
 from pathlib import Path
