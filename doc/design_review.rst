@@ -383,3 +383,59 @@ from the cycle model are its estimates, not runs of the design.
 | GD21 | low      | The Murphi model has neither the queue | The grade's pipeline model adds both,  | make model (pipeline_1200 and its      |
 |      |          | nor the result queues.                 | with faults.                           | faults)                                |
 +------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+
+
+Release 2.1
+-----------
+
+The plan of release 2.1 (spare cells, and ECO 2 as a metal-only change)
+was reviewed by working its cases through the bridge, the clock mux and
+sign-off's frozen check (rows SE1 to SE4). Also worked and found sound: a
+power-on fix by one spare AND2 on the select, gated by the APB power-on
+reset synchronizer's output rather than the raw OR of the reset inputs;
+``base_layers`` compares masters and places, so a change that only
+rewires keeps it; sign-off's equivalence compares registers that an
+output can see, so unconnected spares do not disturb it; spare flops are
+not scan flops, so the chains are unchanged. ECO 2 removes the
+integration rules of rows ER7 and ER8 from release 2.1; they still hold
+for releases 1.0 to 2.0.
+
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| id   | severity | failing case                           | fix, or reason for none                | covered by                             |
++======+==========+========================================+========================================+========================================+
+| SE1  | high     | An APB access cut off by ``rst_n``     | In reset the seen flag and the         | bench run ``presetn_stopped``          |
+|      |          | alone with pclk stopped had no defined | acknowledge load the synchronized      | (``rst_n`` alone with pclk stopped in  |
+|      |          | end. A write toggles the request to 1, | toggle, the request synchronizer has   | each phase of a transfer and in two    |
+|      |          | the core half performs it and toggles  | no reset, and the error flag is set,   | sweeps, toggle at 1); fails on 2.0     |
+|      |          | its acknowledge, pclk stops, and       | so the access is never performed again |                                        |
+|      |          | ``rst_n`` alone clears the             | and completes with ``apb_pslverr``     |                                        |
+|      |          | acknowledge, the seen flag and the     | once pclk runs, at either parity.      |                                        |
+|      |          | request synchronizer: 2.0 performs the |                                        |                                        |
+|      |          | write again. Suppressing the repeat    |                                        |                                        |
+|      |          | alone leaves the acknowledge at 0      |                                        |                                        |
+|      |          | against a toggle of 1, and             |                                        |                                        |
+|      |          | ``apb_pready`` hangs.                  |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| SE2  | medium   | The grade's design file lists twelve   | The cases go into ``presetn_stopped``, | ``presetn_stopped`` fails on 2.0       |
+|      |          | bench runs, the most that sign-off     | each set up so that the request toggle | (write and power-on cases) and passes  |
+|      |          | takes, so new runs for the ECO would   | stands at 1 when ``rst_n`` falls (the  | on ECO 2; design check of both         |
+|      |          | fail the design check. With an even    | cut-off access is the odd one since    | configurations                         |
+|      |          | number of core accesses before the     | the pclk half's last reset).           |                                        |
+|      |          | reset, 2.0 performs nothing and ends   |                                        |                                        |
+|      |          | the access with ``apb_pslverr``, so    |                                        |                                        |
+|      |          | such a case passes on 2.0.             |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| SE3  | medium   | Inserting spares into the 2.0 layout   | The configuration of 2.1 keeps the     | frozen check of                        |
+|      |          | and keeping ``clock_tree`` against the | clock tree with ``except =             | ``bongora_rsd_1200_spare`` (the except |
+|      |          | 2.0 DEF fails: the 102 spare flops,    | ["spare_*"]`` and its reason.          | allows 102 changes)                    |
+|      |          | whose clock pins are tied low, count   |                                        |                                        |
+|      |          | as new sinks.                          |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| SE4  | low      | Read literally, "clk_core comes up on  | The clock source and register outcomes | ``presetn_stopped`` (``rst_n`` alone   |
+|      |          | clk_hbm" applied to every reset: at    | apply to the power-on reset only. The  | at both sources reads CLOCK_SELECT and |
+|      |          | low rate with the memory PLL off and   | select is gated by the APB power-on    | CLOCK_STATUS back; power-on with pclk  |
+|      |          | CLOCK_SELECT at 1, ``rst_n`` alone     | reset synchronizer, which neither      | stopped from clk_soc); bench runs      |
+|      |          | with pclk stopped would move clk_core  | reset alone asserts.                   | ``switchover`` and ``low``             |
+|      |          | to the stopped clk_hbm, which the      |                                        |                                        |
+|      |          | reset table forbids.                   |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+

@@ -971,6 +971,159 @@ these differences:
 - The threshold-voltage recovery of release 1.2 runs as the last stage,
   with its guards.
 
+Spare cells and ECO 2 (release 2.1)
+-----------------------------------
+
+Release 2.1 is speed grade 1200 with spare cells in its base layers, and
+its first metal-only change, ECO 2. The routed layout of release 2.0 holds
+no spare cells, so any later change of its function would need new base
+layers. Releases 1.0 to 2.0 stay as they are.
+
+Spare cells
+~~~~~~~~~~~
+
+**Where the stage runs.** The spares are inserted into the routed layout
+of release 2.0 (``flow/15_spare.tcl``), not placed with the logic before
+the clock tree. Release 2.0 is signed off with about 10 ps of setup
+margin at SS; a new placement with spares would repeat the whole closure
+and keep none of its figures. The grade fills 53% of the core, so each
+cluster finds free sites within a few microns of its grid point. Every
+cell of 2.0 keeps its place, master and connections; the stage adds the
+spares and their tie nets only, and the router moves the wires of 2.0
+that run over the sites the spares take. The configuration of 2.1 keeps
+placement, pins, pin order, outline, ports and the clock tree against the
+2.0 DEF, with ``except = ["spare_*"]``: sign-off counts a spare flop,
+whose clock pin is tied, as a new sink of the clock tree. The cost of the
+insertion is that a spare takes the free site nearest its point, not a
+slot planned with the logic, which the grid's pitch bounds.
+
+**Count.** About 1% of the placed cells: 50,862 in release 2.0, so about
+510. Each cluster holds 15 cells, and the grid below gives 34 clusters,
+510 spares.
+
+**Mix of a cluster.** Each cell answers a kind of change that this
+design's logic makes likely:
+
++-----------------------+--------------------+-------------------------------------------------+
+| spare                 | cell               | change                                          |
++=======================+====================+=================================================+
+| two inverters         | INVx1              | a polarity, the most common fix of a condition  |
++-----------------------+--------------------+-------------------------------------------------+
+| two buffers           | BUFx2, BUFx4       | a longer new net, or a hold fix                 |
++-----------------------+--------------------+-------------------------------------------------+
+| NAND2, NOR2           | NAND2xp5, NOR2xp33 | a term added to or taken off a condition        |
++-----------------------+--------------------+-------------------------------------------------+
+| AND2, OR2             | AND2x2, OR2x2      | a gated enable, a qualified reset or select     |
++-----------------------+--------------------+-------------------------------------------------+
+| AO22                  | AO22x1             | a new choice between two values (a multiplexer  |
+|                       |                    | with its select and inverse)                    |
++-----------------------+--------------------+-------------------------------------------------+
+| XOR2                  | XOR2xp5            | a toggle or parity compare, as in the bridge    |
++-----------------------+--------------------+-------------------------------------------------+
+| plain flop            | DFFHQNx1           | a state bit or a pipeline stage of logic with a |
+|                       |                    | synchronous reset (a gate in front of it)       |
++-----------------------+--------------------+-------------------------------------------------+
+| flop with             | DFFASRHQNx1        | a synchronizer stage or reset synchronizer, as  |
+| asynchronous reset    |                    | ``rsd_sync`` and ``rsd_reset_sync`` use         |
++-----------------------+--------------------+-------------------------------------------------+
+| flop with             | DFFASRHQNx1        | a synchronizer stage that resets to 1, as the   |
+| asynchronous set      |                    | clock mux sides' select bit                     |
++-----------------------+--------------------+-------------------------------------------------+
+| tie-high, tie-low     | TIEHIx1, TIELOx1   | constant inputs of a changed gate, and the      |
+|                       |                    | spares' own inputs                              |
++-----------------------+--------------------+-------------------------------------------------+
+
+ASAP7 has no flop with an asynchronous reset or set alone, so both
+asynchronous flops are DFFASRHQNx1, one held for a reset and one for a set.
+Every spare is RVT, the lowest leakage, since it sits on no path until it
+is used; an ECO that needs speed takes a buffer.
+
+**Ties.** Every input of a spare is tied to a tie cell of its own cluster,
+and outputs are left open. The inputs of NAND2, AND2 and AO22 and the
+flops' asynchronous reset and set go to the tie-high (12 pins), the other
+inputs, the flops' data and clock pins among them, to the tie-low (16
+pins). A flop's clock pin tied low keeps it out of the clock tree, and no
+spare is a scan flop or in a scan chain. Spares are named
+``spare_cNN_KIND`` (``spare_c07_nand2``), their tie nets
+``spare_cNN_tie_hi`` and ``spare_cNN_tie_lo``, and they are placed fixed.
+
+**Grid and density.** The core is cut into squares of about 21 um (7
+columns of 23.7 um, 5 rows of 22.1 um). A square with fewer than 150
+standard cells (the RAM row) gets none. A square whose named cells are 30%
+or more in the APB block and bridge, the clock mux, the reset
+synchronizers, the root clock gates, dispatch, release or the counters is
+dense and gets two clusters, at the quarter points of its diagonal: these
+are where functional changes usually land. A square whose named cells are
+50% or more in the syndrome or the locator gets a cluster on every other
+square of a checkerboard: their XOR fabric is regular and a change there
+means a new syndrome or locator, not a gate. Every other square gets one
+cluster in its centre. ``reports/15_spare.clusters.tsv`` of the stage lists
+each cluster's square, region, point, cells, area and the furthest that a
+spare landed from the point.
+
+**Figures.** The project's checks count spares like any other cell: in
+the SLVT share, the leakage and the cell totals. The floorplan check gives
+utilization with and without spares.
+
+ECO 2: pclk may stop during any reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.x and 2.0 ask that pclk run during two resets (design review
+ER7 and ER8). With ``rst_n`` alone and pclk stopped throughout, the core
+half of the bridge clears its request synchronizer, seen flag and
+acknowledge toggle while the pclk half keeps its request toggle, so the
+core half performs the last request again when it leaves reset. At a
+power-on reset with pclk stopped, CLOCK_SELECT keeps its old value until
+pclk runs, since its reset is taken on a pclk edge, so clk_core can come
+up on clk_soc. ECO 2 removes both rules. What it requires:
+
+- With pclk stopped through ``rst_n`` alone, ``presetn`` alone or a
+  power-on reset, no APB request is performed on leaving reset.
+- An APB access that ``rst_n`` alone cuts off with pclk stopped (the
+  request toggled, its acknowledge not yet seen in pclk) is never
+  performed after the reset, and completes with ``apb_pslverr`` once pclk
+  runs, whatever the parity of the request toggle. An access that the core
+  half performed before the reset stands, and completes the same way.
+- After a power-on reset with pclk stopped, clk_core comes up on clk_hbm,
+  and the APB registers read their reset values on the first access after
+  pclk starts.
+- ``rst_n`` alone and ``presetn`` alone still change neither CLOCK_SELECT
+  nor the clock source (*Resets*).
+
+How:
+
+- In the core half of the bridge the request synchronizer has no reset,
+  so it follows the request toggle while the core half is in reset. In
+  reset the seen flag and the acknowledge toggle load the synchronized
+  toggle, and the error flag is set. An open request is then seen and
+  acknowledged before the core half leaves reset: nothing is performed,
+  and once pclk runs the pclk half sees the acknowledge it waits for and
+  ends the transfer with the error flag. Out of reset the seen flag loads
+  the synchronized toggle every cycle, as before.
+- The select that the clock mux sees is CLOCK_SELECT AND the output of the
+  APB power-on reset synchronizer (``u_apb_power_on_reset``), which
+  asserts at once and releases two pclk edges after CLOCK_SELECT has taken
+  its reset. The raw OR of the two reset inputs would release too early.
+  ``rst_n`` or ``presetn`` alone does not assert that synchronizer, so
+  neither moves the clock source.
+
+With pclk stopped during ``presetn`` alone or a power-on reset the APB
+reset synchronizer holds the core half in reset until pclk has run two
+edges (release 1.1); the pclk half's first edge returns its toggle to 0,
+and the core half, still in reset, follows it, so nothing is performed.
+Power-on with pclk stopped: the request toggle holds whatever it held, the
+core half follows it in reset, and the pclk half resets it on its first
+edge.
+
+**Metal-only change.** ECO 2 is an RTL patch on the grade's sources
+(``eco/eco2_rtl.patch``, applied after the grade's patches), and a change
+of the routed 2.1 database (``flow/16_eco2.tcl``) in which instances keep
+their masters and places and only spare cells, wires and vias change
+function. The stage takes its spares from the cluster nearest the logic
+by query, connects and disconnects pins only, routes the changed nets,
+and times with the extraction that sign-off uses. No instance is added,
+removed, moved or resized.
+
 Scan
 ----
 
