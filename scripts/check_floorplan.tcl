@@ -92,6 +92,8 @@ result [expr {abs($aspect - $spec_aspect) <= 0.01 * $spec_aspect}] \
 
 # utilization
 set cell_area 0.0
+set spare_area 0.0
+set spare_count 0
 set ram_area 0.0
 set unplaced 0
 set cells {}
@@ -108,6 +110,10 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr {$cell_area + [master_area $master]}]
     lappend cells $inst
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + [master_area $master]}]
+      incr spare_count
+    }
   }
   if {![$inst isPlaced]} {
     incr unplaced
@@ -117,6 +123,10 @@ set utilization [expr {100 * ($cell_area + $ram_area) / ($core_width * $core_hei
 result [expr {abs($utilization - $spec_utilization) <= $utilization_tolerance}] \
   [format "utilization %.2f%% (target %.0f%%, within %.1f points)" $utilization $spec_utilization $utilization_tolerance]
 result [expr {$unplaced == 0}] "$unplaced instances unplaced"
+if {$spare_count} {
+  puts [format "note  %d spare cells, %.2f um2: utilization %.2f%% without them" $spare_count $spare_area \
+    [expr {100 * ($cell_area - $spare_area + $ram_area) / ($core_width * $core_height)}]]
+}
 
 # ram row
 result [expr {[llength $rams] == $spec_ram_count}] "[llength $rams] rams"

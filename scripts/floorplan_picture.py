@@ -38,6 +38,8 @@ MUX_CELLS = ["u_clock_mux/u_core_test_mux", "u_clock_mux/u_hbm_gate", "u_clock_m
              "u_clock_mux/u_combine", "u_clock_mux/u_pclk_test_mux"]
 ROOT_GATE = re.compile(r"(^|/)u_\w+_gate/u_icg$")
 PHYSICAL_MASTER = re.compile(r"^(DECAP|FILLER|TAPCELL)")
+SPARE = re.compile(r"^(spare_c\d+)_")
+SPARE_COLOUR = 0x000000
 
 # the viewer's smallest bitmap font advances 8 px a character
 WIDTH_PX = 900
@@ -324,7 +326,7 @@ def png_with_text(png, entries):
 def collect(database, macros):
     die, rows, components = read_def(database)
     found = {"die": db.DBox(*die), "rows": rows, "units": {name: [] for name, _ in UNITS},
-             "other": [], "physical": [], "rams": [], "roots": [], "mux": {}}
+             "other": [], "physical": [], "rams": [], "roots": [], "mux": {}, "spares": {}}
     for name, master, location, orientation in components:
         plain = plain_name(name)
         if master not in macros:
@@ -338,6 +340,8 @@ def collect(database, macros):
             found["rams"].append((plain, orientation, macro, turn))
         elif PHYSICAL_MASTER.match(master):
             found["physical"].append(outline)
+        elif SPARE.match(plain):
+            found["spares"].setdefault(SPARE.match(plain).group(1), []).append(outline)
         elif unit_of(plain):
             found["units"][unit_of(plain)].append(outline)
         else:
@@ -393,6 +397,8 @@ def draw(database, lefs, source):
     canvas.layer("core", None, frame=CORE_COLOUR, style=2)
     canvas.layer("leader", None, frame=0x000000)
     canvas.layer("mark", None, frame=0x000000, width=2)
+    canvas.layer("spare", SPARE_COLOUR)
+    canvas.layer("cluster", None, frame=SPARE_COLOUR, width=2)
     canvas.layer("label", 0xffffff, frame=0x000000)
     # Texts go on a layer of line width 0, or the viewer marks each origin
     # with a dot.
@@ -422,6 +428,16 @@ def draw(database, lefs, source):
 
     canvas.add("die", die)
     canvas.add("core", core)
+
+    # spare cells, each cluster framed
+    spare_count = 0
+    for outlines in found["spares"].values():
+        extent = db.DBox()
+        for outline in outlines:
+            canvas.add("spare", outline.enlarged(px(1), px(1)))
+            extent += outline
+        canvas.add("cluster", extent.enlarged(px(3), px(3)))
+        spare_count += len(outlines)
 
     # The mux cells next to the hbm gate are a few um apart, too close to
     # label on the die, so they are drawn again in an inset.
@@ -488,6 +504,8 @@ def draw(database, lefs, source):
                                      point + db.DVector(px(4), 0)]))
     entry("root clock gate", "mark", lambda point: square(point, px(5)))
     entry("clock mux cell", "mark", lambda point: diamond(point, px(6)))
+    if spare_count:
+        entry(f"spares {spare_count} in {len(found['spares'])}", "cluster", lambda point: square(point, px(6)))
     entry(f"core {core.width():.2f}x{core.height():.2f} um", "core")
 
     # inset

@@ -135,14 +135,24 @@ if {[info exists ::env(CHECK_CORNER)]} {
       error "a clock gate has no $gate_clock_pin pin"
     }
 
-    # every register clock pin, whatever its clock
+    # every register clock pin, whatever its clock. Spare flops have their
+    # clock pins on a tie cell and no clock, and are left out.
     set clocked {}
+    set tied 0
     foreach pin [all_registers -clock_pins] {
       set cell [get_cells -of_objects $pin]
+      set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+        incr tied
+        continue
+      }
       if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]
           && ![string match $gate_pattern [get_property $cell ref_name]]} {
         lappend clocked $pin
       }
+    }
+    if {$tied} {
+      puts "note: $tied register clock pins on a tie cell (spare flops) are left out"
     }
 
     set out [get_ports clk_core_out]
