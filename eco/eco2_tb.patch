@@ -49,16 +49,17 @@
    endtask
  
    // the APB master is reset with presetn and drops the bus at once
-@@ -2841,7 +2869,353 @@
+@@ -2841,7 +2869,364 @@
      check_registers("presetn sweep");
    endtask
  
 -  // presetn alone with pclk stopped around it
 +  // rst_n alone with pclk stopped from a point of a core-domain access until
-+  // after the reset. The access is the odd one since the pclk half was last
-+  // reset, so the request toggle stands at 1 when rst_n falls. Reads sent
-+  // without a credit right after the reset are dropped and counted, and a
-+  // drop-count clear performed on leaving reset shows in DROP_COUNT.
++  // after the reset. The access takes the request toggle to the given value:
++  // it is the odd one since the pclk half was last reset for toggle 1, the
++  // even one for toggle 0. Reads sent without a credit right after the reset
++  // are dropped and counted, and a drop-count clear performed on leaving
++  // reset shows in DROP_COUNT.
 +  localparam int STOP_AT = 0;
 +  localparam int STOP_BEFORE_CORE_EDGE = 1;
 +  localparam int STOP_READY = 2;
@@ -105,8 +106,8 @@
 +  // The stop point is offset_ns after the setup edge (STOP_AT), halfway to
 +  // the first clk_core edge after it, offset_ns after apb_pready rises
 +  // (STOP_READY), or offset_ns after the master leaves the bus (STOP_AFTER).
-+  task automatic rst_n_met_by_access(input bit soc, input bit write, input int stop, input real offset_ns,
-+                                     input bit full_check, input string label, output int phase);
++  task automatic rst_n_met_by_access(input bit soc, input bit write, input bit toggle, input int stop,
++                                     input real offset_ns, input bit full_check, input string label, output int phase);
 +    apb_outcome_t outcome;
 +    logic [11:0] address;
 +    logic [31:0] expected;
@@ -131,9 +132,12 @@
 +    address = write ? CONTROL : DROP_COUNT;
 +    expected = drops;
 +
-+    // this access takes the toggle to 1
-+    if (core_accesses % 2 != 0) begin
++    // this access takes the toggle to the given value
++    if ((core_accesses + 1) % 2 != toggle) begin
 +      apb_expect(DROP_COUNT, drops, {label, ": DROP_COUNT before the access"});
++    end
++    if ((core_accesses + 1) % 2 != toggle) begin
++      fail($sformatf("bench: %s: the access would take the request toggle to %0d", label, !toggle));
 +    end
 +    accesses_before = core_accesses;
 +    for (int i = 0; i < 60; i++) begin
@@ -267,27 +271,34 @@
 +    end
 +  endtask
 +
-+  // named phases, write and read
-+  task automatic rst_n_stopped_phases(input bit soc);
++  // Named phases, write and read. At toggle 0 only the two phases that cut
++  // the access off are run.
++  task automatic rst_n_stopped_phases(input bit soc, input bit toggle);
 +    int phase;
 +    string label;
 +    for (int kind = 0; kind < 2; kind++) begin
-+      label = $sformatf("rst_n with pclk stopped, %s, %s", source_name(soc), access_name(kind == 0));
-+      rst_n_met_by_access(soc, kind == 0, STOP_BEFORE_CORE_EDGE, 0.0, 1'b1, label, phase);
++      label = "rst_n with pclk stopped";
++      if (!toggle) begin
++        label = {label, " at toggle 0"};
++      end
++      label = $sformatf("%s, %s, %s", label, source_name(soc), access_name(kind == 0));
++      rst_n_met_by_access(soc, kind == 0, toggle, STOP_BEFORE_CORE_EDGE, 0.0, 1'b1, label, phase);
 +      if (phase != PHASE_SYNCHRONIZER) begin
 +        fail($sformatf("bench: %s: stop before the first clk_core edge lands in phase %s", label, phase_name(phase)));
 +      end
-+      rst_n_met_by_access(soc, kind == 0, STOP_AT, 13.7, 1'b1, label, phase);
++      rst_n_met_by_access(soc, kind == 0, toggle, STOP_AT, 13.7, 1'b1, label, phase);
 +      if (phase != PHASE_ACKNOWLEDGE) begin
 +        fail($sformatf("bench: %s: stop 13.7 ns after the setup edge lands in phase %s", label, phase_name(phase)));
 +      end
-+      rst_n_met_by_access(soc, kind == 0, STOP_READY, 2.0, 1'b1, label, phase);
-+      if (phase != PHASE_COMPLETING) begin
-+        fail($sformatf("bench: %s: stop 2 ns after apb_pready rises lands in phase %s", label, phase_name(phase)));
-+      end
-+      rst_n_met_by_access(soc, kind == 0, STOP_AFTER, 3.0, 1'b1, label, phase);
-+      if (phase != PHASE_COMPLETED) begin
-+        fail($sformatf("bench: %s: stop after the transfer lands in phase %s", label, phase_name(phase)));
++      if (toggle) begin
++        rst_n_met_by_access(soc, kind == 0, toggle, STOP_READY, 2.0, 1'b1, label, phase);
++        if (phase != PHASE_COMPLETING) begin
++          fail($sformatf("bench: %s: stop 2 ns after apb_pready rises lands in phase %s", label, phase_name(phase)));
++        end
++        rst_n_met_by_access(soc, kind == 0, toggle, STOP_AFTER, 3.0, 1'b1, label, phase);
++        if (phase != PHASE_COMPLETED) begin
++          fail($sformatf("bench: %s: stop after the transfer lands in phase %s", label, phase_name(phase)));
++        end
 +      end
 +    end
 +  endtask
@@ -302,7 +313,7 @@
 +    for (int step = 0; step < steps; step++) begin
 +      offset_ns = 0.13 + step * step_ns;
 +      label = $sformatf("rst_n sweep, %s, %s, step %0d", source_name(soc), access_name(write), step);
-+      rst_n_met_by_access(soc, write, STOP_AT, offset_ns, 1'b0, label, phase);
++      rst_n_met_by_access(soc, write, 1'b1, STOP_AT, offset_ns, 1'b0, label, phase);
 +    end
 +    if (write) begin
 +      label = $sformatf("rst_n_sweep_%s_write", soc ? "soc" : "hbm");
@@ -404,15 +415,15 @@
    task automatic run_presetn_stopped();
      power_on_and_wait();
      for (int i = 0; i < 30; i++) begin
-@@ -2857,6 +3231,22 @@
+@@ -2857,6 +3242,29 @@
  
      first_access_cases();
      presetn_write_sweep(100, 0.8);
 +
 +    // rst_n alone at both sources
-+    rst_n_stopped_phases(1'b0);
++    rst_n_stopped_phases(1'b0, 1'b1);
 +    select_clock(1'b1);
-+    rst_n_stopped_phases(1'b1);
++    rst_n_stopped_phases(1'b1, 1'b1);
 +
 +    // power-on with pclk stopped, from clk_soc
 +    for (int trial = 0; trial < 4; trial++) begin
@@ -423,6 +434,13 @@
 +    rst_n_stopped_sweep(1'b0, 1'b1, 56, 0.8);
 +    select_clock(1'b1);
 +    rst_n_stopped_sweep(1'b1, 1'b0, 28, 1.6);
++    select_clock(1'b0);
++
++    // Cut-off accesses at toggle 0, last so that the cases above keep their
++    // times and random draws.
++    rst_n_stopped_phases(1'b0, 1'b0);
++    select_clock(1'b1);
++    rst_n_stopped_phases(1'b1, 1'b0);
 +    select_clock(1'b0);
      figure("presetn_stopped_end_ns", now_ns());
    endtask
