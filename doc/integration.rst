@@ -34,21 +34,24 @@ Rules for the surrounding logic
   on the first pclk edges after pclk starts again, and the core half of
   the bridge stays in reset until they have. Release 1.0 required pclk to
   run during ``presetn``.
-- pclk must run for at least three cycles while ``rst_n`` alone is
-  asserted, since the pclk half of the bridge sees ``rst_n`` only through
-  its pclk synchronizer. With pclk stopped for the whole of ``rst_n``, the
-  core half takes the last request again when it leaves reset.
-- pclk must run for at least three cycles during the power-on reset. The
-  clock select takes its reset on a pclk edge, so with pclk stopped it
-  keeps its old value, and clk_core can come up on clk_soc until pclk
-  runs and the select returns to clk_hbm.
+- Releases 1.0 to 2.0: pclk must run for at least three cycles while
+  ``rst_n`` alone is asserted, since the pclk half of the bridge sees
+  ``rst_n`` only through its pclk synchronizer. With pclk stopped for the
+  whole of ``rst_n``, the core half takes the last request again when it
+  leaves reset. Release 2.1 removes this rule.
+- Releases 1.0 to 2.0: pclk must run for at least three cycles during the
+  power-on reset. The clock select takes its reset on a pclk edge, so with
+  pclk stopped it keeps its old value, and clk_core can come up on clk_soc
+  until pclk runs and the select returns to clk_hbm. Release 2.1 removes
+  this rule.
 
 Power-on and clock select
 -------------------------
 
 1. Assert ``rst_n`` and ``presetn`` together for at least 200 ns, with
    clk_hbm and clk_soc running or stopped as the system has them and pclk
-   running for at least three cycles.
+   running for at least three cycles (releases 1.0 to 2.0; in release 2.1
+   pclk may be stopped).
 2. Release both. Keep the source clocks as they are for the next 100 ns.
 3. clk_core comes up on clk_hbm once the hbm side has claimed it through
    the handshake, and ``clk_core_out`` follows.
@@ -401,3 +404,23 @@ of engine 2. At SS the two timers give the scan clock test mux a
 different late output slew at the same load (25.0 against 32.4 ps), which
 moves the capture clock. Budget the scan inputs' hold at the top with
 sign-off's figures (26.9 ps at SS, 3.0 ps at FF).
+
+Release 2.1
+-----------
+
+Release 2.1 is speed grade 1200 with 510 spare cells in its base layers
+and ECO 2, its first metal-only change. At the ports it is release 2.0:
+the same outline, pins, RAM row, power grid, register map, budgets and
+clock-tree delays. Two rules for the surrounding logic go away: pclk may
+stop during ``rst_n`` alone and during the power-on reset, as it already
+may during ``presetn`` alone. With pclk stopped through any reset no APB
+request is performed on leaving reset, and an access that ``rst_n`` cuts
+off completes with ``apb_pslverr`` once pclk runs. After a power-on reset
+with pclk stopped, clk_core comes up on clk_hbm. Both rules still hold
+for releases 1.0 to 2.0.
+
+The spares (*Bongora-RSD specification*, Spare cells) are RVT, fixed, out
+of the scan chains and the clock tree, with inputs tied and outputs open.
+ECO 2 took one AND2, one NOR2 and one OR2 of them; the rest stay for later
+changes.
+

@@ -253,8 +253,14 @@ reset. An access may start in the first pclk cycle after ``presetn`` ends
 answer ``apb_pslverr`` without performing the access until the bridge's
 synchronizers have seen the reset end: four to six pclk cycles after
 ``presetn`` (counted from the restart when pclk was stopped) and two to
-three after ``rst_n``. pclk must run for at least three cycles while
-``rst_n`` alone is asserted. An access that starts while ``presetn`` or
+three after ``rst_n``. In releases 1.0 to 2.0 pclk must run for at least
+three cycles while ``rst_n`` alone is asserted and during the power-on
+reset. In release 2.1 pclk may stop during any reset: an access that
+``rst_n`` alone cuts off with pclk stopped (its request sent, its
+completion not yet seen in pclk) is not performed after the reset and
+completes with ``apb_pslverr`` once pclk runs, and after a power-on reset
+with pclk stopped clk_core runs from clk_hbm and the registers read their
+reset values on the first access. An access that starts while ``presetn`` or
 the power-on reset is asserted waits until both have ended. Minimum reset
 lengths are 200 ns for ``rst_n`` and for power-on, and 50 ns for
 ``presetn``. ``rst_n`` must also stay asserted until every read issued

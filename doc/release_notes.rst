@@ -1,6 +1,64 @@
 Release notes
 =============
 
+Release 2.1 (spare cells and ECO 2)
+-----------------------------------
+
+Release 2.1 of Bongora-RSD is speed grade 1200 with spare cells in its
+base layers, and ECO 2, its first metal-only change. It has two sign-off
+configurations: ``signoff/bongora_rsd_1200_spare.toml`` (the grade with
+spares) and ``signoff/bongora_rsd_1200_eco2.toml`` (ECO 2 on that
+layout), both with the grade's locked limits. The README and the run
+records give the commit and the figures.
+
+What changed
+~~~~~~~~~~~~
+
+- Spare cells (*Bongora-RSD specification*, Spare cells). 510 RVT cells
+  in 34 clusters of 15 (two inverters, two buffers, NAND2, NOR2, AND2,
+  OR2, AO22, XOR2, a plain flop, two flops with asynchronous reset and
+  set, and a tie cell of each level), 66.4 um2, inserted into the free
+  sites of the grade's routed layout by ``flow/15_spare.tcl``: two
+  clusters in each square where the APB block and bridge, clock mux,
+  reset synchronizers, dispatch, release or counters dominate, one on
+  every other square over the syndrome and locator, one elsewhere. Every
+  cell of release 2.0 keeps its place and master, and the clock tree its
+  cells and sinks; 112 nets of 2.0 were routed again around the spares'
+  pins. Utilization is 54.91% with the spares and 54.54% without.
+- ECO 2 (*Bongora-RSD specification*, ECO 2). pclk may stop during any
+  reset. In reset the core half of the bridge takes an open request as
+  seen and acknowledged, so an access that ``rst_n`` alone cuts off is
+  never performed after the reset and ends with ``apb_pslverr``; the clock
+  mux sees the select held at clk_hbm while the APB power-on reset
+  synchronizer holds its reset. The change is an RTL patch and a bench
+  patch in ``eco/``, and a metal-only stage (``flow/16_eco2.tcl``) that
+  takes one AND2, one NOR2 and one OR2 from the spares, ties the request
+  synchronizer's reset pins high and the seen flag's reset input low, and
+  routes the 13 nets whose pins changed. No cell is added, removed, moved
+  or resized.
+- The integration rules that asked pclk to run during ``rst_n`` alone and
+  during the power-on reset (design review ER7, ER8) do not apply to 2.1.
+
+Not changed
+~~~~~~~~~~~
+
+Releases 1.0 to 2.0 stay as they were and keep signing off; ``make
+signoff`` rebuilds their routed DEFs byte for byte. ``rtl/``, ``tb/``,
+the ECO 1 patches and the grade's patches are untouched.
+
+What was not run, and what stays open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The spares cost 1.2 ps of setup slack at SS in full mode (10.1 to 8.9
+  ps): their tie nets run beside wires of an engine-3 path, whose
+  capacitance rose by up to 7%.
+- The bench's weaknesses for ECO 2 are listed in the verification plan
+  (a repeated read cannot be seen at the ports; the toggle's parity rests
+  on the bench's count).
+- As for 2.0: setup margin at SS about 10 ps, mutants 6 and 13 of the
+  grade, bursts of 13 or more slow codewords in a row, and no crosstalk,
+  neighbour timing or ATPG.
+
 Release 2.0 (speed grade 1200)
 ------------------------------
 

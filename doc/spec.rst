@@ -455,11 +455,12 @@ must clear:
 - power-on: as ``rst_n``, which also covers the two-stage reset
   synchronizers in both source domains.
 
-pclk must run for at least three cycles while ``rst_n`` alone is
-asserted, because the pclk half sees ``rst_n`` only through its pclk
-synchronizer. With pclk stopped for the whole of ``rst_n``, the pclk half
-keeps its last request toggle and the core half takes that request again
-when it leaves reset.
+In releases 1.0 to 2.0 pclk must run for at least three cycles while
+``rst_n`` alone is asserted, because the pclk half sees ``rst_n`` only
+through its pclk synchronizer. With pclk stopped for the whole of
+``rst_n``, the pclk half keeps its last request toggle and the core half
+takes that request again when it leaves reset. Release 2.1 removes the
+rule (*ECO 2: pclk may stop during any reset*).
 
 Bridge reset
 ~~~~~~~~~~~~

@@ -546,7 +546,8 @@ Weaknesses left
   ECO passes; the specification does not say whether so short a power-on
   reset is allowed.
 * Power-on with pclk stopped (ER7) and ``rst_n`` alone with pclk stopped
-  (ER8) break integration rules and are not in the bench.
+  (ER8) break integration rules of releases 1.0 to 2.0 and are not in
+  their bench. Release 2.1 removes both rules and runs both cases.
 * The sweep of ``presetn_stopped`` runs at full rate only. Gate-level runs
   of the new cases are those of sign-off's gate simulation.
 * A double fault of mutant 91 and a ``held_write`` kept through the reset
@@ -671,6 +672,108 @@ Weaknesses of the grade's runs:
   credit. Such bursts lie far above the specification's sustained share of
   one in 16 but are not ruled out by it; the runs of the bench stay at or
   below 9 in a row when repeated.
+
+ECO 2 (release 2.1)
+~~~~~~~~~~~~~~~~~~~
+
+ECO 2's bench patch (``eco/eco2_tb.patch``, applied by ``make eco2-src``
+after the ECO's RTL patch) adds its cases to ``presetn_stopped``, since the
+grade's design file already lists the twelve runs that sign-off takes.
+The ``rst_n`` cases are set up so that the request toggle stands at 1
+when ``rst_n`` falls, eight named cases last in the run at 0: the bench
+counts core-domain accesses since the pclk half's last reset and adds a
+read where the count has the wrong parity, and fails if the count does
+not then have the right one. pclk stops when ``rst_n`` falls and starts again 40
+clk_core cycles after ``rst_n`` is released. After each reset the bench
+sends four reads without a credit, which are dropped and counted, so a
+DROP_COUNT clear performed after the reset shows as DROP_COUNT under 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - stop point
+     - expected on ECO 2
+   * - ``rst_n`` alone, a CONTROL write (counter clear) and a DROP_COUNT
+       read, at clk_hbm and at clk_soc
+     - request in the synchronizer; acknowledge not yet seen in pclk;
+       2 ns after ``apb_pready`` rises; 3 ns after the transfer
+     - a cut-off access ends with ``apb_pslverr`` and data 0 within 6 pclk
+       edges of the restart and is not performed after the reset; an
+       access already answered completes as it stood; DROP_COUNT reads 4;
+       CLOCK_SELECT, CLOCK_STATUS and the clock source unchanged
+   * - sweeps of ``rst_n`` alone across a transfer
+     - a write at clk_hbm, 56 points 0.8 ns apart; a read at clk_soc, 28
+       points 1.6 ns apart
+     - as above, by the phase at the stop
+   * - ``rst_n`` alone at toggle 0 (the cut-off access is the even one),
+       the same write and read at both sources
+     - request in the synchronizer; acknowledge not yet seen in pclk
+     - as at toggle 1
+   * - power-on with pclk stopped, four trials
+     - from random traffic with CLOCK_SELECT at 1, pclk stopped 5 to 50 ns
+       into an access at toggle 1, both resets 5 to 30 ns later
+     - only clk_hbm pulses reach clk_core in the 300 ns after the reset;
+       the first accesses read CLOCK_SELECT 0, ID, DROP_COUNT 4 and every
+       register at its reset value; CLOCK_STATUS shows clk_hbm on
+
+On the grade's RTL with only the bench patch, ``presetn_stopped`` fails in
+every toggle-1 write case, in the toggle-1 read cases cut off before the
+acknowledge, and in all four power-on trials (141 failures with the
+bench's limit of 100 lifted, none of them at toggle 0, where 2.0 performs
+nothing either); its first errors are::
+
+   ERROR 86975.726 ns presetn_stopped: rst_n with pclk stopped, clk_hbm, CONTROL write (request in the synchronizer, pclk stopped 0.260 ns after the setup edge): the access completes without pslverr, read data 00000000
+   ERROR 106887.345 ns presetn_stopped: power-on with pclk stopped, trial 0: clk_core gave 216 clk_soc and 0 clk_hbm pulses in 300 ns after the reset, expected clk_hbm only
+
+On the ECO all twelve runs of the design file pass in both simulators
+(the run ends at 157,855 ns, where it ended at 86,642 ns before), with
+seeds 1 to 8 and three random start states for ``presetn_stopped``. The
+unit benches and the four-state check pass on the patched copy (``make
+eco2-unit-NAME``, ``make eco2-xcheck``), and sign-off's mutants and
+coverage run on it in the ECO's configuration.
+
+Sign-off's mutant draw on the ECO's sources (run r24) caught 28 of 30 in
+all modules, mutants 6 and 13 of the grade surviving as before, and 19 of
+20 in the control logic. Mutant 100 survives: it holds the bridge's
+acknowledge in its reset branch, so the acknowledge loads the synchronized
+request toggle in every cycle instead of toggling on ``access_done``. The
+acknowledge then toggles one clk_core cycle before the response
+registers load, since ``access_done`` follows ``access_valid`` by one
+cycle. The pclk half uses the response no earlier than the pclk edge after
+its two-stage synchronizer has passed the acknowledge, at least one pclk
+period (10 ns) after the toggle, by which time the response registers have
+loaded. Only a clk_core that stops for about a pclk period between those
+two edges would show it at the ports. clk_core pauses only at a
+switch-over, and no run times a core access against one, which is listed
+as a weakness below. An assertion inside the bridge that the acknowledge changes only on
+``access_done`` or in reset would see it; no port can.
+
+Weaknesses of the ECO's cases:
+
+* A read repeated after the reset has no side effect at the ports, so the
+  completing and completed read cases (4 named, 9 sweep points) pass on
+  2.0 as well.
+* A repeated write shows only through DROP_COUNT. A repeat that lands
+  before the first dropped read is counted, within about three clk_core
+  edges of the release, would be missed, and whether the core performed a
+  cut-off write before the reset is not visible.
+* The toggle's parity comes from the bench's own count of accesses; a
+  miscount would turn cases into toggle-0 cases, which pass on 2.0 too.
+  Only the failures on 2.0 show that the count is right.
+* The toggle-0 cases pass on 2.0 too, and that they run at toggle 0
+  rests on the bench's count alone (a probe of the request toggle
+  confirmed it once, outside the bench). They have two stop points each
+  and no sweep. On 2.0 the run stops at its limit of 100 failures before
+  it reaches them.
+* The phase boundaries assume two-stage synchronizers and zero-delay
+  simulation; pclk never stops long before ``rst_n``; the bound of 6 pclk
+  edges after the restart and the 300 ns window of the power-on check are
+  the bench's own choices.
+* The write sweep runs at clk_hbm only and the read sweep at clk_soc only;
+  power-on has four trials at one seed.
+* No run times a core-domain access against a switch-over's pause of
+  clk_core, which is the only place where mutant 100 could show.
 
 Not checked
 -----------

@@ -49,3 +49,9 @@ spare-signoff:
 	$(MAKE) -f $(TOP_MAKEFILE) spare-checks || status=1; \
 	signoff run $(SPARE_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
+
+# floorplan picture of the grade with its spare clusters framed
+SPARE_PICTURE_RUN ?=
+spare-pictures:
+	$(or $(PYTHON_EXE),python3) scripts/floorplan_picture.py $(SPARE_BACKEND)/15_spare.def doc/figures/spare_floorplan.png \
+	  $(addprefix --lef ,$(FLOORPLAN_LEFS)) $(if $(SPARE_PICTURE_RUN),--run $(SPARE_PICTURE_RUN))

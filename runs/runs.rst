@@ -89,6 +89,14 @@ the RAMs (3,090 um2).
 |     | a35adec                 | commit; PASS      | (grade,   |         | (grade,   |          |           | (grade)   |
 |     |                         |                   | full)     |         | shift FF) |          |           |           |
 +-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
+| r23 | grade with 510 spare    | sign-off in the   | +8.9      | 0       | +3.0      | 0        | 0         | 6,904     |
+|     | cells (release 2.1)     | working tree;     | (full)    |         | (shift FF)|          |           |           |
+|     |                         | all but record    |           |         |           |          |           |           |
++-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
+| r24 | ECO 2 on the spare-cell | sign-off in the   | +8.9      | 0       | +3.0      | 0        | 0         | 6,904     |
+|     | layout (release 2.1)    | working tree;     | (full)    |         | (shift FF)|          |           |           |
+|     |                         | all but record    |           |         |           |          |           |           |
++-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
 
 r01 and r04 figures are the tools' estimates before routing; r18's and
 r19's come from the flow's own timer, with OpenROAD's extraction where
