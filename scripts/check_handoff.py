@@ -39,7 +39,17 @@ SIGNOFF_TOLERANCE_PS = {"setup": 3.0, "hold": 0.5}
 # capture register's clock comes 1.8 ps later in sign-off and hold reads
 # 1.3 ps better here (speed grade 1200, scan_in[4] to engine 2's theta).
 # The launch side and every other mode agree within 0.1 ps.
-SIGNOFF_TOLERANCE_EXCEPTIONS_PS = {("hold", "shift", "SS"): 2.0}
+# shift hold at TT and FF: the scan inputs' budgets count from the register
+# nearest the mean scan_clk arrival, and two candidates lie within 1.2 ps
+# of each other. On ECO 2 sign-off takes g_engine[0]'s theta[2][2] at TT
+# (1.2 ps earlier) where the views' constraints name slow_entries[5][0],
+# so hold on scan_in[4] reads 1.1 ps better on the views; at FF the views
+# read 0.5 ps better in release 2.0 already.
+SIGNOFF_TOLERANCE_EXCEPTIONS_PS = {
+    ("hold", "shift", "SS"): (2.0, "scan clock test mux slew"),
+    ("hold", "shift", "TT"): (2.0, "reference register of the scan inputs"),
+    ("hold", "shift", "FF"): (1.0, "reference register of the scan inputs"),
+}
 
 SESSION_LIMIT_S = 1800
 
@@ -210,12 +220,12 @@ def report_timing(results, signoff):
                     fail("%s %s %s slack %.1f ps on the hand-off views" % (mode, corner, check, own[check]))
                 if signoff:
                     gap = own[check] - signoff[(check, mode, corner)]
-                    allowed = SIGNOFF_TOLERANCE_EXCEPTIONS_PS.get((check, mode, corner),
-                                                                  SIGNOFF_TOLERANCE_PS[check])
+                    allowed, reason = SIGNOFF_TOLERANCE_EXCEPTIONS_PS.get(
+                        (check, mode, corner), (SIGNOFF_TOLERANCE_PS[check], ""))
                     if gap > SIGNOFF_TOLERANCE_PS[check] and gap <= allowed:
                         notes.append("%s %s %s reads %.1f ps better on the hand-off views than in sign-off"
-                                     " (allowed %.1f ps: scan clock test mux slew)"
-                                     % (mode, corner, check, gap, allowed))
+                                     " (allowed %.1f ps: %s)"
+                                     % (mode, corner, check, gap, allowed, reason))
                     if gap > allowed:
                         fail("%s %s %s: %.1f ps on the hand-off views, %.1f ps in sign-off"
                              % (mode, corner, check, own[check], signoff[(check, mode, corner)]))
