@@ -424,3 +424,24 @@ of the scan chains and the clock tree, with inputs tied and outputs open.
 ECO 2 took one AND2, one NOR2 and one OR2 of them; the rest stay for later
 changes.
 
+The hand-off views of release 2.1 are those of ECO 2, built by ``make
+eco2-handoff`` into ``build/eco2/handoff`` in the same form as release
+2.0's. Their worst slacks in the timer that writes them, against
+sign-off's, in ps (run r24's layout and sign-off report)::
+
+    mode   corner    setup  sign-off      hold  sign-off
+    full   SS          8.6       8.9      30.4      30.3
+    full   TT        121.6     130.8      17.5      17.4
+    full   FF        178.8     186.7       5.8       5.8
+    low    SS         11.7      12.0      30.4      30.3
+    shift  SS         18.5      18.5      28.7      27.4
+    shift  TT        177.1     177.1      13.4      12.3
+    shift  FF        262.2     262.2       3.5       3.0
+
+Shift-mode hold on the scan inputs reads better on the views at every
+corner: at SS for the test mux slew of release 2.0, and at TT and FF
+because the scan inputs' budgets count from the register nearest the
+mean scan_clk arrival, where two candidates lie within 1.2 ps and sign-off
+takes the earlier one. Budget the scan inputs' hold with sign-off's
+figures (27.4, 12.3 and 3.0 ps).
+

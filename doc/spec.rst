@@ -1125,6 +1125,27 @@ by query, connects and disconnects pins only, routes the changed nets,
 and times with the extraction that sign-off uses. No instance is added,
 removed, moved or resized.
 
++--------------------------+-------------------------+-------------------------------------------+
+| spare or pin             | from                    | function after ECO 2                      |
++==========================+=========================+===========================================+
+| ``spare_c16_nor2``       | cluster 16, tied low    | request_sync AND NOT core reset           |
++--------------------------+-------------------------+-------------------------------------------+
+| ``spare_c16_or2``        | cluster 16, tied low    | next acknowledge: the old next state OR   |
+|                          |                         | the NOR2's output                         |
++--------------------------+-------------------------+-------------------------------------------+
+| ``spare_c08_and2``       | cluster 8, tied high    | CLOCK_SELECT AND the APB power-on reset   |
+|                          |                         | synchronizer's output, to both mux sides  |
++--------------------------+-------------------------+-------------------------------------------+
+| request synchronizer     | core reset of the       | the tie-high on the flops' own SETN       |
+| RESETN pins              | bridge                  |                                           |
++--------------------------+-------------------------+-------------------------------------------+
+| seen flag's NOR2, reset  | core reset of the       | cluster 16's tie-low                      |
+| input                    | bridge                  |                                           |
++--------------------------+-------------------------+-------------------------------------------+
+
+ECO 2 takes no spare flop, so the scan chains and the clock tree are
+those of the spare-cell layout.
+
 Scan
 ----
 

@@ -31,6 +31,24 @@ eco2-bench: eco2-src
 	    && echo "$${run%%:*}: pass" || { echo "$${run%%:*}: FAIL, log $$log"; exit 1; }; \
 	done
 
+# ECO 2's bench on the grade's RTL (release 2.0), where presetn_stopped
+# must fail
+ECO2_RELEASE_2_0_SRC := $(ECO2_DIR)/src_release_2_0
+.PHONY: eco2-bench-release-2-0
+eco2-bench-release-2-0: g1200-src
+	rm -rf $(ECO2_RELEASE_2_0_SRC)
+	mkdir -p $(ECO2_DIR)
+	cp -r $(G1200_SRC) $(ECO2_RELEASE_2_0_SRC)
+	patch -p1 -s -d $(ECO2_RELEASE_2_0_SRC) --no-backup-if-mismatch < eco/eco2_tb.patch
+	@mkdir -p $(ECO2_DIR)/bench
+	@log=$(ECO2_DIR)/bench/bench_presetn_stopped_release_2_0.log; \
+	$(call sim_bench_in,$(ECO2_RELEASE_2_0_SRC),presetn_stopped,9,+period_ns=$(G1200_PERIOD_NS)) > $$log 2>&1; \
+	if tail -1 $$log | grep -qx 'BENCH FAIL'; then \
+	  echo "presetn_stopped fails on release 2.0, as it must:"; grep -m 3 '^ERROR' $$log; \
+	else \
+	  echo "presetn_stopped did not fail on release 2.0, log $$log"; tail -3 $$log; exit 1; \
+	fi
+
 eco2-synth: eco2-src
 	$(call synth_in,$(ECO2_SRC),$(ECO2_DIR)/synth)
 

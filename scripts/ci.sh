@@ -87,13 +87,15 @@ step g1200-equivalence make --no-print-directory g1200-equiv-placed
 step g1200-floorplan make --no-print-directory g1200-check-placed-floorplan
 step g1200-period make --no-print-directory g1200-check-period
 
-# release 2.1: the spare-cell configuration's lock and design, and ECO 2's
-# patched copy with its lock, design, bench and four-state check
+# release 2.1: the spare-cell configuration's lock and design, ECO 2's
+# patched copy with its lock, design, bench and four-state check, and its
+# presetn_stopped run on release 2.0, which must fail
 step spare-config bash -c "make --no-print-directory g1200-src && \
   signoff run signoff/bongora_rsd_1200_spare.toml -j 4 --only lock,design --out $CI_DIR/spare-config"
 step eco2-function bash -c "make --no-print-directory eco2-src && \
   signoff run signoff/bongora_rsd_1200_eco2.toml -j 4 --only lock,design,bench --out $CI_DIR/eco2-function"
 step eco2-xcheck make --no-print-directory eco2-xcheck
+step eco2-bench-release-2-0 make --no-print-directory eco2-bench-release-2-0
 
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
