@@ -131,7 +131,10 @@ with the constraints' derates. The late figures take both edges late and
 the early ones both early, and the source port is taken as an exactly 50%
 waveform. The report gives ``clk_core_out`` and the register and RAM clock
 pins of the core clock whose shortest phase is the smallest. The duty
-cycle is reported, not judged. The 444 ps limit binds the switch-over
+cycle is reported, not judged. Register clock pins driven by a tie cell
+(the spare flops of release 2.1) have no clock and are left out, with a
+note of their count; any other register without exactly one clock fails
+the check. The 444 ps limit binds the switch-over
 simulation, which runs without cell delays, and half the clk_hbm period
 (444.45 ps) is under it by any distortion over 0.45 ps.
 
@@ -282,6 +285,15 @@ layout of run r05.
 | duty cycle   | a copy of the script that names the clock gate    | FAIL, a clock gate has no CK pin       |
 |              | pin CK                                            |                                        |
 +--------------+---------------------------------------------------+----------------------------------------+
+| duty cycle   | the spare-cell layout of r23, before spare flops  | FAIL, 0 clocks reach                   |
+|              | were left out                                     | ``spare_c00_dff/CLK``, expected one    |
++--------------+---------------------------------------------------+----------------------------------------+
+| hand-off     | ECO 2's views against                             | FAIL, shift TT and FF hold 2.4 and 1.5 |
+|              | ``handoff_signoff_shift_tt_ff_hold_gap.json``     | ps over the views' figures             |
++--------------+---------------------------------------------------+----------------------------------------+
+| ECO 2 bench  | ``make eco2-bench-release-2-0``'s run on ECO 2's  | FAIL, presetn_stopped did not fail     |
+| on 2.0       | RTL (its own patch added by hand)                 |                                        |
++--------------+---------------------------------------------------+----------------------------------------+
 | exceptions   | a copy of the constraints with a false path from  | FAIL, matches no endpoint in full      |
 |              | ``scan_en`` in the functional modes, and a bound  | mode, so it is stale; applies in no    |
 |              | under a mode that does not exist                  | mode                                   |
@@ -394,4 +406,16 @@ database (``make g1200-checks``), with the period, the duty-cycle limit
 - ``make g1200-unit-slack`` reports the worst setup slack by unit of the
   endpoint for a stage of the grade's layout. It is a report; it fails
   only when the table would be empty or a session fails.
+
+Release 2.1
+-----------
+
+The grade with spare cells and ECO 2 run every project check of the grade
+on their own databases (``make spare-checks``, ``make eco2-checks``), ECO
+2's with its own bench for the idle-power workload and its four-state
+check. The floorplan check also prints the utilization without the
+spares (``note  510 spare cells, 66.43 um2: utilization 54.54% without
+them``), and the comparison with release 1.2's DEF holds for both.
+``make eco2-bench-release-2-0`` runs ECO 2's ``presetn_stopped`` on the
+grade's RTL and fails unless the run fails there.
 

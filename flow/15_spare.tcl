@@ -4,10 +4,6 @@ set backend_dir $::env(BACKEND_DIR)
 set start $::env(SPARE_START)
 file mkdir $backend_dir/reports
 
-# Spare cells go into the free sites of the routed grade, whose cells keep
-# their places, masters and connections. The plan (mix, grid, density and
-# ties) is the specification's, under spare cells.
-
 # cluster mix: name, master, and the level that each input is tied to
 set spare_mix {
   inv0  INVx1_ASAP7_75t_R       {A lo}
@@ -33,11 +29,10 @@ set dense_units {u_apb u_apb_bridge u_clock_mux u_core_reset u_apb_reset u_apb_p
   u_core_reset_in_pclk u_apb_reset_in_core u_ingress_gate u_datapath_gate u_release_gate u_counters_gate
   u_slow_dispatch u_release u_counters}
 set sparse_units {u_syndrome u_locator}
-# a square is dense from this share of its named cells in the dense units,
-# sparse from this share in the syndrome and locator
+# shares of a square's named cells
 set dense_share 0.30
 set sparse_share 0.50
-# a square with fewer standard cells than this (a RAM, the edge) gets none
+# fewer cells than this: a RAM or the edge
 set min_square_cells 150
 
 read_db $start.odb
@@ -94,9 +89,7 @@ proc square_count {key what} {
   return [expr {[dict exists $squares $key,$what] ? [dict get $squares $key,$what] : 0}]
 }
 
-# one cluster in the centre of each square; two in a dense square (at the
-# quarter points of its diagonal); in a sparse square one on every other
-# square of a checkerboard
+# clusters by region
 set clusters {}
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
@@ -132,8 +125,7 @@ puts "15_spare clusters: [llength $clusters]"
 remove_fillers
 global_route -start_incremental
 
-# the spares of each cluster, started at its point and legalized into free
-# sites with every other cell locked
+# spares, legalized with every other cell locked
 set db [ord::get_db]
 set cluster_of {}
 set spares {}
@@ -191,7 +183,7 @@ foreach inst $spares {
 }
 check_placement -verbose
 
-# where each cluster landed, and the spares' area
+# cluster report
 set file [open $backend_dir/reports/15_spare.clusters.tsv w]
 puts $file "cluster\tregion\tsquare\tpoint_x_um\tpoint_y_um\tcells\tarea_um2\tfurthest_um"
 set spare_area 0.0
@@ -218,7 +210,7 @@ foreach {prefix cluster} $cluster_of {
 close $file
 puts [format "15_spare spare cells: %d in %d clusters, %.2f um2" $spare_count [llength $clusters] $spare_area]
 
-# the tie nets are the only new nets
+# tie nets
 set new_nets 0
 foreach net [$block getNets] {
   if {[string match spare_* [$net getName]]} {

@@ -4,9 +4,6 @@ set backend_dir $::env(BACKEND_DIR)
 set start $::env(ECO2_START)
 file mkdir $backend_dir/reports
 
-# ECO 2 on the routed layout of release 2.1: spare cells and existing cells
-# are rewired, and no instance is added, removed, moved or resized.
-
 read_db $start.odb
 set ::clock_tree_built 1
 read_all_timing
@@ -51,7 +48,7 @@ proc expect_master {inst pattern} {
   }
 }
 
-# the pins of every net, to find the nets that change
+# pins of every net
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
@@ -67,7 +64,7 @@ proc net_pins {} {
   return $pins
 }
 
-# a spare of the given kind, unused, from the cluster nearest to a point
+# unused spare nearest a point
 set used_spares {}
 proc take_spare {kind x y} {
   global used_spares
@@ -99,7 +96,7 @@ proc take_spare {kind x y} {
   return $best
 }
 
-# the tie net of the cluster nearest to a point, shared with its spares
+# tie net of the nearest cluster
 proc nearest_tie {level x y} {
   set best ""
   set best_distance 0
@@ -240,7 +237,7 @@ puts "16_eco2 nets to route again: [llength $rerouted] [join $rerouted]"
 global_route -end_incremental
 detailed_route -output_drc $backend_dir/reports/16_eco2.drc.rpt -verbose 1
 
-# new paths, as sign-off will time them
+# views and paths through the spares
 set finish_stage 16_eco2
 source [file join [file dirname [info script]] 10_finish.tcl]
 foreach mode $modes {

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 set backend_dir $::env(BACKEND_DIR)
 
-# ECO 2's layout timed with the parasitics that sign-off extracts
+# timing with sign-off's extraction
 read_db $backend_dir/16_eco2.odb
 set ::clock_tree_built 1
 read_all_timing
