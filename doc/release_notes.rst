@@ -8,8 +8,11 @@ Release 2.1 of Bongora-RSD is speed grade 1200 with spare cells in its
 base layers, and ECO 2, its first metal-only change. It has two sign-off
 configurations: ``signoff/bongora_rsd_1200_spare.toml`` (the grade with
 spares) and ``signoff/bongora_rsd_1200_eco2.toml`` (ECO 2 on that
-layout), both with the grade's locked limits. The README and the run
-records give the commit and the figures.
+layout), both with the grade's locked limits. It is commit ab10270 (tag
+v2.1). Run r25, from a clean checkout of that commit, signed off all six
+configurations and built the hand-off views of releases 1.2, 2.0 and 2.1;
+runs r23 and r24 brought up the two new stages. The README and run record
+r25 give the figures.
 
 What changed
 ~~~~~~~~~~~~

@@ -97,6 +97,11 @@ the RAMs (3,090 um2).
 |     | layout (release 2.1)    | working tree;     | (full)    |         | (shift FF)|          |           |           |
 |     |                         | all but record    |           |         |           |          |           |           |
 +-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
+| r25 | all six configurations  | six sign-offs and | +8.9      | 0       | +3.0      | 0        | 0         | 6,904     |
+|     | at ab10270 (release     | three hand-offs   | (2.1,     |         | (2.1,     |          |           | (2.1)     |
+|     | 2.1)                    | from one clean    | full)     |         | shift FF) |          |           |           |
+|     |                         | checkout, PASS    |           |         |           |          |           |           |
++-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
 
 r01 and r04 figures are the tools' estimates before routing; r18's and
 r19's come from the flow's own timer, with OpenROAD's extraction where
@@ -104,9 +109,10 @@ marked in their records. r05's,
 r06's and those of r09 to r17 come from the sign-off run's own extraction;
 r10's figures are from the excerpt of its log in its record, which does
 not give TNS. r20's to r22's rows give the grade's figures; their 1.x figures are
-r17's. ``runs/signoff.csv`` holds the main figures of r22's whole runs of
-all four configurations, written by the sign-off command with
-``--record``.
+r17's. r23 to r25 give ECO 2's (the spare-cell layout's differ by at most
+0.1 ps); r25's figures of the other four configurations are r22's.
+``runs/signoff.csv`` holds the main figures of r25's whole runs of all
+six configurations, written by the sign-off command with ``--record``.
 
 RTL freeze
 ----------
