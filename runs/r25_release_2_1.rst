@@ -101,6 +101,7 @@ ECO 2's views against sign-off, in ps (setup and hold)::
     shift  TT        177.1     177.1      13.4      12.3
     shift  FF        262.2     262.2       3.5       3.0
 
-Not run in r25: the CI on a fresh clone without load (the run beside r25's
-start, at 94ecbbc, passed 32 of 32 steps in 1,266 s), timing with the
+CI on a fresh clone of 1b501d4 (this record's commit) with an empty HOME
+and nothing else running passed 32 of 32 steps in 1,146 s; the run beside
+r25's start, at 94ecbbc, took 1,266 s. Not run: timing with the
 neighbours, crosstalk and ATPG.

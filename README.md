@@ -58,7 +58,7 @@ the DEFs of r15, byte for byte those of r16 and r17.
 | 1.1 | 1fb98e8 (tag v1.1) | ECO 1 (APB reset order into the core half) | r13; r14, r16, r17, r20 to r22 on the current tools |
 | 1.0 | b5dd972 (tag v1.0) | first release | r11; r14, r16, r17, r20 to r22 on the current tools |
 
-**Run r25**, `make signoff SIGNOFF_ARGS=--record` and then `make handoff` from a clean checkout of ab10270, ended **SIGNOFF PASS** for all six configurations (28, 29, 29, 28, 29 and 29 passed) with every project check passed, rebuilt the three 1.x DEFs byte for byte those of r17 and the grade's byte for byte that of r20 to r22, rebuilt the spare-cell and ECO 2 DEFs byte for byte those of r23 and r24, and built the hand-off views of release 1.2, of the grade and of ECO 2, all three checks passing (`runs/r25_release_2_1.rst`). On ECO 2's views shift-mode hold on the scan inputs reads better than sign-off at every corner (1.3, 1.1 and 0.5 ps), which the check allows for traced causes; take sign-off's figures there (*Integration notes*, Release 2.1).
+**Run r25**, `make signoff SIGNOFF_ARGS=--record` and then `make handoff` from a clean checkout of ab10270, ended **SIGNOFF PASS** for all six configurations (28, 29, 29, 28, 29 and 29 passed) with every project check passed, rebuilt the three 1.x DEFs byte for byte those of r17 and the grade's byte for byte that of r20 to r22, rebuilt the spare-cell and ECO 2 DEFs byte for byte those of r23 and r24, and built the hand-off views of release 1.2, of the grade and of ECO 2, all three checks passing (`runs/r25_release_2_1.rst`). On ECO 2's views shift-mode hold on the scan inputs reads better than sign-off at every corner (1.3, 1.1 and 0.5 ps), which the check allows for traced causes; take sign-off's figures there (*Integration notes*, Release 2.1). The rows that r25 recorded for the two new configurations in `runs/signoff.csv` were committed after the tag, in 1b501d4, with the record and documents; no input of a stage differs.
 
 Release 2.0: **run r22**, `make signoff SIGNOFF_ARGS=--record` and then `make handoff` from a clean checkout of a35adec (tag v2.0), ended **SIGNOFF PASS** for all four configurations (28, 29, 29 and 28 passed) with every project check passed, the grade's placed-netlist proof among them, rebuilt the three 1.x DEFs byte for byte those of r17 and the grade's byte for byte that of r20 and r21, and built the hand-off views of release 1.2 and of the grade, both checks passing (`runs/r22_release_2_0_tag.rst`; r21, `runs/r21_release_2_0.rst`, gave the same from dc2a50f). `make ci` on a fresh clone of a35adec with an empty HOME passed 28 of 28 steps in 861 s. The grade's views read shift-mode hold at SS 1.3 ps better than sign-off (path `scan_in[4]` to engine 2's `theta`), which the check allows up to 2.0 ps because the two timers give the scan clock test mux a different late output slew at the same load (25.0 against 32.4 ps, `runs/r20_release_2_0.rst`); take sign-off's figure there. After the tag, d76b04b mended `make g1200-handoff`, which in r21 and r22 placed release 1.0's netlist in the grade's flow folder and then the grade's again before building the views from the unchanged layout.
 
@@ -144,10 +144,10 @@ comparison with 1.x and the period check. For release 2.1 it adds the
 spare-cell configuration's lock and design, the sign-off command on ECO
 2's patched copy (lock, design, bench), its four-state check, and ECO 2's
 `presetn_stopped` on the grade's RTL, which must fail. On a fresh clone
-of commit 94ecbbc with an empty HOME it passed 32 of 32 steps in 1,266 s,
-over the 20 minutes aimed at: a clean-checkout `make signoff` ran beside
-it, which slowed the steps of 2.0 by 311 s against their run at a35adec
-(861 s for 28 steps), and the four steps of 2.1 took 94 s of it. Other targets:
+of commit 1b501d4 with an empty HOME and nothing else running it passed
+32 of 32 steps in 1,146 s, inside the 20 minutes aimed at; the four steps
+of 2.1 take about 90 s of it. At 94ecbbc, with r25's `make signoff`
+running beside it, it passed in 1,266 s. Other targets:
 
 | what it does | release 1.x | speed grade 1200 | release 2.1 |
 |---|---|---|---|
