@@ -58,6 +58,13 @@ What was not run, and what stays open
 - The bench's weaknesses for ECO 2 are listed in the verification plan
   (a repeated read cannot be seen at the ports; the toggle's parity rests
   on the bench's count).
+- Mutant 100 of ECO 2 survives sign-off's mutant draw. It makes the
+  bridge's acknowledge load the synchronized request toggle in every
+  clk_core cycle, which the ports show only if clk_core pauses for about a
+  pclk period right after a core access, and no run times one. Since 3.0,
+  an assertion of ECO 2's bench patch catches it in the project's RTL
+  runs; sign-off's draw runs a flat netlist of the mutated RTL, where the
+  assertion cannot act.
 - As for 2.0: setup margin at SS about 10 ps, mutants 6 and 13 of the
   grade, bursts of 13 or more slow codewords in a row, and no crosstalk,
   neighbour timing or ATPG.

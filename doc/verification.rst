@@ -746,8 +746,30 @@ period (10 ns) after the toggle, by which time the response registers have
 loaded. Only a clk_core that stops for about a pclk period between those
 two edges would show it at the ports. clk_core pauses only at a
 switch-over, and no run times a core access against one, which is listed
-as a weakness below. An assertion inside the bridge that the acknowledge changes only on
-``access_done`` or in reset would see it; no port can.
+as a weakness below.
+
+ECO 2's bench patch therefore adds a bench file of its own,
+``rsd_tb_acknowledge_check.sv``, to the bench's file list. It binds an
+assertion into the bridge that the acknowledge changes only after a
+clk_core cycle with ``access_done`` or while the core half's reset is
+asserted, and a violation counts as a failure of the run. A netlist has
+no bridge module, so the bind is inactive there. The design file's bench
+does not list the file, because sign-off's design check refuses a bench
+that reaches inside the design. With the bind in the top-level bench
+file, that check failed on it. With the patch as it stands, sign-off's
+design and bench checks pass, all thirteen runs of ``make eco2-bench``
+pass and the four-state check passes.
+
+On a copy of the ECO's sources with mutant 100 applied to the bridge, all
+thirteen runs end with ``BENCH FAIL``, every error coming from the new
+assertion. Without the new file all thirteen pass. The mutant check on
+the ECO's configuration caught 28 of 30 in all modules and 19 of 20 in
+the control logic, as before, and mutant 100 survived. Its runs simulate
+a flat netlist of the mutated RTL, in which the bridge is not a separate
+instance, so the assertion cannot act there. The same check gave the same
+counts with the bind in the top-level bench file. Mutant 100 is thus
+caught by the project's bench runs and remains a survivor of sign-off's
+draw.
 
 Weaknesses of the ECO's cases:
 
@@ -773,7 +795,11 @@ Weaknesses of the ECO's cases:
 * The write sweep runs at clk_hbm only and the read sweep at clk_soc only;
   power-on has four trials at one seed.
 * No run times a core-domain access against a switch-over's pause of
-  clk_core, which is the only place where mutant 100 could show.
+  clk_core, which is the only place where mutant 100 could show at the
+  ports.
+* The acknowledge assertion acts in the project's RTL runs only. Sign-off's
+  bench, netlist runs and mutant draw do not carry it, so there mutant 100
+  still survives.
 
 Not checked
 -----------

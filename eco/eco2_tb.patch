@@ -445,3 +445,42 @@
      figure("presetn_stopped_end_ns", now_ns());
    endtask
  
+--- a/tb/bench.f
++++ b/tb/bench.f
+@@ -25,3 +25,4 @@
+ tb/rsd_tb_clock.sv
+ tb/rsd_tb_phase_monitor.sv
+ tb/bongora_rsd_tb.sv
++tb/rsd_tb_acknowledge_check.sv
+--- /dev/null
++++ b/tb/rsd_tb_acknowledge_check.sv
+@@ -0,0 +1,29 @@
++// The bridge's acknowledge changes only after a clk_core cycle with
++// access_done or in the core half's reset. Unknown values before the first
++// reset are not judged.
++module rsd_tb_acknowledge_check (
++  input logic clk_core,
++  input logic core_rst_n,
++  input logic access_done,
++  input logic acknowledge_toggle
++);
++
++  import rsd_tb_code::*;
++
++  acknowledge_on_access_done: assert property (@(posedge clk_core)
++      !$isunknown($past({acknowledge_toggle, access_done, core_rst_n}))
++      && acknowledge_toggle !== $past(acknowledge_toggle)
++      |-> $past(access_done) || !$past(core_rst_n))
++    else fail("bridge acknowledge toggled without access_done or the core half's reset");
++
++endmodule
++
++// The design file's bench leaves this file out, since its runs must keep to
++// the design's ports.
++// rtl only: a netlist has no rsd_apb_bridge to bind to
++bind rsd_apb_bridge rsd_tb_acknowledge_check u_acknowledge_check (
++  .clk_core(clk_core),
++  .core_rst_n(core_rst_n),
++  .access_done(access_done),
++  .acknowledge_toggle(acknowledge_toggle)
++);
