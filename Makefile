@@ -27,8 +27,9 @@ help:
 	@echo "g1200-*       speed grade 1200 (release 2.0): g1200-src g1200-bench g1200-synth g1200-flow g1200-layout g1200-checks g1200-signoff g1200-handoff"
 	@echo "spare-*       the grade with spare cells (release 2.1): spare-layout spare-checks spare-signoff"
 	@echo "eco2-*        ECO 2 on it (release 2.1): eco2-src eco2-bench eco2-synth eco2-layout eco2-checks eco2-signoff eco2-handoff"
-	@echo "handoff       hand-off views of release 1.2, of speed grade 1200 and of ECO 2, each with its check"
-	@echo "signoff       every stage to GDS, then the sign-off runs and the project checks of all six configurations"
+	@echo "portrait-*    the portrait derivative (release 3.0): portrait-place portrait-layout portrait-checks portrait-signoff portrait-handoff"
+	@echo "handoff       hand-off views of release 1.2, of speed grade 1200, of ECO 2 and of release 3.0, each with its check"
+	@echo "signoff       every stage to GDS, then the sign-off runs and the project checks of all seven configurations"
 
 ci:
 	bash scripts/ci.sh
@@ -59,6 +60,7 @@ include flow/power1.mk
 include grade1200/grade1200.mk
 include grade1200/spare.mk
 include eco/eco2.mk
+include portrait/portrait.mk
 
 # README pictures from the final routed DEF
 .PHONY: pictures

@@ -109,11 +109,19 @@ proc port_net {name} {
 }
 
 # Chains take equal shares of the flops in vertical strips from west to
-# east. Within its strip a chain takes one clock group after another, up and
+# east, or in horizontal strips from south to north where the settings say
+# so. Within its strip a chain takes one clock group after another, up and
 # down in turn, because in shift mode a link between two root gates carries
 # the whole skew between them. Stitched by location alone, such links took
 # about 110 hold buffers at the clock tree stage.
-set flops [lsort -integer -index 1 $flops]
+if {[info exists scan_strip_axis] && $scan_strip_axis eq "y"} {
+  set across 2
+  set along 1
+} else {
+  set across 1
+  set along 2
+}
+set flops [lsort -integer -index $across $flops]
 set chains {}
 set group_links 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -125,7 +133,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
   set groups {}
   dict for {group list} $members {
-    set mean [expr {[tcl::mathop::+ {*}[lmap flop $list {lindex $flop 2}]] / double([llength $list])}]
+    set mean [expr {[tcl::mathop::+ {*}[lmap flop $list {lindex $flop $along}]] / double([llength $list])}]
     lappend groups [list $group $mean]
   }
   set order {}
@@ -133,9 +141,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   foreach entry [lsort -real -index 1 $groups] {
     set list [dict get $members [lindex $entry 0]]
     if {$upward} {
-      lappend order {*}[lsort -integer -index 2 $list]
+      lappend order {*}[lsort -integer -index $along $list]
     } else {
-      lappend order {*}[lsort -integer -decreasing -index 2 $list]
+      lappend order {*}[lsort -integer -decreasing -index $along $list]
     }
     set upward [expr {!$upward}]
   }

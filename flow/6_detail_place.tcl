@@ -9,6 +9,11 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 estimate_parasitics -placement
 with_test_inputs_free repair_design
 
+# spare cells on their grid, where the settings place them with the logic
+if {[info exists ::env(FLOW_SPARES)] && $::env(FLOW_SPARES) ne ""} {
+  source $::env(FLOW_SPARES)
+}
+
 detailed_placement
 improve_placement
 optimize_mirroring

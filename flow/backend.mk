@@ -94,7 +94,7 @@ SIGNOFF_ARGS ?=
 # The tools' versions first, then release 1.0 from synthesis and its proof
 # against the RTL, then the ECO of release 1.1 on its routed database, the
 # power recovery of release 1.2 on the ECO's, speed grade 1200, the grade
-# with spare cells and ECO 2 on it.
+# with spare cells, ECO 2 on it and the portrait derivative.
 signoff:
 	$(MAKE) -f $(TOP_MAKEFILE) tool-versions
 	$(MAKE) -f $(TOP_MAKEFILE) $(SIGNOFF_SYNTH)
@@ -107,10 +107,12 @@ signoff:
 	$(CHECK_MAKE) -f $(TOP_MAKEFILE) g1200-signoff || status=1; \
 	$(CHECK_MAKE) -f $(TOP_MAKEFILE) spare-signoff || status=1; \
 	$(CHECK_MAKE) -f $(TOP_MAKEFILE) eco2-signoff || status=1; \
+	$(CHECK_MAKE) -f $(TOP_MAKEFILE) portrait-signoff || status=1; \
 	exit $$status
 
 # hand-off views from the routed database of release 1.2 (the power
-# recovery), of speed grade 1200 and of ECO 2, each with its check
+# recovery), of speed grade 1200, of ECO 2 and of the portrait derivative,
+# each with its check
 HANDOFF_DIR     ?= $(BUILD)/handoff
 HANDOFF_MODES   := full low shift
 HANDOFF_CORNERS := SS TT FF
@@ -144,6 +146,7 @@ handoff:
 	$(MAKE) -f $(TOP_MAKEFILE) handoff-views
 	$(MAKE) -f $(TOP_MAKEFILE) g1200-handoff
 	$(MAKE) -f $(TOP_MAKEFILE) eco2-handoff
+	$(MAKE) -f $(TOP_MAKEFILE) portrait-handoff
 
 handoff-views: $(HANDOFF_BACKEND)
 	@test -n "$(HANDOFF_DIR)" || { echo "handoff: HANDOFF_DIR is empty"; exit 1; }

@@ -9,6 +9,11 @@ OPENROAD     ?= openroad
 FLOW_SETTINGS ?=
 FLOW_PIN_REFERENCE ?=
 
+# an outline of its own, and spare cells placed with the logic at detailed
+# placement
+FLOW_FLOORPLAN_SCRIPT ?= flow/1_floorplan.tcl
+FLOW_SPARES ?=
+
 # A mode's SDC sources files beside it, so all of them count as its content.
 FLOW_SDC_FILES ?= $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc))
 
@@ -24,7 +29,7 @@ flow-scan-stitch: $(FLOW_DIR)/5_scan_stitch.odb
 flow-detail-place: $(FLOW_DIR)/6_detail_place.odb
 flow-picture: $(FLOW_DIR)/6_detail_place.png
 
-export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_SETTINGS FLOW_PIN_REFERENCE
+export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_SETTINGS FLOW_PIN_REFERENCE FLOW_SPARES
 
 # Timestamps do not survive a fresh checkout, so every stage target runs its
 # recipe, which compares a hash of the stage's inputs (the tool's version, the
@@ -57,7 +62,7 @@ fi
 endef
 
 $(FLOW_DIR)/1_floorplan.odb: FORCE
-	$(call flow_run,1_floorplan,$(PNR),flow/1_floorplan.tcl, \
+	$(call flow_run,1_floorplan,$(PNR),$(FLOW_FLOORPLAN_SCRIPT), \
 	  flow/settings.tcl $(FLOW_SETTINGS) $(FLOW_PIN_REFERENCE) $(FLOW_NETLIST),$@)
 
 $(FLOW_DIR)/2_power_grid.odb: $(FLOW_DIR)/1_floorplan.odb FORCE
@@ -78,7 +83,7 @@ $(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_global_place.odb FORCE
 
 $(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/5_scan_stitch.odb FORCE
 	$(call flow_run,6_detail_place,$(PNR),flow/6_detail_place.tcl, \
-	  flow/settings.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/5_scan_stitch.odb $(FLOW_SDC_FILES), \
+	  flow/settings.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/5_scan_stitch.odb $(FLOW_SDC_FILES) $(FLOW_SPARES), \
 	  $@ $(FLOW_DIR)/6_detail_place.def)
 
 # the router draws no picture

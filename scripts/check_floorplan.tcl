@@ -44,6 +44,25 @@ set spec_edges {
 }
 set spec_clock_ports {clk_hbm clk_soc pclk scan_clk clk_core_out}
 
+# The portrait derivative has a plan of its own: a 2:3 die of the slot's
+# area, the rams in a column along the east edge and pins on three edges.
+set plan [expr {[info exists ::env(CHECK_PLAN)] ? $::env(CHECK_PLAN) : "landscape"}]
+if {$plan eq "portrait"} {
+  set spec_die {114.480 167.778}
+  set spec_die_area 19210.0
+  set spec_core {2080 613}
+  set spec_utilization 54.0
+  set utilization_tolerance 1.0
+  set spec_edges {
+    south {rd_valid rd_tag* rd_data*}
+    north {rel_* sch_*}
+    west {apb_* clk_hbm clk_soc pclk scan_clk rst_n presetn clk_core_out test_mode scan_en scan_in* scan_out*}
+  }
+} elseif {$plan ne "landscape"} {
+  puts "FAIL  unknown plan $plan"
+  exit 1
+}
+
 if {[catch {
   source [file join [file dirname [info script]] .. flow settings.tcl]
   set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_dir/6_detail_place.odb"}]
@@ -74,8 +93,14 @@ proc layer_level {name} {
 }
 
 # flow settings
-result [expr {$target_utilization == $spec_utilization / 100 && $core_aspect == $spec_aspect}] \
-  "settings size the core for $spec_utilization% in a $spec_aspect:1 outline"
+if {$plan eq "portrait"} {
+  result [expr {[info exists die_size] && $die_size eq $spec_die && [info exists core_sites]
+      && [list $core_sites $core_rows] eq $spec_core}] \
+    "settings fix the die at [join $spec_die { x }] um and the core at [join $spec_core { sites by }] rows"
+} else {
+  result [expr {$target_utilization == $spec_utilization / 100 && $core_aspect == $spec_aspect}] \
+    "settings size the core for $spec_utilization% in a $spec_aspect:1 outline"
+}
 result [expr {[lindex $signal_layers end] eq $spec_top_signal_layer && [lindex $clock_layers end] eq $spec_top_signal_layer}] \
   "settings route signals and clocks up to $spec_top_signal_layer"
 result [expr {$supply_pin_layers eq $spec_supply_layers}] "settings put the supply pins on $spec_supply_layers"
@@ -87,8 +112,23 @@ result [expr {$row_min_width >= $spec_min_row && $ram_halo > 0}] \
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set aspect [expr {$core_width / $core_height}]
-result [expr {abs($aspect - $spec_aspect) <= 0.01 * $spec_aspect}] \
-  [format "core %.3f x %.3f um, aspect %.3f, long side west to east" $core_width $core_height $aspect]
+if {$plan eq "portrait"} {
+  set die_width [um [$die dx]]
+  set die_height [um [$die dy]]
+  set die_area [expr {$die_width * $die_height}]
+  result [expr {[format %.3f $die_width] == [lindex $spec_die 0] && [format %.3f $die_height] == [lindex $spec_die 1]
+      && $die_area <= $spec_die_area}] \
+    [format "die %.3f x %.3f um, %.0f um2 (at most %.0f), long side south to north" $die_width $die_height $die_area $spec_die_area]
+  set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+  set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set sites [expr {round($core_width / $site_width)}]
+  set core_rows [expr {round($core_height / $row_height)}]
+  result [expr {[list $sites $core_rows] eq $spec_core}] \
+    [format "core %.3f x %.3f um, %d sites by %d rows" $core_width $core_height $sites $core_rows]
+} else {
+  result [expr {abs($aspect - $spec_aspect) <= 0.01 * $spec_aspect}] \
+    [format "core %.3f x %.3f um, aspect %.3f, long side west to east" $core_width $core_height $aspect]
+}
 
 # utilization
 set cell_area 0.0
@@ -128,145 +168,150 @@ if {$spare_count} {
     [expr {100 * ($cell_area - $spare_area + $ram_area) / ($core_width * $core_height)}]]
 }
 
-# ram row
-result [expr {[llength $rams] == $spec_ram_count}] "[llength $rams] rams"
-if {[catch {ram_row_order} order]} {
-  result 0 "ram names: $order"
-  set order {}
-}
-set row_bottom [$core yMax]
-set previous_right [$core xMin]
-set index 0
-foreach inst $order {
-  set box [$inst getBBox]
-  set name [$inst getName]
-  set row_bottom [expr {min($row_bottom, [$box yMin])}]
-  set single [expr {$index == [llength $order] - 1 && [llength $order] % 2}]
-  set facing_east [expr {$index % 2 == 0}]
-  set expected [expr {$facing_east ? "R180" : "MX"}]
-  result [expr {[$inst getOrient] eq $expected}] "$name is [$inst getOrient], expected $expected"
-  result [expr {[$box yMax] == [$core yMax] && [$box xMin] >= $previous_right && [$box xMax] <= [$core xMax]}] \
-    "$name flush with the north edge, west to east in row order"
+# rams, keep-outs and pins
+if {$plan eq "portrait"} {
+  source [file join [file dirname [info script]] check_floorplan_portrait.tcl]
+} else {
+  # ram row
+  result [expr {[llength $rams] == $spec_ram_count}] "[llength $rams] rams"
+  if {[catch {ram_row_order} order]} {
+    result 0 "ram names: $order"
+    set order {}
+  }
+  set row_bottom [$core yMax]
+  set previous_right [$core xMin]
+  set index 0
+  foreach inst $order {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    set row_bottom [expr {min($row_bottom, [$box yMin])}]
+    set single [expr {$index == [llength $order] - 1 && [llength $order] % 2}]
+    set facing_east [expr {$index % 2 == 0}]
+    set expected [expr {$facing_east ? "R180" : "MX"}]
+    result [expr {[$inst getOrient] eq $expected}] "$name is [$inst getOrient], expected $expected"
+    result [expr {[$box yMax] == [$core yMax] && [$box xMin] >= $previous_right && [$box xMax] <= [$core xMax]}] \
+      "$name flush with the north edge, west to east in row order"
 
-  # clock pin on the row's lower edge, on the channel side
-  set clock [[$inst findITerm rclk] getBBox]
-  set on_side [expr {$facing_east ? [$clock xMax] == [$box xMax] : [$clock xMin] == [$box xMin]}]
-  result [expr {$on_side && [$clock yMin] - [$box yMin] < [um_to_dbu 3.0]}] \
-    [format "%s rclk %.2f um above the row's lower edge, facing %s" $name \
-      [um [expr {[$clock yMin] - [$box yMin]}]] [expr {$facing_east ? "east" : "west"}]]
+    # clock pin on the row's lower edge, on the channel side
+    set clock [[$inst findITerm rclk] getBBox]
+    set on_side [expr {$facing_east ? [$clock xMax] == [$box xMax] : [$clock xMin] == [$box xMin]}]
+    result [expr {$on_side && [$clock yMin] - [$box yMin] < [um_to_dbu 3.0]}] \
+      [format "%s rclk %.2f um above the row's lower edge, facing %s" $name \
+        [um [expr {[$clock yMin] - [$box yMin]}]] [expr {$facing_east ? "east" : "west"}]]
 
-  if {$index > 0} {
-    set gap [um [expr {[$box xMin] - $previous_right}]]
-    if {$facing_east} {
-      result [expr {$gap == 0}] "$name backs onto its western neighbour"
-    } else {
-      result [expr {$gap >= [lindex $spec_channel 0] && $gap <= [lindex $spec_channel 1]}] \
-        [format "%s shares a %.2f um pin channel" $name $gap]
+    if {$index > 0} {
+      set gap [um [expr {[$box xMin] - $previous_right}]]
+      if {$facing_east} {
+        result [expr {$gap == 0}] "$name backs onto its western neighbour"
+      } else {
+        result [expr {$gap >= [lindex $spec_channel 0] && $gap <= [lindex $spec_channel 1]}] \
+          [format "%s shares a %.2f um pin channel" $name $gap]
+      }
+    }
+    set previous_right [$box xMax]
+    incr index
+  }
+  set row_right $previous_right
+
+  # keep-outs
+  set keepout_bottom [expr {$row_bottom - [um_to_dbu $ram_halo]}]
+  set intruders 0
+  foreach inst $cells {
+    set box [$inst getBBox]
+    if {[$box yMax] > $keepout_bottom && [$box xMin] < $row_right + [um_to_dbu $ram_halo]} {
+      incr intruders
     }
   }
-  set previous_right [$box xMax]
-  incr index
-}
-set row_right $previous_right
+  result [expr {$intruders == 0}] "$intruders cells in the ram row, its channels or its halo"
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= [$core xMin] && [$box xMax] >= $row_right && [$box yMin] <= $keepout_bottom} {
+      set covered 1
+    }
+  }
+  result $covered "a placement blockage covers the ram row and its halo"
+  set short_rows 0
+  foreach row [$block getRows] {
+    if {[um [[$row getBBox] dx]] < $spec_min_row} {
+      incr short_rows
+    }
+  }
+  result [expr {$short_rows == 0}] "$short_rows rows shorter than $spec_min_row um"
 
-# keep-outs
-set keepout_bottom [expr {$row_bottom - [um_to_dbu $ram_halo]}]
-set intruders 0
-foreach inst $cells {
-  set box [$inst getBBox]
-  if {[$box yMax] > $keepout_bottom && [$box xMin] < $row_right + [um_to_dbu $ram_halo]} {
-    incr intruders
-  }
-}
-result [expr {$intruders == 0}] "$intruders cells in the ram row, its channels or its halo"
-set covered 0
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$box xMin] <= [$core xMin] && [$box xMax] >= $row_right && [$box yMin] <= $keepout_bottom} {
-    set covered 1
-  }
-}
-result $covered "a placement blockage covers the ram row and its halo"
-set short_rows 0
-foreach row [$block getRows] {
-  if {[um [[$row getBBox] dx]] < $spec_min_row} {
-    incr short_rows
-  }
-}
-result [expr {$short_rows == 0}] "$short_rows rows shorter than $spec_min_row um"
-
-# pins
-set edge_of {}
-dict for {edge patterns} $spec_edges {
-  foreach pattern $patterns {
-    foreach bterm [$block getBTerms] {
-      if {[string match $pattern [$bterm getName]]} {
-        dict set edge_of [$bterm getName] $edge
+  # pins
+  set edge_of {}
+  dict for {edge patterns} $spec_edges {
+    foreach pattern $patterns {
+      foreach bterm [$block getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+          dict set edge_of [$bterm getName] $edge
+        }
       }
     }
   }
-}
-set misplaced {}
-set signal_pins 0
-set rd_data_order {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ne "SIGNAL"} {
-    continue
-  }
-  incr signal_pins
-  set name [$bterm getName]
-  set pins [$bterm getBPins]
-  if {[llength $pins] != 1} {
-    lappend misplaced "$name has [llength $pins] pin shapes"
-    continue
-  }
-  set shape [lindex [[lindex $pins 0] getBoxes] 0]
-  set layer [[$shape getTechLayer] getName]
-  set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-  set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-  if {[$shape xMin] == [$die xMin]} {
-    set edge west
-  } elseif {[$shape xMax] == [$die xMax]} {
-    set edge east
-  } elseif {[$shape yMin] == [$die yMin]} {
-    set edge south
-  } else {
-    set edge north
-  }
-  set expected [expr {[dict exists $edge_of $name] ? [dict get $edge_of $name] : "none"}]
-  set expected_layer [expr {$edge eq "south" ? $pin_layer_vertical : $pin_layer_horizontal}]
-  if {$edge ne $expected || $layer ne $expected_layer || [layer_level $layer] > [layer_level $spec_top_signal_layer]} {
-    lappend misplaced "$name on the $edge edge in $layer"
-  }
-  if {$edge eq "west" && $y > $keepout_bottom} {
-    lappend misplaced "$name beside the ram row"
-  }
-  if {$name in $spec_clock_ports && abs([um $x] - [um [$die xCenter]]) > $spec_clock_offset} {
-    lappend misplaced "$name [format %.1f [um [expr {$x - [$die xCenter]}]]] um from the middle of the south edge"
-  }
-  if {[regexp {^rd_data\[([0-9]+)\]$} $name -> bit]} {
-    lappend rd_data_order [list $bit $y]
-  }
-}
-result [expr {[llength $misplaced] == 0}] \
-  "$signal_pins signal pins on their edges and layers[details $misplaced]"
-set ordered 1
-set direction 0
-set previous {}
-foreach entry [lsort -integer -index 0 $rd_data_order] {
-  if {[llength $previous]} {
-    set step [expr {[lindex $entry 1] - [lindex $previous 1]}]
-    if {$direction == 0} {
-      set direction [expr {$step > 0 ? 1 : -1}]
+  set misplaced {}
+  set signal_pins 0
+  set rd_data_order {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+      continue
     }
-    if {$step * $direction <= 0} {
-      set ordered 0
+    incr signal_pins
+    set name [$bterm getName]
+    set pins [$bterm getBPins]
+    if {[llength $pins] != 1} {
+      lappend misplaced "$name has [llength $pins] pin shapes"
+      continue
+    }
+    set shape [lindex [[lindex $pins 0] getBoxes] 0]
+    set layer [[$shape getTechLayer] getName]
+    set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    if {[$shape xMin] == [$die xMin]} {
+      set edge west
+    } elseif {[$shape xMax] == [$die xMax]} {
+      set edge east
+    } elseif {[$shape yMin] == [$die yMin]} {
+      set edge south
+    } else {
+      set edge north
+    }
+    set expected [expr {[dict exists $edge_of $name] ? [dict get $edge_of $name] : "none"}]
+    set expected_layer [expr {$edge eq "south" ? $pin_layer_vertical : $pin_layer_horizontal}]
+    if {$edge ne $expected || $layer ne $expected_layer || [layer_level $layer] > [layer_level $spec_top_signal_layer]} {
+      lappend misplaced "$name on the $edge edge in $layer"
+    }
+    if {$edge eq "west" && $y > $keepout_bottom} {
+      lappend misplaced "$name beside the ram row"
+    }
+    if {$name in $spec_clock_ports && abs([um $x] - [um [$die xCenter]]) > $spec_clock_offset} {
+      lappend misplaced "$name [format %.1f [um [expr {$x - [$die xCenter]}]]] um from the middle of the south edge"
+    }
+    if {[regexp {^rd_data\[([0-9]+)\]$} $name -> bit]} {
+      lappend rd_data_order [list $bit $y]
     }
   }
-  set previous $entry
+  result [expr {[llength $misplaced] == 0}] \
+    "$signal_pins signal pins on their edges and layers[details $misplaced]"
+  set ordered 1
+  set direction 0
+  set previous {}
+  foreach entry [lsort -integer -index 0 $rd_data_order] {
+    if {[llength $previous]} {
+      set step [expr {[lindex $entry 1] - [lindex $previous 1]}]
+      if {$direction == 0} {
+        set direction [expr {$step > 0 ? 1 : -1}]
+      }
+      if {$step * $direction <= 0} {
+        set ordered 0
+      }
+    }
+    set previous $entry
+  }
+  result [expr {$ordered && [llength $rd_data_order] == 576}] \
+    "[llength $rd_data_order] rd_data pins in bit order along the west edge"
 }
-result [expr {$ordered && [llength $rd_data_order] == 576}] \
-  "[llength $rd_data_order] rd_data pins in bit order along the west edge"
 
 # supply pins and layers
 set supply_layers {}

@@ -97,6 +97,18 @@ step eco2-function bash -c "make --no-print-directory eco2-src && \
 step eco2-xcheck make --no-print-directory eco2-xcheck
 step eco2-bench-release-2-0 make --no-print-directory eco2-bench-release-2-0
 
+# release 3.0, the portrait derivative: its configuration's lock and design
+# (its bench is ECO 2's, run above), synthesis of ECO 2's sources, placement
+# in the portrait floorplan with spare cells, and the floorplan check, which
+# must also refuse the grade's landscape placement and a grid with M5 straps
+# across the ram column
+step portrait-config bash -c "make --no-print-directory eco2-src && \
+  signoff run signoff/bongora_rsd_1200_portrait.toml -j 4 --only lock,design --out $CI_DIR/portrait-config"
+step portrait-placement make --no-print-directory portrait-flow
+step portrait-floorplan make --no-print-directory portrait-check-placed-floorplan
+step portrait-floorplan-refusals make --no-print-directory portrait-check-floorplan-refusals \
+  PORTRAIT_LANDSCAPE_DB=build/g1200/flow/6_detail_place.odb
+
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi

@@ -153,7 +153,7 @@ def parse_component(words, scale):
 # DEF orientations, turned about the origin. The placement point is the lower
 # left corner of the turned outline.
 ORIENTATIONS = {"N": db.DTrans.R0, "W": db.DTrans.R90, "S": db.DTrans.R180, "E": db.DTrans.R270,
-                "FN": db.DTrans.M90, "FS": db.DTrans.M0}
+                "FN": db.DTrans.M90, "FS": db.DTrans.M0, "FE": db.DTrans.M135, "FW": db.DTrans.M45}
 
 
 def placement(macro, location, orientation):
