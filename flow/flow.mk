@@ -63,7 +63,7 @@ endef
 
 $(FLOW_DIR)/1_floorplan.odb: FORCE
 	$(call flow_run,1_floorplan,$(PNR),$(FLOW_FLOORPLAN_SCRIPT), \
-	  flow/settings.tcl $(FLOW_SETTINGS) $(FLOW_PIN_REFERENCE) $(FLOW_NETLIST),$@)
+	  flow/settings.tcl flow/pin_lists.tcl $(FLOW_SETTINGS) $(FLOW_PIN_REFERENCE) $(FLOW_NETLIST),$@)
 
 $(FLOW_DIR)/2_power_grid.odb: $(FLOW_DIR)/1_floorplan.odb FORCE
 	$(call flow_run,2_power_grid,$(PNR),flow/2_power_grid.tcl, \
@@ -83,7 +83,7 @@ $(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_global_place.odb FORCE
 
 $(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/5_scan_stitch.odb FORCE
 	$(call flow_run,6_detail_place,$(PNR),flow/6_detail_place.tcl, \
-	  flow/settings.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/5_scan_stitch.odb $(FLOW_SDC_FILES) $(FLOW_SPARES), \
+	  flow/settings.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/5_scan_stitch.odb $(FLOW_SDC_FILES) $(FLOW_SPARES) $(if $(FLOW_SPARES),flow/spare_cells.tcl), \
 	  $@ $(FLOW_DIR)/6_detail_place.def)
 
 # the router draws no picture

@@ -17,7 +17,7 @@ spare-layout:
 
 $(SPARE_BACKEND)/15_spare.odb: FORCE
 	$(call backend_run,15_spare,flow/15_spare.tcl, \
-	  flow/settings.tcl $(FLOW_SETTINGS) flow/10_finish.tcl $(FLOW_SDC_FILES) $(SPARE_START).odb, \
+	  flow/settings.tcl $(FLOW_SETTINGS) flow/spare_cells.tcl flow/10_finish.tcl $(FLOW_SDC_FILES) $(SPARE_START).odb, \
 	  $(addprefix $(SPARE_BACKEND)/15_spare.,$(BACKEND_VIEWS)))
 
 # project checks of the grade with spare cells, as for the grade
