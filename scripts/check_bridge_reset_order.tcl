@@ -55,7 +55,10 @@ proc hold_time {pin scene} {
 set reset_output {u_apb_reset.stage2$_DFF_PN0_/QN}
 set reset_link {u_apb_reset_in_core.stage1$_DFF_PN0_/D}
 set toggle {u_apb_bridge.request_toggle$_DFFE_PP_}
-set request_sync {u_apb_bridge.u_request_sync.stage1$_DFF_PN0_/D}
+# The synchronizer's first stage is named after its register type: with a
+# reset up to ECO 2's synthesis, without one in the netlists synthesized
+# from ECO 2's RTL.
+set request_sync [get_full_name [pin_named {u_apb_bridge.u_request_sync.stage1$_DFF_P*/D}]]
 
 # Shift times every leg on one clock with no crossing exception, and the
 # cells and wires are those of functional use, so its scenes give the legs

@@ -45,10 +45,20 @@ SIGNOFF_TOLERANCE_PS = {"setup": 3.0, "hold": 0.5}
 # (1.2 ps earlier) where the views' constraints name slow_entries[5][0],
 # so hold on scan_in[4] reads 1.1 ps better on the views; at FF the views
 # read 0.5 ps better in release 2.0 already.
+# full and low hold at SS and TT: the APB inputs' capture clock runs through
+# the pclk test mux, whose late output slew the timer here reads as 13.0 ps
+# and sign-off as 20.6 ps at the same load (1.20 fF), so the next buffer
+# and the capture register's clock come 2.4 ps later in sign-off at SS, and
+# hold on apb_pwdata[3] reads 2.0 ps better here at SS and 0.6 ps at TT
+# (release 3.0, whose APB pins lie 9 um from the bridge's registers).
 SIGNOFF_TOLERANCE_EXCEPTIONS_PS = {
     ("hold", "shift", "SS"): (2.0, "scan clock test mux slew"),
     ("hold", "shift", "TT"): (2.0, "reference register of the scan inputs"),
     ("hold", "shift", "FF"): (1.0, "reference register of the scan inputs"),
+    ("hold", "full", "SS"): (2.5, "pclk test mux slew"),
+    ("hold", "low", "SS"): (2.5, "pclk test mux slew"),
+    ("hold", "full", "TT"): (1.0, "pclk test mux slew"),
+    ("hold", "low", "TT"): (1.0, "pclk test mux slew"),
 }
 
 SESSION_LIMIT_S = 1800

@@ -375,6 +375,12 @@ def draw(database, lefs, source):
         raise PictureError(f"site {rows[0][0]} is in none of the LEFs")
     core = db.DBox(min(row[1] for row in rows), min(row[2] for row in rows),
                    max(row[1] + row[3] for row in rows), max(row[2] for row in rows) + row_height)
+    # rams where no row is left, such as a row of them along an edge, count as
+    # core, up to the next whole row
+    for plain, orientation, macro, turn in found["rams"]:
+        core += turn * db.DBox(0, 0, *macro["size"])
+    whole_rows = math.ceil(round(core.height() / row_height, 6))
+    core = db.DBox(core.left, core.bottom, core.right, core.bottom + whole_rows * row_height)
 
     # frame, in um around the die
     legend_px, left_px, gap_px, right_px, top_px, bottom_px = 200, 58, 14, 6, 26, 34
