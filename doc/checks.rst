@@ -288,6 +288,21 @@ layout of run r05.
 | duty cycle   | the spare-cell layout of r23, before spare flops  | FAIL, 0 clocks reach                   |
 |              | were left out                                     | ``spare_c00_dff/CLK``, expected one    |
 +--------------+---------------------------------------------------+----------------------------------------+
+| floorplan,   | release 2.1's routed layout (ECO 2)               | FAIL, 13 items: die 167.778 x 114.480  |
+| portrait     |                                                   | um, core 3,067 sites by 409 rows, the  |
+|              |                                                   | second row's RAMs, cells and rows      |
+|              |                                                   | where the rows should be, pin edges    |
++--------------+---------------------------------------------------+----------------------------------------+
+| floorplan,   | the placed derivative with an M5 strap along each | FAIL, 2,288 of 2,288 RAM signal pins   |
+| portrait     | RAM's pin edge (``portrait_grid_over_ram_pins.    | under an M5 supply shape               |
+|              | tcl``)                                            |                                        |
++--------------+---------------------------------------------------+----------------------------------------+
+| hand-off     | release 3.0's views against                       | FAIL, full and low hold at SS and TT   |
+|              | ``handoff_signoff_full_low_hold_gap.json``        | 2.7 and 1.2 ps over the views' figures |
++--------------+---------------------------------------------------+----------------------------------------+
+| bridge reset | release 3.0's routed database with three delay    | FAIL, margin -30.0 ps at SS            |
+| order        | cells ahead of ``u_apb_reset_in_core``            |                                        |
++--------------+---------------------------------------------------+----------------------------------------+
 | hand-off     | ECO 2's views against                             | FAIL, shift TT and FF hold 2.4 and 1.5 |
 |              | ``handoff_signoff_shift_tt_ff_hold_gap.json``     | ps over the views' figures             |
 +--------------+---------------------------------------------------+----------------------------------------+
@@ -418,4 +433,49 @@ spares (``note  510 spare cells, 66.43 um2: utilization 54.54% without
 them``), and the comparison with release 1.2's DEF holds for both.
 ``make eco2-bench-release-2-0`` runs ECO 2's ``presetn_stopped`` on the
 grade's RTL and fails unless the run fails there.
+
+Release 3.0
+-----------
+
+The portrait derivative runs every project check of the grade on its
+recovered database (``make portrait-checks``), with ECO 2's bench for the
+idle-power workload and ECO 2's four-state check, and the period check on
+its database. Its floorplan check (``make portrait-check-floorplan``, the
+same script with ``CHECK_PLAN=portrait``) holds the layout to the plan of
+the specification's *Portrait derivative (release 3.0)* in place of the
+comparison with release 1.2's DEF:
+
+- the settings' die and core, the die of 114.480 by 167.778 um (at most
+  19,210 um2) and the core of 2,080 sites by 613 rows;
+- utilization within a point of 54% with the spares, and at most 55%
+  without them;
+- slices 0 to 7 in the north row in facing pairs, west to east, flush
+  with the north edge to within an M4 pitch and with the east edge,
+  channels of 9 to 11 um, backs abutted; slice 8, the syndrome and tag
+  RAMs under the east end of the north row as planned; each RAM's
+  orientation, and every signal pin on its channel side and on an M4
+  track;
+- no cell and no row in the RAM rows, their channels or halos, and
+  placement blockages over both rows;
+- no M5 supply shape over any RAM signal pin, and M5 straps of VDD and
+  VSS across every RAM;
+- every pin on its edge and layer, the clock pins within 5 um of the
+  middle of the west edge, ``rd_data`` in symbol order from west to east;
+- supply pins, signal layers and the scan chains as for 1.x.
+
+The bridge reset order check finds the request synchronizer's first
+stage under either register name: its name ends in ``$_DFF_PN0_`` in the
+layouts ECO'd from the grade and in ``$_DFF_P_`` in the derivative, whose
+netlist is synthesized from ECO 2's RTL, where that stage has no reset.
+The hand-off check allows the views to read full and low hold up to 2.5
+ps better than sign-off at SS and 1.0 ps at TT: on release 3.0 the
+worst hold there is ``apb_pwdata[3]`` into the bridge, whose capture
+clock runs through the pclk test mux, and the two timers give that mux a
+different output slew (13.0 against 20.6 ps at 1.20 fF).
+
+``make portrait-check-floorplan-refusals`` runs it on the landscape
+layout of release 2.1 (in CI the grade's placement) and on the placed
+derivative with an M5 strap drawn along each RAM's pin edge
+(``tests/cases/portrait_grid_over_ram_pins.tcl``), and fails unless both
+are refused.
 

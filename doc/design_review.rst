@@ -439,3 +439,53 @@ for releases 1.0 to 2.0.
 |      |          | to the stopped clk_hbm, which the      |                                        |                                        |
 |      |          | reset table forbids.                   |                                        |                                        |
 +------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+
+
+Release 3.0
+-----------
+
+The plan of release 3.0 (the portrait derivative) was worked through for
+its outline, RAM arrangement, pins and grid, with the plan's rows PR1 to
+PR3 as PD1 to PD3 here (PR ids were taken by release 1.2). Detailed
+routing of the plan's RAM column found a fault that the plan did not name
+(PD4), whose fix replaces the column by two rows of upright RAMs at the
+north edge. Also worked and found sound: the die's area of 19,207 um2 with
+its width exactly 2,120 sites; four facing pairs of upright RAMs (106.84
+um) in the core's width; the read inputs (56.5 um) and the release and
+scheduler pins (52.0 um) each on one 114 um edge at two tracks apart; the
+port budgets, which are the grade's.
+
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| id   | severity | failing case                           | fix, or reason for none                | covered by                             |
++======+==========+========================================+========================================+========================================+
+| PD1  | high     | With the RAMs rotated into a column,   | The RAMs stay upright (PD4), so their  | floorplan check: RAM signal pins under |
+|      |          | the 1.x grid's M5 straps cross each    | pins face the channels on vertical     | an M5 supply shape (0 of 2,288), seen  |
+|      |          | pin edge, which runs west to east and  | edges and are reached on M4. The RAM   | failing on a grid with a strap along   |
+|      |          | is reached only from M5, and take the  | grid's M5 straps run across each RAM   | each pin edge (2,288 of 2,288); every  |
+|      |          | access of about 185 pins.              | between its pin edge and its back, and | RAM crossed by M5 straps of both nets; |
+|      |          |                                        | the check counts RAM pins under any M5 | router result of r27                   |
+|      |          |                                        | supply shape.                          |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| PD2  | medium   | The 1.x core transposed sits at 54.9%, | Die 114.480 by 167.778 um, never       | floorplan check (die, core sites and   |
+|      |          | within a tenth of the check's ceiling  | rounded up; core 2,080 sites by 613    | rows, utilization with and without     |
+|      |          | of 55%, and 614 rows break the area    | rows, about 54%.                       | spares); sign-off goal on die area     |
+|      |          | limit (19,226 um2).                    |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| PD3  | low      | Read inputs spread over the south edge | No RAM stands on the south edge: the   | floorplan check (every ``rd_`` pin on  |
+|      |          | would run under a RAM column along the | RAMs are at the north, and the read    | the south edge, ``rd_data`` in symbol  |
+|      |          | east edge.                             | inputs take the south edge in symbol   | order from west to east)               |
+|      |          |                                        | order.                                 |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| PD4  | high     | A rotated RAM's pin edge runs along    | The RAMs stay upright, in facing pairs | router result of r26 (4,374            |
+|      |          | M4's preferred direction. Its M4       | as in 1.x: slices 0 to 7 in a row      | violations) and r27 (none); floorplan  |
+|      |          | supply stripes end 0.048 um behind the | flush with the north and east edges,   | check (orientations R180 and MX, pins  |
+|      |          | pins and are wide (0.096 um), so M4    | slice 8, the syndrome and tag RAMs in  | facing the channels on M4 tracks),     |
+|      |          | within 0.072 um of their ends breaks   | a second row under its east end.       | seen failing on the 2.1 layout         |
+|      |          | spacing, and every via onto a pin      |                                        |                                        |
+|      |          | reaches along the edge with its        |                                        |                                        |
+|      |          | enclosure and area patch, in front of  |                                        |                                        |
+|      |          | a stripe's end at 78 of 210 pins. The  |                                        |                                        |
+|      |          | column left 4,374 violations after     |                                        |                                        |
+|      |          | detailed routing (r26).                |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+

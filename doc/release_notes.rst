@@ -1,6 +1,71 @@
 Release notes
 =============
 
+Release 3.0 (portrait derivative)
+---------------------------------
+
+Release 3.0 of Bongora-RSD is the function of release 2.1, the grade's
+sources with ECO 2's RTL patch at 1.2 GHz, laid out again for a tall slot
+in a 2:3 outline with the long side south to north. Its sign-off
+configuration is ``signoff/bongora_rsd_1200_portrait.toml`` with the
+derivative's locked limits, which are the grade's with a die area of at
+most 19,210 um2. It is the commit tagged v3.0. Run r27 signed off the derivative in the
+working tree and built and checked its hand-off views, after r26 found
+that the plan's RAM column does not route. The run of ``make signoff``
+and ``make handoff`` from a clean checkout of the tag is r28; the README
+and the run records give the figures.
+
+What changed
+~~~~~~~~~~~~
+
+- Outline (*Bongora-RSD specification*, Portrait derivative). Die 114.480
+  by 167.778 um (19,207 um2), core 2,080 sites by 613 rows.
+- RAMs. The plan's column of rotated RAMs along the east edge did not
+  route: rotated, every via onto 78 of a RAM's 210 pins lies in front of
+  a supply stripe's end (run r26, design review PD4). The RAMs stay
+  upright in facing pairs as in 1.x, slices 0 to 7 in a row along the
+  north edge and slice 8, the syndrome and tag RAMs in a second row under
+  its east end.
+- Pins. Read inputs on the south edge in symbol order, release and
+  scheduler on the north edge, APB, clocks, resets, ``clk_core_out``,
+  test and scan on the west edge with the clock pins at its middle
+  (*Integration notes*, Release 3.0).
+- Spare cells are placed with the logic at detailed placement, with the
+  mix, naming and ties of 2.1 on a grid recomputed for the outline: 510
+  cells in 34 clusters.
+- Scan chains in strips from south to north, their pins on the west edge.
+- ECO 2's bench patch binds an assertion into the bridge that its
+  acknowledge toggles only after ``access_done`` or in reset; it catches
+  mutant 100 in the project's RTL runs. This also holds for 2.1, whose
+  configuration reads the same bench patch.
+
+Not changed
+~~~~~~~~~~~
+
+The function, ports, register map, port budgets and every other limit are
+release 2.1's. Releases 1.0 to 2.1 stay as they were and keep signing off;
+``make signoff`` rebuilds their routed DEFs byte for byte. ``rtl/``,
+``tb/``, ECO 1's, the grade's and ECO 2's RTL patches are untouched, and
+3.0 needed no RTL change.
+
+What was not run, and what stays open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Setup margin at SS is 10.1 ps in full mode and 10.4 ps in low mode,
+  where the threshold-voltage recovery's guard of 10 ps leaves it.
+- The release and scheduler pins lie over the north RAM row, and their
+  wires cross it on M5 to M7 (output setup 127.4 ps at SS).
+- The read inputs enter about 100 um south of the RAMs: the wirelength
+  is 3.3% above 2.1's and full-load power 7% (21.28 against 19.83 mW at
+  TT in the workload run).
+- The hand-off views read the APB inputs' hold 2.0 ps better at SS than
+  sign-off (*Integration notes*, Release 3.0); budget it with sign-off's.
+- Mutants 6 and 13 of the grade and mutant 100 of ECO 2 survive sign-off's
+  draw; an assertion of ECO 2's bench patch catches mutant 100 in the
+  project's RTL runs.
+- As for 2.1: bursts of 13 or more slow codewords in a row, the bench's
+  weaknesses for ECO 2, and no crosstalk, neighbour timing or ATPG.
+
 Release 2.1 (spare cells and ECO 2)
 -----------------------------------
 

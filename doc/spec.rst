@@ -1146,6 +1146,170 @@ removed, moved or resized.
 ECO 2 takes no spare flop, so the scan chains and the clock tree are
 those of the spare-cell layout.
 
+Portrait derivative (release 3.0)
+---------------------------------
+
+Release 3.0 is the function of release 2.1, the grade's sources with ECO
+2's RTL patch at 1.2 GHz, laid out again for a tall slot: the PHY lies
+south of the block and the controller north of it, in the area of the
+slot of 1.x. It is a new layout from the synthesized netlist of ECO 2's
+sources, in a build folder of its own (``build/portrait``). Everything at
+the ports keeps the grade's timing: clocks, modes, port budgets,
+uncertainties, skew and insertion, latency, throughput, the idle and SLVT
+limits, IR drop with 3.2 mW per accessed RAM, and signal routing on M1 to
+M7. Releases 1.0 to 2.1 stay as they are.
+
+Outline
+~~~~~~~
+
+The die is that of 1.x transposed, 114.480 um wide and 167.778 um tall
+(19,207 um2 against the slot's 19,210 um2), exactly 2,120 sites wide. It
+is never rounded up: 614 rows would give a die 167.940 um tall, 19,226
+um2. The core is 2,080 sites by 613 rows (112.32 by 165.51 um, 18,590
+um2), with margins of 1.08 um on the west and east edges and four rows
+(1.08 um) at the south edge, which leaves 1.188 um at the north. The 1.x
+core transposed, 2,045 sites wide, would sit at 54.9%, within a tenth of
+a point of the floorplan check's ceiling of 55%, which a new synthesis and
+repair each move by about as much. The wider core puts cells, taps, spares
+and RAMs at about 54%.
+
+RAMs
+~~~~
+
+The eleven RAMs stay upright, in the R0 family, as in 1.x. Rotated into
+the R90 family, a RAM's pin edge runs west to east along M4's preferred
+direction. Its M4 supply stripes end 0.048 um behind the pin edge and are
+0.096 um wide, so any M4 metal within 0.072 um of a stripe's end breaks
+the wide-metal spacing. A via onto a pin has an M4 enclosure 0.046 um
+long in M4's direction, and with the patch for M4's minimum area it
+reaches along the edge past the pin, in front of a stripe's end at 78 of
+the 210 pins of each RAM. A column of rotated RAMs along the east edge
+was laid out and left 4,374 such violations after detailed routing (run
+r26). Upright, the pins are reached along M4 straight out of the pin
+edge, away from the stripes, as in 1.x.
+
+Upright, a facing pair with its 10 um pin channel is 26.72 um wide and
+33.6 um tall, so four pairs fill the core's width and two RAMs' height
+fits in the north 40% of it. The RAMs therefore stand in two rows at the
+north edge:
+
++-------------------+---------------------------------------------------------+
+| item              | value and reason                                        |
++===================+=========================================================+
+| north row         | codeword slices 0 to 7 in four facing pairs, west to    |
+|                   | east, flush with the north and east edges of the core,  |
+|                   | x 6.56 to 113.4 um                                      |
++-------------------+---------------------------------------------------------+
+| second row        | slice 8 and the syndrome RAM as a pair under slices 6   |
+|                   | and 7, their channel continuing that of slices 6 and 7; |
+|                   | the tag RAM under slice 5, back to back with slice 8,   |
+|                   | pins west, from x 78.33 um                              |
++-------------------+---------------------------------------------------------+
+| orientation       | R180 (pins east) for the western RAM of a pair and for  |
+|                   | slice 8, MX (pins west) for the eastern RAM and the tag |
+|                   | RAM; both put the clock, enable and address pins at     |
+|                   | each RAM's lower edge, nearest the clock root, as in    |
+|                   | 1.x                                                     |
++-------------------+---------------------------------------------------------+
+| pin channel       | 9.99 um (185 sites), as in 1.x                          |
++-------------------+---------------------------------------------------------+
+| pin tracks        | the north row stands 6 nm below the core's edge so      |
+|                   | that every pin lies on an M4 track; the second row      |
+|                   | follows, since 33.6 um is 700 M4 pitches                |
++-------------------+---------------------------------------------------------+
+| halo              | 2 um, as in 1.x; the placement blockage covers each row |
+|                   | with its channels and halo                              |
++-------------------+---------------------------------------------------------+
+| west of the rows  | 5.48 um beside the north row, too narrow for rows, and  |
+|                   | 77 um of rows beside the second row                     |
++-------------------+---------------------------------------------------------+
+
+The RAMs take the north 67.2 um of the core, from 99.38 um up. The read
+inputs enter on the south edge, about 100 um from the nearest RAM, as
+slice 8 lay 113 um from the read inputs in 1.x. The release and scheduler
+pins on the north edge lie over the north row and reach release across
+it on M5 to M7, about 35 um, which the RAMs do not obstruct (their
+obstructions are M1 to M4).
+
+Pins
+~~~~
+
++---------------------------------------------+-------+-------+-----------------------------------------+
+| interface                                   | edge  | layer | position                                |
++=============================================+=======+=======+=========================================+
+| read input (``rd_valid``, ``rd_tag``,       | south | M5    | in symbol order from west to east       |
+| ``rd_data``), 589 pins                      |       |       |                                         |
++---------------------------------------------+-------+-------+-----------------------------------------+
+| release (``rel_``), scheduler (``sch_``),   | north | M5    | anywhere along the edge                 |
+| 542 pins                                    |       |       |                                         |
++---------------------------------------------+-------+-------+-----------------------------------------+
+| ``clk_hbm``, ``clk_soc``, ``pclk``,         | west  | M4    | within 3 um of the middle (83.9 um)     |
+| ``scan_clk``, ``clk_core_out``              |       |       |                                         |
++---------------------------------------------+-------+-------+-----------------------------------------+
+| ``scan_in[N]``, ``scan_out[N]``             | west  | M4    | beside chain N's strip                  |
++---------------------------------------------+-------+-------+-----------------------------------------+
+| APB, ``rst_n``, ``presetn``, ``test_mode``, | west  | M4    | anywhere along the edge                 |
+| ``scan_en``                                 |       |       |                                         |
++---------------------------------------------+-------+-------+-----------------------------------------+
+
+At two tracks apart the read inputs need 56.5 um of the 110.5 um open on
+the south edge, the north pins 52.0 um. No RAM stands on the south edge,
+so no read input is routed under one.
+
+Placement and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The units are placed by the timing-driven placer with no fences. In the
+placed design of run r27 engines 0, 2 and 3 take the south third and
+engine 1 the west of the middle. The syndrome, with the ingress registers
+among its cells, and the locator take the middle. Dispatch, the replay
+buffer's control, release and the counters fill the band under the RAM
+rows, and the APB block, the bridge and the clock mux's synchronizers sit
+at the west edge beside the APB and clock pins. The clock pins
+sit at the middle of the west edge (86.4 to 86.8 um up). The clock tree
+stage places the mux and root gates at the centre of the sinks, 49 um
+east of the pins at about their height, so the trunk is about 53 um long
+against about 65 um from the south edge in 1.x.
+
+Power grid
+~~~~~~~~~~
+
+The grid is that of 1.x: M1 and M2 rails, M5 and M6 straps at 5.4 um, M7
+at 10.8 um, M8 and M9 straps (1.6 um at 10.8 um) as the supply pins, and
+M5 straps at 1.344 um across each RAM onto its M4 supply pins. The RAM
+straps run between a RAM's pin edge and its back, so that none lies over
+a signal pin; the floorplan check counts the RAM signal pins under any
+M5 supply shape (none) and requires M5 straps of both nets across every
+RAM.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative is a new layout, so its spares are placed with the logic,
+at detailed placement after global placement and scan stitching and
+before the clock tree (``flow/6_spares.tcl``). The mix, naming, ties, RVT
+masters and the exclusion from scan and the clock tree are those of
+release 2.1. Each cluster takes three rows of five cells laid on the sites
+around its point, fixed, and the logic is legalized around them. The
+density rule by unit is that of 2.1, on the cells' places after global
+placement, and the grid is recomputed for the outline: 5 columns of 22.46
+um by 7 rows of 23.64 um. A cluster point where the RAMs' keep-outs leave
+no rows moves to the nearest place with three free rows. On the placement
+of run r27 the grid gives 36 clusters, 540 spares (70.33 um2), 1.04% of
+the placed cells. The placement stage writes
+``reports/6_spares.clusters.tsv`` as 2.1's stage does.
+
+Scan chains
+~~~~~~~~~~~
+
+The sixteen chains take equal shares of the scan flops in horizontal
+strips from south to north, in place of the vertical strips of 1.x. Each
+chain's ``scan_in`` and ``scan_out`` sit on the west edge beside its
+strip: the rows south of the north RAM row are cut into sixteen strips of
+8.24 um for the pins, and the two pins beside the clock pins move just
+clear of their span. Within a strip a chain takes one clock group after
+another, west and east in turn.
+
 Scan
 ----
 

@@ -801,6 +801,22 @@ Weaknesses of the ECO's cases:
   bench, netlist runs and mutant draw do not carry it, so there mutant 100
   still survives.
 
+Release 3.0
+~~~~~~~~~~~
+
+The portrait derivative has release 2.1's RTL and bench: its
+configuration names ECO 2's design file, and no RTL change was needed for
+the layout. Sign-off's function checks ran on it in run r27 as for 2.1:
+the twelve bench runs of the design file pass, coverage is 99.34% of
+lines (606 of 610) and 98.11% of branches (259 of 264), the mutant draw
+catches 28 of 30 in all modules and 19 of 20 in the control logic (the
+survivors are mutants 6, 13 and 100, as in 2.1), and the gate-level runs
+pass on the synthesized and final netlists from three random start states
+and all ones. The four-state check passes on ECO 2's sources, and the
+placed netlist of the derivative is proved equal to ECO 2's RTL (``make
+portrait-equiv-placed``). Scan shift through every chain of the new
+chain order passes on the final netlist.
+
 Not checked
 -----------
 

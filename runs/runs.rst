@@ -102,6 +102,15 @@ the RAMs (3,090 um2).
 |     | 2.1)                    | from one clean    | full)     |         | shift FF) |          |           |           |
 |     |                         | checkout, PASS    |           |         |           |          |           |           |
 +-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
+| r26 | portrait derivative,    | detailed routing, | +19.3     | 0       | not timed | 0        | 4,374     | 6,841     |
+|     | RAM column (release     | not closed        | (full,    |         |           |          | (router)  | (placed,  |
+|     | 3.0)                    |                   | global    |         |           |          |           | with taps)|
+|     |                         |                   | route)    |         |           |          |           |           |
++-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
+| r27 | portrait derivative,    | sign-off in the   | +10.1     | 0       | +4.6      | 0        | 0         | 6,970     |
+|     | RAM rows (release 3.0)  | working tree;     | (full)    |         | (full FF) |          |           |           |
+|     |                         | PASS              |           |         |           |          |           |           |
++-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
 
 r01 and r04 figures are the tools' estimates before routing; r18's and
 r19's come from the flow's own timer, with OpenROAD's extraction where
@@ -111,6 +120,7 @@ r10's figures are from the excerpt of its log in its record, which does
 not give TNS. r20's to r22's rows give the grade's figures; their 1.x figures are
 r17's. r23 to r25 give ECO 2's (the spare-cell layout's differ by at most
 0.1 ps); r25's figures of the other four configurations are r22's.
+r26 and r27 give the portrait derivative's.
 ``runs/signoff.csv`` holds the main figures of r25's whole runs of all
 six configurations, written by the sign-off command with ``--record``.
 
