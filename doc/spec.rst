@@ -1225,8 +1225,8 @@ north edge:
 +-------------------+---------------------------------------------------------+
 
 The RAMs take the north 67.2 um of the core, from 99.38 um up. The read
-inputs enter on the south edge, about 100 um from the nearest RAM, as
-slice 8 lay 113 um from the read inputs in 1.x. The release and scheduler
+inputs enter on the south edge, about 100 um from the nearest RAM, where
+in 1.x slice 8 lay about 113 um from the ingress. The release and scheduler
 pins on the north edge lie over the north row and reach release across
 it on M5 to M7, about 35 um, which the RAMs do not obstruct (their
 obstructions are M1 to M4).

@@ -24,6 +24,19 @@ Layout, from the stage logs::
     9_detail_route router violations: 0
     14_power1 cells changed: 8797 (L -> R 8797)
 
+Worst setup slack by unit at placement, full mode at SS with ideal
+clocks (``make portrait-unit-slack``)::
+
+    unit         worst   ends  worst path
+    engines       14.3    732  g_engine[3].u_engine.step[0]$_SDFF_PP0_/QN -> g_engine[3].u_engine.inverse[3]$_SDFF_PP0_/D
+    locator       37.7     36  u_syndrome.s2_syndrome[45]$_DFFE_PP_/QN -> u_locator.s3_pin_match[26]$_DFFE_PP_/D
+    counters      51.4    363  u_replay_buffer.u_tag_ram.u_ram/rdata_out[16] -> u_counters.pin_count[2][6]$_SDFFE_PP0P_/D
+    ingress       78.7     15  rd_valid -> u_ingress.tail[6]$_SDFFE_PP0P_/D
+
+The engines bind inside themselves, so the new outline
+costs no unit its margin; the read inputs' 100 um to the ingress
+registers leave 78.7 ps on ``rd_valid``.
+
 Global routing had no overflow; its tightest gcells lie in the channel of
 slices 6 and 7 where it continues between slice 8 and the syndrome RAM,
 which carries both pairs' pins. Detailed routing closed in 30 s with no
@@ -64,7 +77,29 @@ Sign-off::
 
 Mutants 6 and 13 of the grade and 100 of ECO 2 survive as in 2.1.
 
-Against release 2.1 (ECO 2's sign-off in r25), in ps where not given:
+Worst setup and hold by mode and corner in sign-off, in ps, against
+release 2.1 (ECO 2's sign-off in r25)::
+
+    mode   corner   setup 2.1  setup 3.0   hold 2.1   hold 3.0
+    full   SS            8.9       10.1       30.3       25.2
+    full   TT          130.8      139.7       17.4       11.5
+    full   FF          186.7      199.3        5.8        4.6
+    low    SS           12.0       10.4       30.3       25.2
+    low    TT          269.8      275.6       17.4       11.5
+    low    FF          410.7      418.5        5.8        4.6
+    shift  SS           18.5      125.3       27.4       30.8
+    shift  TT          177.1      246.8       12.3       17.3
+    shift  FF          262.2      312.7        3.0        6.5
+
+At TT and FF, where the recovery's guard does not bind, the worst full
+setup path starts at ``rd_valid`` in both releases, into the ingress
+clock gate's enable in 2.1 and into the ingress credit register in 3.0,
+9 to 13 ps better. The worst full and low hold at SS and TT was inside
+the engines and into release in 2.1; in 3.0 it is ``apb_pwdata[3]`` into
+the bridge, whose pin lies 9 um from its register, 5 to 6 ps lower, and
+at FF 4.6 ps, where the flow's margin is 5 ps.
+
+Against release 2.1, in ps where not given:
 
 +-------------------------------+-----------------+-----------------+------------------------------------------+
 | figure                        | 2.1 (r25)       | 3.0 (r27)       | cause                                    |
