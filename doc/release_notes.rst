@@ -9,11 +9,11 @@ sources with ECO 2's RTL patch at 1.2 GHz, laid out again for a tall slot
 in a 2:3 outline with the long side south to north. Its sign-off
 configuration is ``signoff/bongora_rsd_1200_portrait.toml`` with the
 derivative's locked limits, which are the grade's with a die area of at
-most 19,210 um2. It is the commit tagged v3.0. Run r27 signed off the derivative in the
-working tree and built and checked its hand-off views, after r26 found
-that the plan's RAM column does not route. The run of ``make signoff``
-and ``make handoff`` from a clean checkout of the tag is r28; the README
-and the run records give the figures.
+most 19,210 um2. It is commit 0a0d68d (tag v3.0). Run r28, from a clean checkout of that
+commit, signed off all seven configurations and built the hand-off views
+of releases 1.2, 2.0, 2.1 and 3.0; runs r26 and r27 brought up the
+layout, after r26 found that the plan's RAM column does not route. The
+README and run records r27 and r28 give the figures.
 
 What changed
 ~~~~~~~~~~~~

@@ -65,24 +65,24 @@ the DEFs of r15, byte for byte those of r16 and r17.
 
 | release | commit | what it is | signed off |
 |---|---|---|---|
-| 3.0 | tag v3.0 | release 2.1's function laid out again in a 2:3 outline (114.480 by 167.778 um) for a tall slot, RAMs upright in two rows at the north edge, spares placed with the logic | r27 in the working tree; r28 from a clean checkout follows |
+| 3.0 | 0a0d68d (tag v3.0) | release 2.1's function laid out again in a 2:3 outline (114.480 by 167.778 um) for a tall slot, RAMs upright in two rows at the north edge, spares placed with the logic | r28 at the tag; r27 before it |
 | 2.1 | ab10270 (tag v2.1) | speed grade 1200 with 510 spare cells in its base layers, and ECO 2 on them as a metal-only change (pclk may stop during any reset) | r25 at ab10270 |
 | 2.0 | a35adec (tag v2.0) | speed grade 1200: release 1.1's function at 1.2 GHz, new slow-path dispatch, laid out again in the 1.x slot | r22 at the tag; r21 and r20 before it |
 | 1.2 | 011412a (tag v1.2) | power recovery on the routed layout of 1.1 | r17, and again in r20, r21 and r22 |
 | 1.1 | 1fb98e8 (tag v1.1) | ECO 1 (APB reset order into the core half) | r13; r14, r16, r17, r20 to r22 on the current tools |
 | 1.0 | b5dd972 (tag v1.0) | first release | r11; r14, r16, r17, r20 to r22 on the current tools |
 
-Release 3.0: **run r27**, the derivative's layout at 99b6d13 with the
-bridge reset order check's fix of the tag, ended **SIGNOFF PASS** for
-`signoff/bongora_rsd_1200_portrait.toml` (28 passed) with every project
-check passed, the placed netlist's and ECO 2's synthesis proofs among
-them, and `make portrait-handoff` built and checked its views
-(`runs/r27_portrait_rows.rst`). On those views the APB inputs' hold reads
-2.0 ps better at SS than sign-off, which the check allows for a traced
-cause; take sign-off's figure there (*Integration notes*, Release 3.0).
-The release run from a clean checkout of the tag, `make signoff` for all
-seven configurations and `make handoff`, is r28 and is not yet recorded
-at this commit.
+**Run r28**, `make signoff SIGNOFF_ARGS=--record` and then `make handoff`
+from a clean checkout of 0a0d68d (tag v3.0), ended **SIGNOFF PASS** for
+all seven configurations (28, 29, 29, 28, 29, 29 and 28 passed) with every
+project check passed, rebuilt the six released DEFs byte for byte those
+of r25 and the derivative's byte for byte that of r27, and left
+`runs/signoff.csv` unchanged (`runs/r28_release_3_0.rst`). `make handoff` then built and checked the views of releases 1.2, 2.0, 2.1 and 3.0, all four checks passing.
+On the derivative's views the APB inputs' hold reads 2.0 ps better at SS
+than sign-off, which the check allows for a traced cause; take sign-off's
+figure there (*Integration notes*, Release 3.0). Run r27 brought the
+derivative up and compares it with 2.1 (`runs/r27_portrait_rows.rst`).
+The commits after the tag change only documents and records.
 
 Release 2.1: **run r25**, `make signoff SIGNOFF_ARGS=--record` and then `make handoff` from a clean checkout of ab10270, ended **SIGNOFF PASS** for all six configurations (28, 29, 29, 28, 29 and 29 passed) with every project check passed, rebuilt the three 1.x DEFs byte for byte those of r17 and the grade's byte for byte that of r20 to r22, rebuilt the spare-cell and ECO 2 DEFs byte for byte those of r23 and r24, and built the hand-off views of release 1.2, of the grade and of ECO 2, all three checks passing (`runs/r25_release_2_1.rst`). On ECO 2's views shift-mode hold on the scan inputs reads better than sign-off at every corner (1.3, 1.1 and 0.5 ps), which the check allows for traced causes; take sign-off's figures there (*Integration notes*, Release 2.1). The rows that r25 recorded for the two new configurations in `runs/signoff.csv` were committed after the tag, in 1b501d4, with the record and documents; no input of a stage differs.
 
@@ -146,7 +146,7 @@ ATPG.
 | spare cells | none | none | none | none | 510 RVT in 34 clusters, 66.4 um2; utilization 54.91%, 54.54% without them | 540 RVT in 36 clusters, 70.3 um2; utilization 54.41%, 54.03% without them |
 
 The release 3.0 column gives the sign-off figures and project checks of
-r27 (`runs/r27_portrait_rows.rst`, which compares each with 2.1 and
+r27, which r28 repeated from the tag (`runs/r27_portrait_rows.rst`, which compares each with 2.1 and
 gives its cause); `runs/r26_portrait_column.rst` records the plan's RAM
 column, which did not route. The release 2.1 column gives ECO 2's sign-off figures from r25 (the
 spare-cell configuration's slacks differ by at most 0.1 ps; its records
@@ -190,7 +190,10 @@ it adds the derivative's configuration (lock, design), synthesis of ECO
 the floorplan check on the placed design, and the check's refusal of the
 grade's landscape placement and of a grid with M5 straps over the RAM
 pins; the derivative's clock tree, routing and sign-off run only in `make
-signoff`. CI with the steps of 3.0 has not yet run on a fresh clone at this commit. Other targets:
+signoff`. On a fresh clone of the tag with an empty HOME it passed 36 of 36 steps
+in 1,411 s with r28's `make signoff` running beside it; the four steps of
+3.0 took 105 s of it. It was not run on an unloaded machine at this tag
+(at 1b501d4 it took 1,146 s unloaded). Other targets:
 
 | what it does | release 1.x | speed grade 1200 | release 2.1 | release 3.0 |
 |---|---|---|---|---|
