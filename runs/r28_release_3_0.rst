@@ -74,5 +74,7 @@ signoff`` beside it: 36 of 36 steps passed in 1,411 s. The four steps of
 3.0 took 105 s of it (configuration 8 s, synthesis and placement 96 s,
 floorplan check and refusals 1 s).
 
-Not run: CI on an unloaded machine at this tag, timing with the
-neighbours, crosstalk and ATPG.
+After r28, on a fresh clone of 4b6232a (the tag and its records) with
+nothing else running, CI passed 36 of 36 steps in 1,025 s.
+
+Not run: timing with the neighbours, crosstalk and ATPG.

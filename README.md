@@ -192,8 +192,9 @@ grade's landscape placement and of a grid with M5 straps over the RAM
 pins; the derivative's clock tree, routing and sign-off run only in `make
 signoff`. On a fresh clone of the tag with an empty HOME it passed 36 of 36 steps
 in 1,411 s with r28's `make signoff` running beside it; the four steps of
-3.0 took 105 s of it. It was not run on an unloaded machine at this tag
-(at 1b501d4 it took 1,146 s unloaded). Other targets:
+3.0 took 105 s of it. On a fresh clone of 4b6232a (the tag and its
+records) with nothing else running it passed 36 of 36 steps in 1,025 s,
+inside the 20 minutes aimed at. Other targets:
 
 | what it does | release 1.x | speed grade 1200 | release 2.1 | release 3.0 |
 |---|---|---|---|---|
