@@ -49,6 +49,16 @@ eco2-bench-release-2-0: g1200-src
 	  echo "presetn_stopped did not fail on release 2.0, log $$log"; tail -3 $$log; exit 1; \
 	fi
 
+# mutants 6, 13 and 100 of sign-off's draw on the ECO's sources, which
+# survive that draw: 6 and 13 caught by the grade's bound assertions, 100 by
+# the acknowledge assertion that the ECO's bench binds into the bridge;
+# mutant_bench comes from grade1200/grade1200.mk
+.PHONY: eco2-mutants
+eco2-mutants: eco2-src
+	$(call mutant_bench,$(ECO2_SRC),eco2_mutant_6,tests/cases/g1200_mutant_6.patch,dispatch walker,$(ECO2_BENCH_RUNS),+period_ns=$(G1200_PERIOD_NS))
+	$(call mutant_bench,$(ECO2_SRC),eco2_mutant_13,tests/cases/g1200_mutant_13.patch,write clock is not in phase,$(ECO2_BENCH_RUNS),+period_ns=$(G1200_PERIOD_NS))
+	$(call mutant_bench,$(ECO2_SRC),eco2_mutant_100,tests/cases/eco2_mutant_100.patch,bridge acknowledge toggled,$(ECO2_BENCH_RUNS),+period_ns=$(G1200_PERIOD_NS))
+
 eco2-synth: eco2-src
 	$(call synth_in,$(ECO2_SRC),$(ECO2_DIR)/synth)
 

@@ -447,10 +447,10 @@
  
 --- a/tb/bench.f
 +++ b/tb/bench.f
-@@ -25,3 +25,4 @@
- tb/rsd_tb_clock.sv
- tb/rsd_tb_phase_monitor.sv
+@@ -27,3 +27,4 @@
  tb/bongora_rsd_tb.sv
+ tb/rsd_tb_dispatch_check.sv
+ tb/rsd_tb_ram_clock_check.sv
 +tb/rsd_tb_acknowledge_check.sv
 --- /dev/null
 +++ b/tb/rsd_tb_acknowledge_check.sv

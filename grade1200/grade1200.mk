@@ -48,6 +48,44 @@ g1200-bench g1200-bench-long: g1200-src
 	    && echo "$${run%%:*}: pass" || { echo "$${run%%:*}: FAIL, log $$log"; exit 1; }; \
 	done
 
+# mutant_bench SOURCES, NAME, PATCH, MESSAGE, RUNS, PLUSARGS: the bench runs
+# on a copy of SOURCES with a mutant of sign-off's draw applied from
+# tests/cases. A run that ends without a verdict stops it; the mutant counts
+# as caught only if a run fails with MESSAGE, the bound assertion's.
+MUTANT_DIR := $(BUILD)/mutants
+define mutant_bench
+@rm -rf $(MUTANT_DIR)/$(2)
+@mkdir -p $(MUTANT_DIR)/$(2)
+@cp -r $(1) $(MUTANT_DIR)/$(2)/src
+@patch -p1 -s -d $(MUTANT_DIR)/$(2)/src --no-backup-if-mismatch < $(3)
+@caught=0; total=0; \
+for run in $(5); do \
+  log=$(MUTANT_DIR)/$(2)/bench_$${run%%:*}.log; \
+  total=$$((total + 1)); \
+  $(call sim_bench_in,$(MUTANT_DIR)/$(2)/src,$${run%%:*},$${run##*:},$(6)) > $$log 2>&1; \
+  verdict=$$(tail -1 $$log); \
+  if [ "$$verdict" = "BENCH FAIL" ] && grep -q '$(4)' $$log; then \
+    caught=$$((caught + 1)); echo "$(2) $${run%%:*}: fails on the assertion"; \
+  elif [ "$$verdict" = "BENCH FAIL" ]; then \
+    echo "$(2) $${run%%:*}: fails on other checks"; \
+  elif [ "$$verdict" = "BENCH PASS" ]; then \
+    echo "$(2) $${run%%:*}: passes"; \
+  else \
+    echo "$(2) $${run%%:*}: no verdict, log $$log"; exit 1; \
+  fi; \
+done; \
+echo "$(2): $$caught of $$total runs fail on the assertion"; \
+test $$caught -gt 0
+endef
+
+# mutants 6 and 13 of sign-off's draw on the grade's sources, which survive
+# that draw, each caught by an assertion that the grade's bench binds into
+# the dispatch or the RAM wrapper
+.PHONY: g1200-mutants
+g1200-mutants: g1200-src
+	$(call mutant_bench,$(G1200_SRC),g1200_mutant_6,tests/cases/g1200_mutant_6.patch,dispatch walker,$(G1200_BENCH_RUNS),+period_ns=$(G1200_PERIOD_NS))
+	$(call mutant_bench,$(G1200_SRC),g1200_mutant_13,tests/cases/g1200_mutant_13.patch,write clock is not in phase,$(G1200_BENCH_RUNS),+period_ns=$(G1200_PERIOD_NS))
+
 g1200-synth: g1200-src
 	$(call synth_in,$(G1200_SRC),$(G1200_DIR)/synth)
 

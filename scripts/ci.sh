@@ -70,16 +70,20 @@ step early signoff run "$SIGNOFF_CONFIG" -j 4 --early "$FLOW_DIR/6_detail_place.
 step floorplan make --no-print-directory check-floorplan FLOW_DIR="$FLOW_DIR"
 
 # speed grade 1200: its patched copy, lock, design, bench, mutants and
-# coverage, its units, the long random run that sign-off's limit of 12 runs
-# leaves out and the four-state check, then synthesis and its proof,
-# placement in the 1.0 floorplan, the placed netlist's proof, the floorplan
-# against 1.0's and the one period in every constraint
+# coverage, its units, the project's thirteen RTL runs with the assertions
+# that the bench binds into the dispatch and the RAM wrappers (the long
+# random run among them, which sign-off's limit of 12 runs leaves out), the
+# two mutants that survive sign-off's draw, which those assertions must
+# catch, and the four-state check, then synthesis and its proof, placement
+# in the 1.0 floorplan, the placed netlist's proof, the floorplan against
+# 1.0's and the one period in every constraint
 step g1200-function bash -c "make --no-print-directory g1200-src && \
   signoff run signoff/bongora_rsd_1200.toml -j 4 --only lock,design,bench,mutants,coverage --out $CI_DIR/g1200-function"
 for unit in engine replay; do
   step "g1200-unit-$unit" make --no-print-directory "g1200-unit-$unit"
 done
-step g1200-bench-long make --no-print-directory g1200-bench-long
+step g1200-bench make --no-print-directory g1200-bench
+step g1200-mutants make --no-print-directory g1200-mutants
 step g1200-xcheck make --no-print-directory g1200-xcheck
 step g1200-synthesis make --no-print-directory g1200-equiv
 step g1200-placement make --no-print-directory g1200-flow
@@ -88,12 +92,16 @@ step g1200-floorplan make --no-print-directory g1200-check-placed-floorplan
 step g1200-period make --no-print-directory g1200-check-period
 
 # release 2.1: the spare-cell configuration's lock and design, ECO 2's
-# patched copy with its lock, design, bench and four-state check, and its
-# presetn_stopped run on release 2.0, which must fail
+# patched copy with its lock, design, bench, the project's RTL runs with the
+# bound assertions, the three mutants that survive sign-off's draw, which
+# they must catch, the four-state check, and its presetn_stopped run on
+# release 2.0, which must fail
 step spare-config bash -c "make --no-print-directory g1200-src && \
   signoff run signoff/bongora_rsd_1200_spare.toml -j 4 --only lock,design --out $CI_DIR/spare-config"
 step eco2-function bash -c "make --no-print-directory eco2-src && \
   signoff run signoff/bongora_rsd_1200_eco2.toml -j 4 --only lock,design,bench --out $CI_DIR/eco2-function"
+step eco2-bench make --no-print-directory eco2-bench
+step eco2-mutants make --no-print-directory eco2-mutants
 step eco2-xcheck make --no-print-directory eco2-xcheck
 step eco2-bench-release-2-0 make --no-print-directory eco2-bench-release-2-0
 
