@@ -14,6 +14,13 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
 
+
+# paths as printed: relative to the checkout where they lie inside it
+def shown(path):
+    relative = os.path.relpath(os.path.abspath(path), ROOT)
+    return path if relative.startswith("..") else relative
+
+
 # The kit has no layout for the RAM, so the merge leaves its cell empty.
 EMPTY_ALLOWED = re.compile(r"fakeregfile_.*")
 
@@ -91,7 +98,7 @@ def run_session(args, name, variables):
             status = subprocess.run(command, env=environment, stdout=stream, stderr=subprocess.STDOUT,
                                     timeout=SESSION_LIMIT_S, cwd=ROOT).returncode
     except subprocess.TimeoutExpired:
-        fail("%s session ran past %d s, log %s" % (name, SESSION_LIMIT_S, log))
+        fail("%s session ran past %d s, log %s" % (name, SESSION_LIMIT_S, shown(log)))
         return False
     except OSError as error:
         fail("%s session could not start (%s)" % (name, error))
@@ -100,7 +107,7 @@ def run_session(args, name, variables):
         with open(log) as stream:
             lines = stream.read().splitlines()
         reason = next((line for line in lines if line.startswith(("FAIL", "Error"))), lines[-1] if lines else "no output")
-        fail("%s session failed (%s), log %s" % (name, reason, log))
+        fail("%s session failed (%s), log %s" % (name, reason, shown(log)))
         return False
     return True
 
@@ -193,7 +200,7 @@ def signoff_slacks(path):
         return {(check, mode, corner): 1000 * figures["%s_slack_%s_%s_ns" % (check, mode, corner)]
                 for check in ("setup", "hold") for mode in MODES for corner in CORNERS}
     except (OSError, KeyError, ValueError, TypeError) as error:
-        fail("sign-off slacks unreadable from %s (%s)" % (path, error))
+        fail("sign-off slacks unreadable from %s (%s)" % (shown(path), error))
         return None
 
 
@@ -484,7 +491,7 @@ def signoff_leakage(path):
         with open(path) as stream:
             return 1e9 * float(json.load(stream)["figures"]["leakage_power_mw"])
     except (OSError, KeyError, ValueError, TypeError) as error:
-        fail("sign-off leakage unreadable from %s (%s)" % (path, error))
+        fail("sign-off leakage unreadable from %s (%s)" % (shown(path), error))
         return None
 
 
@@ -587,7 +594,7 @@ def main():
     absent = [name for name in view_files()
               if not os.path.isfile(os.path.join(args.views, name)) or os.path.getsize(os.path.join(args.views, name)) == 0]
     for name in absent:
-        fail("missing or empty view " + os.path.join(args.views, name))
+        fail("missing or empty view " + shown(os.path.join(args.views, name)))
     if absent:
         return 1
 
@@ -603,7 +610,7 @@ def main():
     if failures:
         print("FAIL handoff views: %d faults" % len(failures))
         return 1
-    print("PASS handoff views in %s" % args.views)
+    print("PASS handoff views in %s" % shown(args.views))
     return 0
 
 
