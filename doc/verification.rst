@@ -561,8 +561,8 @@ The grade's bench is the bench of release 1.1 with the grade's bench patch
 (``grade1200/``), which ``make g1200-src`` applies to a copy, run at
 ``+period_ns=0.8333``. It adds three runs. Sign-off takes at most 12 runs
 from a design file, so the grade's design file lists ``slow_mix`` and
-``slow_burst`` and leaves ``slow_mix_long`` to ``make g1200-bench-long``,
-which continuous integration runs.
+``slow_burst`` and leaves ``slow_mix_long`` to ``make g1200-bench``,
+which runs all thirteen and which continuous integration runs.
 
 .. list-table::
    :header-rows: 1
@@ -640,8 +640,74 @@ started. A directed search of 1,701 cases (bursts of 13 to 21 slow reads,
 then 0 to 120 fast, then bursts of 1 to 24, at spacings of 1 to 3, with
 and without an earlier burst) gave the same release timing, credits and
 occupancy with and without the mutant, while the mutant's walker waited
-at a fast entry in 60,284 cycles. An assertion inside the dispatch would
-see it; no port can.
+at a fast entry in 60,284 cycles. No port can see it.
+
+The grade's bench patch therefore binds two assertions into the RTL, each
+in a bench file of its own that ``tb/bench.f`` lists and the design file's
+bench does not (sign-off's design check refuses a bench that reaches
+inside the design):
+
+.. list-table::
+   :header-rows: 1
+
+   * - file, bound into
+     - assertion
+     - mutant
+   * - ``rsd_tb_dispatch_check.sv``, ``rsd_slow_dispatch``
+     - the walker steps to the next entry at the next edge whenever it
+       stands at a classified entry that is fast or while the queue has
+       room, and stays while it stands at a slow entry with the queue full
+       (*Bongora-RSD specification*, Speed grade 1200)
+     - 6
+   * - ``rsd_tb_ram_clock_check.sv``, ``rsd_sram_2p``
+     - the macro's write clock equals the wrapper's clock, sampled before
+       every edge of that clock, so a write lands at the rising edge that
+       ends the cycle of its enable
+     - 13
+
+A violation counts as a failure of the run, and unknown values before the
+first reset are not judged. In a netlist neither module exists, so the
+binds are inactive there. ``make g1200-mutants`` applies each mutant from
+``tests/cases/`` to a copy of the grade's sources and runs all thirteen
+runs; it fails unless a run fails on the mutant's assertion. ``make
+eco2-mutants`` does the same on ECO 2's sources with mutants 6, 13 and 100.
+Continuous integration runs both, and the thirteen runs of ``make
+g1200-bench`` and ``make eco2-bench`` on the unchanged sources, where every
+run passes. The counts at commit bc33e8e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - sources
+     - runs failing on the assertion
+     - runs failing without the bound files
+     - sign-off's draw
+   * - 6, walker waits at a fast entry while the queue is full
+     - grade, ECO 2
+     - 2 of 13 (``errors``, ``slow_burst``), on each
+     - 0 of 13
+     - survives
+   * - 13, write clock of codeword RAM 3 inverted
+     - grade, ECO 2
+     - 13 of 13, on each
+     - 0 of 13
+     - survives
+   * - 100, bridge acknowledge loads the synchronized toggle
+     - ECO 2
+     - 13 of 13
+     - 0 of 13
+     - survives
+
+The runs without the bound files were a one-off, with the three check
+files left out of the file list of each mutated copy. Sign-off's draw
+simulates a flat netlist of the mutated RTL against the design file's
+bench, which carries none of the assertions, so all three mutants still
+survive there (run r29). The mutant patches reproduce sign-off's changes
+at the RTL: mutant 13 inverts the write clock of codeword RAM 3 alone,
+through a parameter that the patch adds to the wrapper, and mutant 100
+assigns the synchronized toggle to the acknowledge after the reset and
+``access_done`` branches, leaving the response error as it is.
 
 Weaknesses of the grade's runs:
 
@@ -799,7 +865,8 @@ Weaknesses of the ECO's cases:
   ports.
 * The acknowledge assertion acts in the project's RTL runs only. Sign-off's
   bench, netlist runs and mutant draw do not carry it, so there mutant 100
-  still survives.
+  still survives. ``make eco2-mutants`` shows the project's runs failing on
+  it (Speed grade 1200 above).
 
 Release 3.0
 ~~~~~~~~~~~

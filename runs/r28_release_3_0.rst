@@ -60,14 +60,17 @@ ECO 2's synthesis among them.
 ``make handoff`` then built and checked the views of releases 1.2, 2.0,
 2.1 and 3.0 in 13 minutes, all four checks passing::
 
-    PASS handoff views in /work/clean_r28/build/handoff
-    PASS handoff views in /work/clean_r28/build/g1200/handoff
-    PASS handoff views in /work/clean_r28/build/eco2/handoff
+    PASS handoff views in build/handoff
+    PASS handoff views in build/g1200/handoff
+    PASS handoff views in build/eco2/handoff
     NOTE handoff: full SS hold reads 2.0 ps better on the hand-off views than in sign-off (allowed 2.5 ps: pclk test mux slew)
     NOTE handoff: low SS hold reads 2.0 ps better on the hand-off views than in sign-off (allowed 2.5 ps: pclk test mux slew)
-    PASS handoff views in /work/clean_r28/build/portrait/handoff
+    PASS handoff views in build/portrait/handoff
 
-The notes of the first three are r25's; the derivative's are r27's.
+The notes of the first three are r25's; the derivative's are r27's. The
+check printed each folder as an absolute path on the machine of the run.
+The lines above give it relative to the checkout, as the check has printed
+it since commit f24196f.
 
 CI on a fresh clone of the tag with an empty HOME, with r28's ``make
 signoff`` beside it: 36 of 36 steps passed in 1,411 s. The four steps of

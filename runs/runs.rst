@@ -116,6 +116,11 @@ the RAMs (3,090 um2).
 |     |                         | from one clean    | full)     |         | full FF)  |          |           |           |
 |     |                         | checkout, PASS    |           |         |           |          |           |           |
 +-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
+| r29 | seven configurations at | seven sign-offs,  | +10.1     | 0       | +4.6      | 0        | 0         | 6,970     |
+|     | f24196f (bound          | four hand-offs    | (3.0,     |         | (3.0,     |          |           | (3.0)     |
+|     | assertions)             | from one clean    | full)     |         | full FF)  |          |           |           |
+|     |                         | checkout, PASS    |           |         |           |          |           |           |
++-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
 
 r01 and r04 figures are the tools' estimates before routing; r18's and
 r19's come from the flow's own timer, with OpenROAD's extraction where
@@ -125,9 +130,12 @@ r10's figures are from the excerpt of its log in its record, which does
 not give TNS. r20's to r22's rows give the grade's figures; their 1.x figures are
 r17's. r23 to r25 give ECO 2's (the spare-cell layout's differ by at most
 0.1 ps); r25's figures of the other four configurations are r22's.
-r26 to r28 give the portrait derivative's; r28's figures of the other six configurations are r25's.
-``runs/signoff.csv`` holds the main figures of r25's whole runs of all
-six configurations, written by the sign-off command with ``--record``.
+r26 to r29 give the portrait derivative's; r28's and r29's figures of the other six
+configurations are r25's.
+``runs/signoff.csv`` holds the main figures of the whole runs of all
+seven configurations, written by the sign-off command with ``--record``
+(r25 for the six released ones, r27 for the derivative; r28 and r29
+rewrote every row unchanged).
 
 RTL freeze
 ----------
