@@ -1,6 +1,25 @@
 Release notes
 =============
 
+After release 3.0
+-----------------
+
+The commits after tag v3.0 change no layout, and ``make signoff`` rebuilds
+every routed DEF of releases 1.0 to 3.0 byte for byte (run r29). They add:
+
+- Two assertions that the grade's bench patch binds into the RTL. The
+  dispatch walker stops at a classified entry only while it is slow and
+  the queue of slow entries is full, and each RAM macro's write clock is
+  in phase with its wrapper's clock. With ECO 2's acknowledge assertion,
+  the project's RTL runs now fail on mutants 6, 13 and 100, which still
+  survive sign-off's draw (*Verification plan*, Speed grade 1200). ``make
+  g1200-mutants`` and ``make eco2-mutants`` show it, and continuous
+  integration runs both with the grade's and ECO 2's thirteen RTL runs.
+- Paths in the hand-off check's output, relative to the checkout.
+- A shorter README. The pictures, sign-off runs and figures of each
+  release are in these notes, and the table of make targets is in the
+  specification (*Bongora-RSD specification*, Building and testing).
+
 Release 3.0 (portrait derivative)
 ---------------------------------
 
@@ -31,8 +50,8 @@ What changed
   test and scan on the west edge with the clock pins at its middle
   (*Integration notes*, Release 3.0).
 - Spare cells are placed with the logic at detailed placement, with the
-  mix, naming and ties of 2.1 on a grid recomputed for the outline: 510
-  cells in 34 clusters.
+  mix, naming and ties of 2.1 on a grid recomputed for the outline: 540
+  cells in 36 clusters (70.33 um2, run r27).
 - Scan chains in strips from south to north, their pins on the west edge.
 - ECO 2's bench patch binds an assertion into the bridge that its
   acknowledge toggles only after ``access_done`` or in reset; it catches
@@ -61,10 +80,58 @@ What was not run, and what stays open
 - The hand-off views read the APB inputs' hold 2.0 ps better at SS than
   sign-off (*Integration notes*, Release 3.0); budget it with sign-off's.
 - Mutants 6 and 13 of the grade and mutant 100 of ECO 2 survive sign-off's
-  draw; an assertion of ECO 2's bench patch catches mutant 100 in the
-  project's RTL runs.
+  draw, which runs a flat netlist. Assertions bound from the bench catch
+  all three in the project's RTL runs, mutant 100 since 3.0 and mutants 6
+  and 13 since commit bc33e8e.
 - As for 2.1: bursts of 13 or more slow codewords in a row, the bench's
   weaknesses for ECO 2, and no crosstalk, neighbour timing or ATPG.
+
+Sign-off runs and pictures
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r28, ``make signoff SIGNOFF_ARGS=--record`` and then ``make handoff``
+from a clean checkout of 0a0d68d (tag v3.0), ended **SIGNOFF PASS** for
+all seven configurations (28, 29, 29, 28, 29, 29 and 28 passed) with every
+project check passed, rebuilt the six released DEFs byte for byte those of
+r25 and the derivative's byte for byte that of r27, and left
+``runs/signoff.csv`` unchanged (``runs/r28_release_3_0.rst``). ``make
+handoff`` then built and checked the views of releases 1.2, 2.0, 2.1 and
+3.0, all four checks passing. On the derivative's views the APB inputs'
+hold reads 2.0 ps better at SS than sign-off, which the check allows for a
+traced cause. Take sign-off's figure there (*Integration notes*, Release
+3.0). Run r27 brought the derivative up and compares it with 2.1
+(``runs/r27_portrait_rows.rst``). ``make ci`` on a fresh clone of the tag
+with an empty HOME passed 36 of 36 steps in 1,411 s with r28's ``make
+signoff`` running beside it, the four steps of 3.0 taking 105 s of it. On
+a fresh clone of 4b6232a (the tag and its records) with nothing else
+running it passed 36 of 36 steps in 1,025 s.
+
+Release 3.0 is the first layout of ECO 2's synthesized netlist. Its
+floorplan, pins, RAM arrangement, grid, spare grid and scan chains are its
+own (*Bongora-RSD specification*, Portrait derivative), its timing at the
+ports is the grade's, and its function and bench are release 2.1's. The
+plan's column of rotated RAMs along the east edge did not route (run r26,
+design review PD4), so the RAMs stay upright in two rows at the north
+edge. The release and scheduler pins lie over the north row and reach
+release across it on M5 to M7.
+
+.. figure:: figures/portrait_floorplan.png
+   :width: 70%
+
+   Floorplan of release 3.0, run r27. Die 114.480 by 167.778 um, the
+   eleven RAMs upright in two rows at the north edge (slices 0 to 7 in
+   facing pairs, slice 8, the syndrome and tag RAMs under the east end),
+   read inputs on the south edge, release and scheduler on the north, APB,
+   clocks and test on the west, and 540 spare cells in 36 clusters placed
+   with the logic. Drawn by ``make portrait-pictures`` from the DEF of
+   r27.
+
+.. figure:: figures/portrait_layout.png
+   :width: 45%
+
+   Routed layout of release 3.0, run r27, drawn by ``make
+   portrait-pictures``, which also draws its congestion map
+   (``figures/portrait_congestion.png``).
 
 Release 2.1 (spare cells and ECO 2)
 -----------------------------------
@@ -131,8 +198,44 @@ What was not run, and what stays open
   runs; sign-off's draw runs a flat netlist of the mutated RTL, where the
   assertion cannot act.
 - As for 2.0: setup margin at SS about 10 ps, mutants 6 and 13 of the
-  grade, bursts of 13 or more slow codewords in a row, and no crosstalk,
-  neighbour timing or ATPG.
+  grade (caught in the project's RTL runs since commit bc33e8e), bursts of
+  13 or more slow codewords in a row, and no crosstalk, neighbour timing
+  or ATPG.
+
+Sign-off runs and pictures
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r25, ``make signoff SIGNOFF_ARGS=--record`` and then ``make handoff``
+from a clean checkout of ab10270, ended **SIGNOFF PASS** for all six
+configurations (28, 29, 29, 28, 29 and 29 passed) with every project check
+passed. It rebuilt the three 1.x DEFs byte for byte those of r17, the
+grade's byte for byte that of r20 to r22, and the spare-cell and ECO 2
+DEFs byte for byte those of r23 and r24, and built the hand-off views of
+release 1.2, of the grade and of ECO 2, all three checks passing
+(``runs/r25_release_2_1.rst``). On ECO 2's views shift-mode hold on the
+scan inputs reads better than sign-off at every corner (1.3, 1.1 and 0.5
+ps), which the check allows for traced causes. Take sign-off's figures
+there (*Integration notes*, Release 2.1). The rows that r25 recorded for
+the two new configurations in ``runs/signoff.csv`` were committed after
+the tag, in 1b501d4, with the record and documents. No input of a stage
+differs.
+
+Release 2.1 is the grade's layout with 510 RVT spare cells in 34 clusters
+inserted into its free sites (every cell of 2.0 keeps its place and
+master), and ECO 2, which rewires one AND2, one NOR2 and one OR2 of them
+and 13 nets, so that pclk may stop during ``rst_n`` alone and during the
+power-on reset (*Integration notes*, Release 2.1). Its RTL and bench
+changes are patches in ``eco/`` on a copy of the grade's sources.
+
+.. figure:: figures/spare_floorplan.png
+   :width: 70%
+
+   Floorplan of release 2.1 with its spare-cell clusters, run r23. The
+   grade's cells by unit with the 510 spare cells in black and each of the
+   34 clusters framed, two to a square where the APB block, bridge, clock
+   mux, dispatch, release and counters lie, one on every other square over
+   the syndrome and locator. Drawn by ``make spare-pictures`` from the DEF
+   of r23, which r25 rebuilt byte for byte.
 
 Release 2.0 (speed grade 1200)
 ------------------------------
@@ -193,7 +296,10 @@ What was not run, and what stays open
   timing with the neighbours and ATPG are not run.
 - Mutant 6 of the grade's draw (the walker waiting at a fast entry while
   the queue of slow entries is full) and mutant 13 (the inverted RAM write
-  clock of 1.x) survive (*Verification plan*, Speed grade 1200).
+  clock of 1.x) survive (*Verification plan*, Speed grade 1200). Since
+  commit bc33e8e, after release 3.0, assertions that the grade's bench
+  patch binds into the dispatch and the RAM wrapper catch both in the
+  project's RTL runs. Sign-off's draw still cannot.
 - The grade's bench weaknesses are listed in the verification plan.
   Among them: bursts of 13 or more slow codewords in a row exceed four
   engines with two queued results each, and at one read a cycle each such
@@ -204,10 +310,50 @@ What was not run, and what stays open
   SS and 0.5 ps better at FF, on a scan input (*Integration notes*, Speed
   grade 1200); their check allows the first for its traced cause, the
   two timers' late slew out of the scan clock test mux.
+- The flow's timer reads shift-mode hold on the scan inputs 3.5 ps (SS)
+  and 2.7 ps (FF) better than sign-off, traced to the reference register that its
+  six-scene session picks and to the scan clock test mux's slew
+  (``runs/r20_release_2_0.rst``). Sign-off's figure is the one to use.
 - The router's own extraction reads the recovered layout at -15.7 ps in
   full mode at SS, where OpenROAD's extraction, which sign-off's matches,
   reads +10.0 ps; the flow's routed stages are judged with the latter
   (*Bongora-RSD specification*, Speed grade 1200, Layout).
+
+Sign-off runs and pictures
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r22, ``make signoff SIGNOFF_ARGS=--record`` and then ``make handoff``
+from a clean checkout of a35adec (tag v2.0), ended **SIGNOFF PASS** for all
+four configurations (28, 29, 29 and 28 passed) with every project check
+passed, the grade's placed-netlist proof among them. It rebuilt the three
+1.x DEFs byte for byte those of r17 and the grade's byte for byte that of
+r20 and r21, and built the hand-off views of release 1.2 and of the grade,
+both checks passing (``runs/r22_release_2_0_tag.rst``; r21,
+``runs/r21_release_2_0.rst``, gave the same from dc2a50f). ``make ci`` on a
+fresh clone of a35adec with an empty HOME passed 28 of 28 steps in 861 s.
+The grade's views read shift-mode hold at SS 1.3 ps better than sign-off
+(path ``scan_in[4]`` to engine 2's ``theta``), which the check allows up
+to 2.0 ps because the two timers give the scan clock test mux a different
+late output slew at the same load (25.0 against 32.4 ps,
+``runs/r20_release_2_0.rst``). Take sign-off's figure there. After the
+tag, d76b04b mended ``make g1200-handoff``, which in r21 and r22 placed
+release 1.0's netlist in the grade's flow folder and then the grade's
+again before building the views from the unchanged layout.
+
+Release 2.0 keeps the outline, pins, RAM row and power grid of 1.x (the
+floorplan comparison with release 1.2's DEF passes), and changes at the
+ports only the clk_hbm frequency and the release rate under slow
+codewords (*Integration notes*, Speed grade 1200). Its RTL and bench
+changes are patches in ``grade1200/`` on a copy of the 1.1 sources.
+``rtl/``, ``tb/`` and ``eco/`` are those of release 1.x.
+
+.. figure:: figures/g1200_layout.png
+   :width: 60%
+
+   Routed layout of speed grade 1200, run r20, drawn by ``make
+   g1200-pictures``, which also draws its congestion map
+   (``figures/g1200_congestion.png``). Outline, pins, RAM row and power
+   grid are those of 1.x.
 
 Release 1.2
 -----------
@@ -316,6 +462,21 @@ What was not run, and what stays open
   View check).
 - As before: mutant 14 survives, timing with the neighbours, crosstalk and
   ATPG were not run.
+
+Picture
+~~~~~~~
+
+.. figure:: figures/vt_map.png
+   :width: 100%
+
+   Threshold voltage of each cell, release 1.1 (left) and 1.2 (right), run
+   r17. Each cell of the routed layout in the colour of its threshold
+   voltage: RVT grey, LVT blue, SLVT red, with the RAMs outlined. The SLVT
+   cells that repair put in the four slow-path engines went to LVT or RVT.
+   614 SLVT cells remain, 204 of them in the clock tree and 410 registers
+   and cells on the tightest paths. Drawn by ``scripts/vt_map_picture.py``
+   (``make power1-picture``) from the DEFs of r15, byte for byte those of
+   r16 and r17.
 
 Notes for the next full layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -452,6 +613,19 @@ Release 1.0 of Bongora-RSD is commit b5dd972, signed off by run r11:
 commit ended **SIGNOFF PASS**, with every project check passed, and
 ``make handoff`` built and checked every view from the same layout.
 
+.. figure:: figures/floorplan.png
+   :width: 80%
+
+   Floorplan of release 1.0, run r11. The RAM row with each RAM's
+   orientation and pin edge, cells coloured by unit, the clock mux and
+   root gates marked. Drawn by ``scripts/floorplan_picture.py`` (``make
+   floorplan-picture``) from the routed layout of r11. The routed layout
+   and congestion pictures of r11 are ``figures/layout.png`` and
+   ``figures/congestion.png`` (``make pictures``). The ECO of release 1.1
+   adds one inverter and moves nothing, and the power recovery of release
+   1.2 changes cells' threshold voltages alone, so the pictures stand for
+   both.
+
 Contents
 ~~~~~~~~
 
@@ -567,3 +741,160 @@ What was not run
 - ATPG. The scan chains are checked by shifting random data through
   every chain on the placed netlist; no test patterns were generated and
   no fault coverage was measured.
+
+Figures by release
+------------------
+
+Every release against its limits: 1.x against the locked limits of 1.x,
+2.0, 2.1 and 3.0 against the grade's, which for 3.0 add a die area of at
+most 19,210 um2.
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - target
+     - limit (1.x)
+     - release 1.2 (r17)
+     - limit (2.0)
+     - release 2.0 (r22)
+     - release 2.1 (r25)
+     - release 3.0 (r27)
+   * - clock, full rate
+     - 888.9 ps at SS, 5% OCV, 27 ps uncertainty
+     - setup +8.8 ps (SS), hold +3.7 ps (FF)
+     - 833.3 ps, as 1.x otherwise
+     - setup +10.1 ps (SS), hold +5.7 ps (FF)
+     - setup +8.9 ps (SS), hold +5.8 ps (FF)
+     - setup +10.1 ps (SS), hold +4.6 ps (FF)
+   * - clock, low and shift
+     - 1333.4 ps and 10 ns
+     - setup +8.8 and +97.0 ps (SS), hold +3.7 ps (FF)
+     - the same
+     - setup +12.1 and +18.6 ps (SS), hold +3.0 ps (FF, shift)
+     - setup +12.0 and +18.5 ps (SS), hold +3.0 ps (FF, shift)
+     - setup +10.4 and +125.3 ps (SS), hold +4.6 ps (FF, low), +6.5 ps (FF, shift)
+   * - slew, capacitance, fanout
+     - Liberty and SDC limits
+     - no violation
+     - the same
+     - no violation
+     - no violation
+     - no violation
+   * - standard-cell leakage, TT
+     - (goal) at most 0.040 mW
+     - 0.031 mW
+     - (goal) at most 0.087 mW (1.1's)
+     - 0.014 mW
+     - 0.014 mW, spares included
+     - 0.015 mW, spares included
+   * - fast-path throughput
+     - at least 71.9 GB/s
+     - 71.99 GB/s
+     - at least 76.7 GB/s
+     - 76.83 GB/s
+     - 76.83 GB/s
+     - 76.83 GB/s
+   * - release rate, one slow in 16
+     - none
+     - (72.3 GB/s at 1.2 GHz on the 1.x dispatch)
+     - at least 76.6 GB/s
+     - 76.83 GB/s
+     - 76.83 GB/s
+     - 76.83 GB/s
+   * - fast-path latency
+     - at most 7 cycles
+     - 7
+     - at most 7 cycles
+     - 7
+     - 7
+     - 7
+   * - clk_core phase at switch-over
+     - at least 444 ps
+     - 444 ps
+     - at least 416 ps
+     - 416 ps
+     - 416 ps
+     - 416 ps
+   * - clk_core skew
+     - at most 80 ps
+     - 27.4 ps
+     - the same
+     - 17.4 ps
+     - 17.4 ps
+     - 14.1 ps
+   * - clk_core insertion, mux included
+     - at most 350 ps at SS
+     - 240.8 ps (full), 245.2 ps (low)
+     - the same
+     - 285.3 ps (full), 286.6 ps (low), LVT tree
+     - 285.4 ps (full), 286.7 ps (low)
+     - 268.2 ps (full), 269.7 ps (low)
+   * - idle standard-cell power
+     - at most 15% of full load
+     - 7.7%
+     - the same
+     - 8.3% (1.637 against 19.824 mW)
+     - 8.3% (1.637 against 19.827 mW)
+     - 7.4% (1.572 against 21.277 mW)
+   * - SLVT cells
+     - at most 35%
+     - 1.25%
+     - the same
+     - 0.04% (19 of 50,862, the clock mux and root gates)
+     - 0.04% (19 of 51,372)
+     - 0.04% (19 of 52,122)
+   * - IR drop
+     - at most 3%
+     - 1.75% (3 mW a RAM)
+     - at most 3% (3.2 mW a RAM)
+     - 1.86%
+     - 1.86%
+     - 1.79%
+   * - outline
+     - die area at most 19,210 um2
+     - 19,207 um2
+     - the same
+     - 19,207 um2, pins, RAMs and grid as 1.2
+     - 19,207 um2, as 2.0
+     - 19,207 um2, 114.480 by 167.778 um, long side south to north
+   * - bridge reset order
+     - APB reset first
+     - margin 221.9 ps (SS), 105.0 ps (FF)
+     - the same
+     - passes
+     - passes
+     - margin 294.6 ps (SS), 153.6 ps (FF)
+   * - cells
+     - about 50,000 planned
+     - 48,940 placed
+     - the same
+     - 50,862 placed
+     - 51,372 placed, 510 of them spares
+     - 52,122 placed, 540 of them spares
+   * - spare cells
+     - none
+     - none
+     - none
+     - none
+     - 510 RVT in 34 clusters, 66.4 um2; utilization 54.91%, 54.54% without them
+     - 540 RVT in 36 clusters, 70.3 um2; utilization 54.41%, 54.03% without them
+
+The release 3.0 column gives the sign-off figures and project checks of
+r27, which r28 and r29 repeated (``runs/r27_portrait_rows.rst`` compares
+each with 2.1 and gives its cause). ``runs/r26_portrait_column.rst``
+records the plan's RAM column, which did not route. The release 2.1 column
+gives ECO 2's sign-off figures from r25; the spare-cell configuration's
+slacks differ by at most 0.1 ps (records ``runs/r23_spare_cells.rst``,
+``runs/r24_eco2.rst`` and ``runs/r25_release_2_1.rst``). The release 2.0
+column comes from r22, which repeated the figures of r20 and r21, and r25
+repeated it again. Records of the grade are
+``runs/r18_grade_1200_bring_up.rst`` (the 1.1 sources at 833.3 ps),
+``runs/r19_grade_1200_first_layout.rst`` (first layout of its RTL, and
+the two fixes it led to), ``runs/r20_release_2_0.rst``,
+``runs/r21_release_2_0.rst`` and ``runs/r22_release_2_0_tag.rst``.
+Release 1.2's column comes from run r17 at commit 011412a
+(``runs/r17_release_1_2.rst``), whose three routed DEFs r20 to r22, r25,
+r28 and r29 rebuilt byte for byte. ``runs/signoff.csv`` holds the
+figures that the sign-off runs recorded for all seven configurations, and
+every run is in ``runs/runs.rst``.

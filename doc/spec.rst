@@ -1353,3 +1353,154 @@ Size
 +-----------------------------------------+-------------------+
 
 Measured counts by unit are recorded in the run records.
+
+Building and testing
+--------------------
+
+Every result is built from the committed files into ``build/``, which may
+be a link to a cache folder. A stage of the layout is run again when the
+content of its inputs changes, and runs repeat exactly at the fixed count
+of four threads. The tools' versions are compared with
+``tools/versions.txt`` before any sign-off run (``make tool-versions``),
+and ``tools/README.rst`` says which tool runs each step.
+
+``make ci`` is the test command of continuous integration (``.ci/run``,
+which installs what it uses and runs with an empty HOME). Its 39 steps:
+
+- every sign-off configuration includes the locked limits and the shared
+  ``[[retimed]]`` entry, and the check refuses one that does not
+- the reference model's tests, the vector generator and the unit benches
+- the sign-off command on the sources of 1.0 (lock, design, bench,
+  mutants, coverage), on ECO 1's copy (lock, design, bench) and on the
+  recovery's configuration (lock, design), and the comparison of the kit's
+  threshold-voltage twins with its refusal of a twin with a moved pin
+- the four-state reset check, synthesis with its proof, placement, the
+  placed netlist's proof, the early sign-off run on the placed DEF and the
+  floorplan check of 1.0
+- for speed grade 1200: the sign-off command on the grade's sources (lock,
+  design, bench, mutants, coverage), the grade's unit benches, the
+  thirteen RTL runs with the bound assertions (the long random run among
+  them), the two mutants that survive sign-off's draw, the four-state
+  check, synthesis with its proof, placement with the placed netlist's
+  proof, the floorplan comparison with 1.x and the period check
+- for release 2.1: the spare-cell configuration's lock and design, the
+  sign-off command on ECO 2's copy (lock, design, bench), its thirteen RTL
+  runs, its three surviving mutants, its four-state check, and ECO 2's
+  ``presetn_stopped`` on the grade's RTL, which must fail
+- for release 3.0: the derivative's configuration (lock, design), ECO 2's
+  synthesis and placement in the portrait floorplan with its spare cells,
+  the floorplan check on the placed design, and the check's refusal of
+  the grade's landscape placement and of a grid with M5 straps over the
+  RAM pins
+
+The clock trees, routing and sign-off runs of every layout run only in
+``make signoff``, which rebuilds all seven configurations from a clean
+checkout (about 190 minutes at four threads), and ``make handoff`` then
+builds and checks the hand-off views of releases 1.2, 2.0, 2.1 and 3.0
+(about 13 minutes). The targets by release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - what it does
+     - release 1.x
+     - speed grade 1200
+     - release 2.1
+     - release 3.0
+   * - the sources: 1.x as committed; the grade's copy of the 1.1 sources with its patches
+     - ``rtl/``, ``make eco1-src``
+     - ``make g1200-src``
+     - ``make eco2-src`` (ECO 2's copy of the grade's)
+     - ECO 2's
+   * - every run of the top-level testbench in the simulator
+     - ``make bench``, ``make eco1-bench``
+     - ``make g1200-bench`` (all thirteen runs); ``make g1200-bench-long`` for the long random run alone
+     - ``make eco2-bench``; ``make eco2-bench-release-2-0`` runs its presetn_stopped on 2.0, where it must fail
+     - ECO 2's
+   * - the mutants that survive sign-off's draw, on copies of the sources, each of which must fail on its bound assertion
+     - none (the bench of 1.x is frozen)
+     - ``make g1200-mutants`` (6, 13)
+     - ``make eco2-mutants`` (6, 13, 100)
+     - ECO 2's
+   * - a unit bench (datapath, engine, replay, ingress, regs)
+     - ``make unit-NAME``
+     - ``make g1200-unit-NAME``
+     - ``make eco2-unit-NAME``
+     - ECO 2's
+   * - four-state reset check
+     - ``make xcheck``
+     - ``make g1200-xcheck``
+     - ``make eco2-xcheck``
+     - ECO 2's
+   * - the Murphi models of the replay rules (outside CI)
+     - ``make model``
+     - the same target (both pipelines)
+     - the same target
+     - the same target
+   * - synthesis, and its proof against the RTL
+     - ``make synth``, ``make equiv``
+     - ``make g1200-synth``, ``make g1200-equiv``
+     - ``make eco2-synth``, ``make eco2-equiv``
+     - ECO 2's
+   * - floorplan through detailed placement, and the placed netlist's proof
+     - ``make flow``
+     - ``make g1200-flow``, ``make g1200-equiv-placed``
+     - the grade's
+     - ``make portrait-flow`` (ECO 2's synthesis, then placement), ``make portrait-place``, ``make portrait-equiv-placed``
+   * - clock tree through GDS, ECO stage, power recovery
+     - ``make backend``, ``make eco1-layout``, ``make power1-layout``
+     - ``make g1200-layout`` (finish, ECO and recovery)
+     - ``make spare-layout`` (spares), ``make eco2-layout`` (ECO 2 and its timing with sign-off's extraction)
+     - ``make portrait-layout`` (tree to GDS, ECO and recovery)
+   * - project checks (clock tree, duty cycle and pulse width, SLVT, idle power, scan, exceptions; bridge reset order from ECO 1)
+     - ``make -k checks``, ``make eco1-checks``, ``make power1-checks``
+     - ``make g1200-checks``
+     - ``make spare-checks``, ``make eco2-checks``
+     - ``make portrait-checks``
+   * - floorplan check, and comparison with release 1.2's DEF
+     - ``make check-floorplan``, ``make eco1-check-floorplan``, ``make power1-check-floorplan``
+     - ``make g1200-check-floorplan``, ``make g1200-check-placed-floorplan``
+     - ``make spare-check-floorplan``, ``make eco2-check-floorplan`` (with utilization without spares)
+     - ``make portrait-check-floorplan`` against the plan, not 1.2's DEF; ``make portrait-check-placed-floorplan``; ``make portrait-check-floorplan-refusals``
+   * - the period in every file that holds it
+     - none
+     - ``make g1200-check-period``
+     - as the grade
+     - as the grade, in ``make portrait-checks``
+   * - worst setup slack by unit at placement
+     - none
+     - ``make g1200-unit-slack``
+     - none
+     - ``make portrait-unit-slack``
+   * - where the LVT and SLVT cells came from, power by group and unit
+     - ``make power1-analysis``, ``make power1-power``
+     - none
+     - none
+     - none
+   * - the tools' versions against ``tools/versions.txt``
+     - ``make tool-versions``
+     - the same
+     - the same
+     - the same
+   * - hand-off views and their check
+     - ``make handoff-views`` (1.2); ``make handoff`` builds all four
+     - ``make g1200-handoff``
+     - ``make eco2-handoff``
+     - ``make portrait-handoff``
+   * - layout, congestion and floorplan pictures in ``doc/figures``
+     - ``make pictures``, ``make floorplan-picture``, ``make power1-picture``
+     - ``make g1200-pictures``
+     - ``make spare-pictures``
+     - ``make portrait-pictures``
+   * - sign-off run and project checks
+     - part of ``make signoff``
+     - ``make g1200-signoff``
+     - ``make spare-signoff``, ``make eco2-signoff``
+     - ``make portrait-signoff``
+   * - every stage from a clean checkout, the equivalence proofs, the sign-off runs and the project checks of all seven configurations (1.0, ECO 1, the recovery, the grade, the grade with spares, ECO 2, the portrait derivative)
+     - ``make signoff``
+     - (included)
+     - (included)
+     - (included)
+
+The Murphi models need rumur. The pictures need KLayout's Python module.
