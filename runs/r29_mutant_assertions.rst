@@ -106,4 +106,10 @@ took 90 s (``g1200-bench`` 26 s, ``g1200-mutants`` 25 s, ``eco2-bench``
 14 s, ``eco2-mutants`` 25 s), and ``g1200-bench-long``, which
 ``g1200-bench`` replaces, had taken 6 s in r28's CI run.
 
+After r29, on a fresh clone of dac4195 (f24196f with this record and the
+documents) with nothing else running, CI passed 39 of 39 steps in 1,200
+s. Three sign-off steps take half of it: the function checks of 1.0 and
+of the grade (mutants and coverage among them) and the early run on the
+placed DEF.
+
 Not run: timing with the neighbours, crosstalk and ATPG.

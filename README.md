@@ -107,7 +107,8 @@ with the bound assertions and the mutants that they must catch, the
 four-state reset checks, and synthesis through detailed placement with the
 equivalence proofs, early sign-off and floorplan checks of every layout.
 On a fresh clone of f24196f with an empty HOME it passed 39 of 39 steps in
-1,198 s with r29 running beside it.
+1,198 s with r29 running beside it, and on a fresh clone of dac4195 with
+nothing else running in 1,200 s.
 
 | target | what it does |
 |---|---|
