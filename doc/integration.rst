@@ -58,7 +58,8 @@ Power-on and clock select
 4. To run from clk_soc (memory PLL off), write CLOCK_SELECT. CLOCK_STATUS shows
    the switch as pending until the soc side has taken over, which needs
    clk_soc to run. A select toward a stopped source leaves clk_core on the
-   current one.
+   current one. Both sources must keep running until CLOCK_STATUS shows the
+   switch complete.
 
 clk_core at the neighbours
 --------------------------
@@ -349,7 +350,7 @@ ports:
 +======================================+=======================+=======================+
 | clk_hbm, full-rate clk_core          | 1.125 GHz (888.9 ps)  | 1.2 GHz (833.3 ps)    |
 +--------------------------------------+-----------------------+-----------------------+
-| release rate, one read a cycle, one  | 72.3 GB/s once the    | 76.8 GB/s             |
+| release rate, one read a cycle, one  | 67.8 GB/s once the    | 76.8 GB/s             |
 | slow codeword in 16                  | buffer fills          |                       |
 +--------------------------------------+-----------------------+-----------------------+
 | slow codeword alone, read to release | 32 cycles             | 34 cycles             |

@@ -62,15 +62,20 @@ is exactly 7 clk_core cycles when nothing older is pending, and longer
 only behind an older codeword in the slow path. ``rel_tag``,
 ``rel_status`` and ``rel_data`` are meaningful only with ``rel_valid``.
 
-Every release returns one credit. Four cycles after the core reset ends,
-the block starts to return 128 initial credits, one a cycle, merged with
-the release credits so that ``sch_credit`` carries at most one a cycle.
+Every release returns one credit. It is owed from the release decision,
+and owed credits leave on ``sch_credit`` one a cycle with no gap, so a
+release's credit leaves with its ``rel_valid`` when no other credit is
+owed. Four cycles after the core reset ends, the block starts to return
+128 initial credits, one a cycle, merged with the release credits so that
+``sch_credit`` carries at most one a cycle.
 The scheduler may leave its reset one cycle after the block and still see
 every credit.
 
 Each status-3 release pushes its tag into a four-entry re-read queue, in
-release order. ``sch_reread_valid`` and ``sch_reread_tag`` hold until the
-cycle in which ``sch_reread_ready`` is also high. The scheduler must
+release order. The tag is presented from the cycle of its ``rel_valid``,
+behind the tags already queued. ``sch_reread_valid`` and
+``sch_reread_tag`` hold until the cycle in which ``sch_reread_ready`` is
+also high. The scheduler must
 accept re-read requests without waiting for a credit. The block never
 drops a re-read request: release waits rather than overfill the queue.
 
@@ -98,12 +103,22 @@ APB (south edge)
 +------------------+-------+-----+----------------------------------------------+
 
 All APB ports are in the pclk domain, with 5 ns of input and output delay.
-Registers at 0x000 to 0x0FF answer with no wait state. Registers from
-0x100 up are in the core domain and answer after the bridge's round trip,
-two synchronizer stages each way. That takes three wait states at either
-rate, and up to five as the synchronizers resolve. A read returns the
-value from before any event in the cycle in which the access reaches the
-core, and STATUS shows occupancy and credits as they are in that cycle.
+Addresses 0x000 to 0x0FF, listed or not, answer with no wait state.
+Addresses from 0x100 up are in the core domain and answer after the
+bridge's round trip, two synchronizer stages each way, whether the
+register exists or not. That takes three wait states at either rate, and
+up to five as the synchronizers resolve. A read returns the value from
+before any event in the cycle in which the access reaches the core, and
+STATUS shows occupancy and credits as they are in that cycle. An accepted
+read leaves STATUS[23:16] in the cycle after ``rd_valid`` and enters
+STATUS[15:8] one cycle later.
+
+An access that starts in the first pclk cycle after ``presetn`` ends
+takes one wait state at any address, because the APB reset synchronizer
+releases on the second pclk edge. This holds after a power-on reset too,
+and the cycle counts from the restart when pclk was stopped during the
+reset. A core-domain access that fails with ``apb_pslverr`` in that cycle
+also takes the one wait state.
 
 Clocks, resets and test (south edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -178,7 +193,9 @@ Registers
 
 Counters are 32 bits and saturate at 0xFFFF_FFFF, the per-pin counters
 are 8 bits and saturate at 0xFF. Any other address completes with
-``apb_pslverr`` and read data 0. A write to a read-only register is
+``apb_pslverr`` and read data 0. Bits that the table does not list
+(CLOCK_SELECT[31:1], CLOCK_STATUS[31:4], STATUS[7:2] and STATUS[31:24])
+read 0, and writes to them are ignored. A write to a read-only register is
 ignored without error. CLOCK_STATUS.pending is set while the selected
 side is not on, which includes a select toward a stopped source. The
 log captures the first status-3 release after it was last cleared or
@@ -227,6 +244,10 @@ Requests that meet
 | ``presetn``                            | too); a write already carried to the core may    |
 |                                        | still land, exactly once, with pclk running or   |
 |                                        | stopped                                          |
++----------------------------------------+--------------------------------------------------+
+| a CLOCK_SELECT write and ``presetn``   | the select takes effect in the write's setup     |
+|                                        | phase and stands if ``presetn`` cuts the         |
+|                                        | transfer after it                                |
 +----------------------------------------+--------------------------------------------------+
 | a CLOCK_SELECT write while a switch    | the switch in progress completes, and the new    |
 | is in progress                         | select is served by a further switch             |

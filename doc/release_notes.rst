@@ -256,7 +256,7 @@ What changed
 - Slow-path dispatch (*Bongora-RSD specification*, Speed grade 1200). The
   dispatch of 1.x spends two cycles on a slow entry, so at one read a cycle
   with one slow codeword in 16 the buffer filled and credits held the
-  scheduler to 72.3 GB/s. A walker now passes fast entries and queues slow
+  scheduler to 72.3 GB/s at 1.2 GHz. A walker now passes fast entries and queues slow
   ones (8 deep), a starter feeds the engines, and each engine copies its
   result into a two-entry queue in release, so it is free at once. The
   change was reviewed in three rounds (*Design review*, GD1 to GD21), the

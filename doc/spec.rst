@@ -175,7 +175,8 @@ The head's class and slow flag are registered a cycle ahead, so that the
 128-way flag select stays off the release decision. An entry that S4
 classifies in the cycle in which it becomes the head is taken by a bypass
 of the S4 registers, which is what gives the latency of 7. Occupancy
-counts an entry from its S0 register to its release decision in S5. A
+counts an entry from the cycle after its S0 register to its release
+decision in S5. Its credit leaves the ingress's count in the S0 cycle. A
 credit leaves on ``sch_credit`` two cycles after the release decision at
 the earliest. Dispatch spends two cycles on a slow entry and one on a fast
 one, and may trail the head by one entry.
@@ -345,8 +346,10 @@ clk_core stays on the current source and CLOCK_STATUS shows the switch as
 pending. A select that is withdrawn after the target side has claimed
 cannot enable both sides. If the running side has already turned off,
 the target completes its switch, and the restored select is then served
-by a second switch back. If it has not, the claim is dropped. A source
-must keep running until CLOCK_STATUS shows a switch toward it complete. With a plain
+by a second switch back. If it has not, the claim is dropped. Both
+sources must keep running until CLOCK_STATUS shows a switch complete,
+because the old side turns off, and so grants, only on its own clock
+edges. With a plain
 "turn on when the other is off" rule this case produced a 0.14 ns low
 phase.
 
@@ -898,7 +901,8 @@ read, then the start) and one on a fast one, and each engine stays done
 until release takes its result. At one read a cycle with one slow
 codeword in 16, that is 16 entries in 17 cycles, release waits on
 dispatch, and the buffer fills after about 1,700 cycles, after which
-credits hold the scheduler to 72.3 GB/s. At full load release can never
+credits hold the scheduler to 16/17 of the fast-path rate (67.8 GB/s at
+1.125 GHz). At full load release can never
 gain on ingress, so every cycle that release loses stays in the buffer for
 good. The grade removes each such loss that does not come from the engine
 count itself.

@@ -921,7 +921,6 @@ Assumptions
 * The latency rule "longer only behind an older codeword in the slow path"
   is taken to hold through a chain: a fast codeword behind fast ones that
   waited for a slow codeword may wait too.
-* Bits that the register tables do not list read 0.
 * The bits of one CONTROL write act in the same core cycle.
 * "Completes at once" for an access while the core half is in reset means
   no wait state.
