@@ -28,8 +28,9 @@ help:
 	@echo "spare-*       the grade with spare cells (release 2.1): spare-layout spare-checks spare-signoff"
 	@echo "eco2-*        ECO 2 on it (release 2.1): eco2-src eco2-bench eco2-synth eco2-layout eco2-checks eco2-signoff eco2-handoff"
 	@echo "portrait-*    the portrait derivative (release 3.0): portrait-place portrait-layout portrait-checks portrait-signoff portrait-handoff"
-	@echo "handoff       hand-off views of release 1.2, of speed grade 1200, of ECO 2 and of release 3.0, each with its check"
-	@echo "signoff       every stage to GDS, then the sign-off runs and the project checks of all seven configurations"
+	@echo "eco3-*        ECO 3 on 1.2, 2.1 and 3.0 (releases 1.3, 2.2, 3.1): eco3-src eco3-1x-src eco3-bench eco3-1x-bench eco3-layout eco3-checks eco3-signoff"
+	@echo "handoff       hand-off views of releases 1.3, 2.2 and 3.1, each with its check"
+	@echo "signoff       every stage to GDS, then the sign-off runs and the project checks of all ten configurations"
 
 ci:
 	bash scripts/ci.sh
@@ -61,6 +62,7 @@ include grade1200/grade1200.mk
 include grade1200/spare.mk
 include eco/eco2.mk
 include portrait/portrait.mk
+include eco/eco3.mk
 
 # README pictures from the final routed DEF
 .PHONY: pictures

@@ -94,7 +94,8 @@ SIGNOFF_ARGS ?=
 # The tools' versions first, then release 1.0 from synthesis and its proof
 # against the RTL, then the ECO of release 1.1 on its routed database, the
 # power recovery of release 1.2 on the ECO's, speed grade 1200, the grade
-# with spare cells, ECO 2 on it and the portrait derivative.
+# with spare cells, ECO 2 on it, the portrait derivative and ECO 3 on the
+# layouts of 1.2, 2.1 and 3.0.
 signoff:
 	$(MAKE) -f $(TOP_MAKEFILE) tool-versions
 	$(MAKE) -f $(TOP_MAKEFILE) $(SIGNOFF_SYNTH)
@@ -108,11 +109,13 @@ signoff:
 	$(CHECK_MAKE) -f $(TOP_MAKEFILE) spare-signoff || status=1; \
 	$(CHECK_MAKE) -f $(TOP_MAKEFILE) eco2-signoff || status=1; \
 	$(CHECK_MAKE) -f $(TOP_MAKEFILE) portrait-signoff || status=1; \
+	$(CHECK_MAKE) -f $(TOP_MAKEFILE) eco3-signoff || status=1; \
 	exit $$status
 
-# hand-off views from the routed database of release 1.2 (the power
-# recovery), of speed grade 1200, of ECO 2 and of the portrait derivative,
-# each with its check
+# hand-off views of the releases that ECO 3 mends (1.3, 2.2 and 3.1), each
+# from its routed database and with its check. handoff-views builds one
+# set; it defaults to release 1.2's database, as the older releases'
+# targets use it.
 HANDOFF_DIR     ?= $(BUILD)/handoff
 HANDOFF_MODES   := full low shift
 HANDOFF_CORNERS := SS TT FF
@@ -143,10 +146,7 @@ endef
 # the same rules, so the SPEF comes from OpenROAD's own extractor.
 .PHONY: handoff handoff-views
 handoff:
-	$(MAKE) -f $(TOP_MAKEFILE) handoff-views
-	$(MAKE) -f $(TOP_MAKEFILE) g1200-handoff
-	$(MAKE) -f $(TOP_MAKEFILE) eco2-handoff
-	$(MAKE) -f $(TOP_MAKEFILE) portrait-handoff
+	$(MAKE) -f $(TOP_MAKEFILE) eco3-handoff
 
 handoff-views: $(HANDOFF_BACKEND)
 	@test -n "$(HANDOFF_DIR)" || { echo "handoff: HANDOFF_DIR is empty"; exit 1; }
