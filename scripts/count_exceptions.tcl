@@ -46,30 +46,34 @@ proc normalize_command {text} {
   return [regsub -all {\s+} [string trim [regsub -all {\\\n} $text " "]] " "]
 }
 
-# whether a mode file sources the set one folder up, as an ECO's do
-proc sources_parent {paths} {
-  foreach path $paths {
-    set stream [open $path]
-    set text [read $stream]
-    close $stream
-    if {[regexp {source \[file join \[file dirname \[info script\]\] \.\.} $text]} {
-      return 1
+# files that a constraint file sources by a path beside its own, such as
+# an ECO's mode files sourcing the set of its release, followed through
+proc sourced_files {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set found {}
+  foreach {match parts} [regexp -all -inline {source \[file join \[file dirname \[info script\]\] ([^\]]+)\]} $text] {
+    set file [file normalize [file join [file dirname $path] {*}$parts]]
+    if {![file isfile $file]} {
+      error "$path sources $file, which does not exist"
     }
+    lappend found $file {*}[sourced_files $file]
   }
-  return 0
+  return $found
 }
 
 # every exception command written in the constraint files, as {file line
-# text}; the mode files of an ECO source those of the release as well
+# text}; the files that the mode files source count too
 proc written_exceptions {dir} {
-  global exception_commands project_dir
+  global exception_commands
   set pattern "(^|\[\\s\\\[;\{\])([join $exception_commands |])(\\s|$)"
   set found {}
-  set paths [glob -nocomplain -directory $dir *.sdc]
-  if {$dir ne [file normalize $project_dir/constraints] && [sources_parent $paths]} {
-    lappend paths {*}[glob -nocomplain -directory $project_dir/constraints *.sdc]
+  set paths [lmap path [glob -nocomplain -directory $dir *.sdc] {file normalize $path}]
+  foreach path $paths {
+    lappend paths {*}[sourced_files $path]
   }
-  foreach path [lsort $paths] {
+  foreach path [lsort -unique $paths] {
     foreach {line text} [logical_lines $path] {
       if {[string index $text 0] ne "#" && [regexp $pattern $text]} {
         lappend found [list $path $line [normalize_command $text]]
