@@ -257,3 +257,14 @@ eco3-handoff-3-1:
 	$(MAKE) -f $(TOP_MAKEFILE) handoff-views HANDOFF_DIR=$(ECO3_3_1)/handoff HANDOFF_DB_DIR=$(ECO3_3_1) \
 	  HANDOFF_STAGE=17_eco3 HANDOFF_SDC=$(ECO3_SDC) HANDOFF_BACKEND= \
 	  HANDOFF_SIGNOFF=$(BUILD)/signoff/bongora_rsd_1200_portrait_eco3/report.json FLOW_DIR=$(PORTRAIT_FLOW) FLOW_SETTINGS=$(PORTRAIT_SETTINGS)
+
+# worst slack into and out of the RAMs against the design's, by mode and
+# corner, with the parasitics of each release's sign-off run
+.PHONY: eco3-ram-slack
+eco3-ram-slack:
+	$(MAKE) -f $(TOP_MAKEFILE) ram-slack-signoff $(ECO3_1_3_CHECK_VARIABLES) \
+	  RAM_SLACK_SIGNOFF=$(BUILD)/signoff/bongora_rsd_eco3 RAM_SLACK_OUT=$(ECO3_DIR)/ram_slack_1_3
+	$(MAKE) -f $(TOP_MAKEFILE) ram-slack-signoff $(ECO3_2_2_CHECK_VARIABLES) \
+	  RAM_SLACK_SIGNOFF=$(BUILD)/signoff/bongora_rsd_1200_eco3 RAM_SLACK_OUT=$(ECO3_DIR)/ram_slack_2_2
+	$(MAKE) -f $(TOP_MAKEFILE) ram-slack-signoff $(ECO3_3_1_CHECK_VARIABLES) \
+	  RAM_SLACK_SIGNOFF=$(BUILD)/signoff/bongora_rsd_1200_portrait_eco3 RAM_SLACK_OUT=$(ECO3_DIR)/ram_slack_3_1

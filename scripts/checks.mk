@@ -84,3 +84,47 @@ check-bridge-reset-order:
 	@set -o pipefail; $(CHECK_ENV) \
 	  $(PNR) -threads $(CHECK_THREADS) -exit -no_init scripts/check_bridge_reset_order.tcl 2>&1 \
 	  | tee $(CHECKS_DIR)/bridge_reset_order.log
+
+# worst slack into and out of the RAMs beside the design's, by mode and
+# corner, since every RAM arc rests on a typical view
+RAM_SLACK_OUT     ?= $(CHECKS_DIR)/ram_slack
+RAM_SLACK_REFUSAL ?= $(RAM_SLACK_OUT)/refusal
+.PHONY: ram-slack ram-slack-refusal
+ram-slack:
+	@mkdir -p $(RAM_SLACK_OUT)
+	@set -o pipefail; $(CHECK_ENV) RAM_SLACK_OUT=$(RAM_SLACK_OUT) \
+	  $(PNR) -threads $(CHECK_THREADS) -exit -no_init scripts/ram_path_slack.tcl 2>&1 \
+	  | grep -v '^read \|^\[INFO' | tee $(RAM_SLACK_OUT)/ram_slack.log
+
+# The check must refuse a copy of the layout whose RAM pins are off their
+# nets, timed with parasitics extracted from that copy.
+ram-slack-refusal:
+	@rm -rf $(RAM_SLACK_REFUSAL)
+	@mkdir -p $(RAM_SLACK_REFUSAL)
+	@$(CHECK_ENV) RAM_OPEN_OUT=$(RAM_SLACK_REFUSAL) \
+	  $(PNR) -threads $(CHECK_THREADS) -exit -no_init tests/cases/ram_pins_disconnected.tcl \
+	  > $(RAM_SLACK_REFUSAL)/write.log 2>&1 || { tail -20 $(RAM_SLACK_REFUSAL)/write.log; exit 1; }
+	@echo "the RAM slack check on $(CHECK_DB) with its RAM pins off their nets, which it must refuse:"
+	! $(MAKE) -f $(TOP_MAKEFILE) --no-print-directory ram-slack CHECK_DB=$(RAM_SLACK_REFUSAL)/bongora_rsd.odb \
+	  CHECK_SPEF=$(RAM_SLACK_REFUSAL)/bongora_rsd.spef RAM_SLACK_OUT=$(RAM_SLACK_REFUSAL)/check \
+	  > $(RAM_SLACK_REFUSAL)/check.log 2>&1
+	grep '^FAIL ram path slack: .*no path in group' $(RAM_SLACK_REFUSAL)/check.log
+	@echo "refused, as it must be"
+
+# The same with the parasitics of a sign-off run (build/signoff/NAME), its
+# SS extraction for the slow scenes and its FF extraction for the fast.
+RAM_SLACK_SIGNOFF ?=
+.PHONY: ram-slack-signoff
+ram-slack-signoff:
+	@test -n "$(RAM_SLACK_SIGNOFF)" || { echo "FAIL ram path slack: RAM_SLACK_SIGNOFF names no sign-off run"; exit 1; }
+	@for corner in SS FF; do \
+	  $(MAKE) -f $(TOP_MAKEFILE) --no-print-directory ram-slack RAM_SLACK_OUT=$(RAM_SLACK_OUT)/$$corner \
+	    CHECK_SPEF=$(RAM_SLACK_SIGNOFF)/parasitics/$$corner.spef > $(RAM_SLACK_OUT).$$corner.log 2>&1 \
+	    || { tail -5 $(RAM_SLACK_OUT).$$corner.log; exit 1; }; \
+	done
+	@{ head -1 $(RAM_SLACK_OUT)/SS/ram_path_slack.tsv; \
+	  awk -F'\t' '$$2 == "SS"' $(RAM_SLACK_OUT)/SS/ram_path_slack.tsv; \
+	  awk -F'\t' '$$2 == "FF"' $(RAM_SLACK_OUT)/FF/ram_path_slack.tsv; } > $(RAM_SLACK_OUT)/ram_path_slack.tsv
+	@test $$(wc -l < $(RAM_SLACK_OUT)/ram_path_slack.tsv) -eq 37 \
+	  || { echo "FAIL ram path slack: $(RAM_SLACK_OUT)/ram_path_slack.tsv lacks rows"; exit 1; }
+	@column -t -s "$$(printf '\t')" $(RAM_SLACK_OUT)/ram_path_slack.tsv | cut -c1-160
