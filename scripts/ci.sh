@@ -88,6 +88,8 @@ step g1200-xcheck make --no-print-directory g1200-xcheck
 step g1200-synthesis make --no-print-directory g1200-equiv
 step g1200-placement make --no-print-directory g1200-flow
 step g1200-equivalence make --no-print-directory g1200-equiv-placed
+step g1200-early signoff run signoff/bongora_rsd_1200.toml -j 4 --early build/g1200/flow/6_detail_place.def \
+  --out "$CI_DIR/g1200-early"
 step g1200-floorplan make --no-print-directory g1200-check-placed-floorplan
 step g1200-period make --no-print-directory g1200-check-period
 
@@ -103,6 +105,7 @@ step eco2-function bash -c "make --no-print-directory eco2-src && \
 step eco2-bench make --no-print-directory eco2-bench
 step eco2-mutants make --no-print-directory eco2-mutants
 step eco2-xcheck make --no-print-directory eco2-xcheck
+step eco2-synthesis make --no-print-directory eco2-equiv
 step eco2-bench-release-2-0 make --no-print-directory eco2-bench-release-2-0
 
 # release 3.0, the portrait derivative: its configuration's lock and design
@@ -113,9 +116,39 @@ step eco2-bench-release-2-0 make --no-print-directory eco2-bench-release-2-0
 step portrait-config bash -c "make --no-print-directory eco2-src && \
   signoff run signoff/bongora_rsd_1200_portrait.toml -j 4 --only lock,design --out $CI_DIR/portrait-config"
 step portrait-placement make --no-print-directory portrait-flow
+step portrait-equivalence make --no-print-directory portrait-equiv-placed
+step portrait-early signoff run signoff/bongora_rsd_1200_portrait.toml -j 4 --early build/portrait/flow/6_detail_place.def \
+  --out "$CI_DIR/portrait-early"
 step portrait-floorplan make --no-print-directory portrait-check-placed-floorplan
 step portrait-floorplan-refusals make --no-print-directory portrait-check-floorplan-refusals \
   PORTRAIT_LANDSCAPE_DB=build/g1200/flow/6_detail_place.odb
+
+# ECO 3 (releases 1.3, 2.2 and 3.1) on both source lines: the patched
+# copies with lock, design and bench, the project's RTL runs, the switch-over
+# run on the RTL without the ECO, which must fail, the mutants that survive
+# sign-off's draw, the four-state check, synthesis with its proof and early
+# sign-off of each configuration on its synthesized netlist. The ECO's
+# layouts are metal-only changes of routed databases, which CI does not build.
+step eco3-1x-function bash -c "make --no-print-directory eco3-1x-src && \
+  signoff run signoff/bongora_rsd_eco3.toml -j 4 --only lock,design,bench --out $CI_DIR/eco3-1x-function"
+step eco3-1x-bench make --no-print-directory eco3-1x-bench
+step eco3-1x-bench-release-1-2 make --no-print-directory eco3-1x-bench-release-1-2
+step eco3-1x-xcheck make --no-print-directory eco3-1x-xcheck
+step eco3-1x-synthesis make --no-print-directory eco3-1x-equiv
+step eco3-1x-early signoff run signoff/bongora_rsd_eco3.toml -j 4 --early build/eco3/synth_1x/bongora_rsd.v \
+  --out "$CI_DIR/eco3-1x-early"
+step eco3-function bash -c "make --no-print-directory eco3-src && \
+  signoff run signoff/bongora_rsd_1200_portrait_eco3.toml -j 4 --only lock,design,bench --out $CI_DIR/eco3-function"
+step eco3-config signoff run signoff/bongora_rsd_1200_eco3.toml -j 4 --only lock,design --out "$CI_DIR/eco3-config"
+step eco3-bench make --no-print-directory eco3-bench
+step eco3-bench-release-3-0 make --no-print-directory eco3-bench-release-3-0
+step eco3-mutants make --no-print-directory eco3-mutants
+step eco3-xcheck make --no-print-directory eco3-xcheck
+step eco3-synthesis make --no-print-directory eco3-equiv
+for config in bongora_rsd_1200_eco3 bongora_rsd_1200_portrait_eco3; do
+  step "early-$config" signoff run "signoff/$config.toml" -j 4 --early build/eco3/synth/bongora_rsd.v \
+    --out "$CI_DIR/early-$config"
+done
 
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
