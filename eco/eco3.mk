@@ -204,7 +204,12 @@ ECO3_3_1_CONFIG := signoff/bongora_rsd_1200_portrait_eco3.toml
 
 .PHONY: eco3-signoff eco3-signoff-1-3 eco3-signoff-2-2 eco3-signoff-3-1
 
+# From a clean checkout the layouts start from release 1.0's synthesis and
+# placement, as in make signoff.
 eco3-signoff:
+	$(MAKE) -f $(TOP_MAKEFILE) tool-versions
+	$(MAKE) -f $(TOP_MAKEFILE) $(SIGNOFF_SYNTH)
+	$(MAKE) -f $(TOP_MAKEFILE) flow
 	@status=0; \
 	$(CHECK_MAKE) -f $(TOP_MAKEFILE) eco3-signoff-1-3 || status=1; \
 	$(CHECK_MAKE) -f $(TOP_MAKEFILE) eco3-signoff-2-2 || status=1; \
