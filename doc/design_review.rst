@@ -489,3 +489,44 @@ port budgets, which are the grade's.
 |      |          | detailed routing (r26).                |                                        |                                        |
 +------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
 
+
+
+ECO 3 (releases 1.3, 2.2 and 3.1)
+---------------------------------
+
+ECO 3 changes which reset the pclk half of the bridge takes from the core
+domain, so its plan was worked through for a power-on with clk_hbm
+stopped, ``rst_n`` alone with clk_core running and with it stopped,
+``presetn`` alone, and a power-on followed by the first select of
+clk_soc. Also worked and found sound: with clk_core running, the core
+reset synchronizer's output falls with ``rst_n`` at once, so the pclk half
+enters reset on the same pclk edges as before and leaves it at most two
+clk_core periods later; the link from ``u_core_reset`` to
+``u_core_reset_in_pclk`` is a crossing into a plain two-flop synchronizer
+and is bounded like the others; the change is one D pin on a net that
+already exists, so every release that the hand-off carries takes it as a
+metal-only change without spare cells.
+
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| id   | severity | failing case                           | fix, or reason for none                | covered by                             |
++======+==========+========================================+========================================+========================================+
+| EC1  | high     | Power-on with clk_hbm stopped: the     | ``u_core_reset_in_pclk`` samples the   | bench run ``switchover`` (a STATUS     |
+|      |          | core domain stays in reset until       | output of ``u_core_reset``, which      | read and a CONTROL write before the    |
+|      |          | clk_soc is selected, but the pclk half | releases only on clk_core edges, so a  | select, each with ``apb_pslverr`` and  |
+|      |          | took its view of the core reset from   | core-domain access completes at once   | no wait state, CLOCK_STATUS 0xC),      |
+|      |          | ``rst_n``, sent the request and waited | with ``apb_pslverr`` and CLOCK_STATUS  | which fails on 1.2 and on 3.0          |
+|      |          | for an acknowledge that a core half    | reads 0xC until clk_core runs.         | (``make eco3-1x-bench-release-1-2``,   |
+|      |          | without a clock never gives.           |                                        | ``make eco3-bench-release-3-0``)       |
+|      |          | ``apb_pready`` stayed low for good and |                                        |                                        |
+|      |          | CLOCK_STATUS read 0x4.                 |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| EC2  | medium   | The switch-over run expected           | The run expects 0xC there.             | bench run ``switchover``               |
+|      |          | CLOCK_STATUS 0x4 with clk_hbm stopped  |                                        |                                        |
+|      |          | after a power-on, the faulty value,    |                                        |                                        |
+|      |          | so the bench passed on the fault.      |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+
+| EC3  | low      | Release 2.0 has the fault and also the | The hand-off carries 1.3, 2.2 and 3.1. | ``make handoff``                       |
+|      |          | faults that ECO 2 mended in 2.1, so    | 2.0 stays buildable by its own         |                                        |
+|      |          | mending it alone would hand over a     | targets.                               |                                        |
+|      |          | release that is still faulty.          |                                        |                                        |
++------+----------+----------------------------------------+----------------------------------------+----------------------------------------+

@@ -34,32 +34,34 @@ Rules for the surrounding logic
   on the first pclk edges after pclk starts again, and the core half of
   the bridge stays in reset until they have. Release 1.0 required pclk to
   run during ``presetn``.
-- Releases 1.0 to 2.0: pclk must run for at least three cycles while
-  ``rst_n`` alone is asserted, since the pclk half of the bridge sees
-  ``rst_n`` only through its pclk synchronizer. With pclk stopped for the
+- Releases 1.x and 2.0: pclk must run for at least three cycles while
+  ``rst_n`` alone is asserted, since the pclk half of the bridge sees the
+  core reset only through its pclk synchronizer. With pclk stopped for the
   whole of ``rst_n``, the core half takes the last request again when it
-  leaves reset. Release 2.1 removes this rule.
-- Releases 1.0 to 2.0: pclk must run for at least three cycles during the
+  leaves reset. Releases 2.1 and later remove this rule.
+- Releases 1.x and 2.0: pclk must run for at least three cycles during the
   power-on reset. The clock select takes its reset on a pclk edge, so with
   pclk stopped it keeps its old value, and clk_core can come up on clk_soc
-  until pclk runs and the select returns to clk_hbm. Release 2.1 removes
-  this rule.
+  until pclk runs and the select returns to clk_hbm. Releases 2.1 and
+  later remove this rule.
 
 Power-on and clock select
 -------------------------
 
 1. Assert ``rst_n`` and ``presetn`` together for at least 200 ns, with
    clk_hbm and clk_soc running or stopped as the system has them and pclk
-   running for at least three cycles (releases 1.0 to 2.0; in release 2.1
-   pclk may be stopped).
+   running for at least three cycles (releases 1.x and 2.0; in releases
+   2.1 and later pclk may be stopped).
 2. Release both. Keep the source clocks as they are for the next 100 ns.
 3. clk_core comes up on clk_hbm once the hbm side has claimed it through
    the handshake, and ``clk_core_out`` follows.
 4. To run from clk_soc (memory PLL off), write CLOCK_SELECT. CLOCK_STATUS shows
    the switch as pending until the soc side has taken over, which needs
    clk_soc to run. A select toward a stopped source leaves clk_core on the
-   current one. Both sources must keep running until CLOCK_STATUS shows the
-   switch complete.
+   current one. Both sources of a later switch must keep running until
+   CLOCK_STATUS shows it complete. Until clk_core runs, the core domain stays in reset:
+   core-domain registers answer ``apb_pslverr`` at once and CLOCK_STATUS
+   reads 0xC.
 
 clk_core at the neighbours
 --------------------------
@@ -181,11 +183,27 @@ the clock select register is in a chain.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of release 1.2 from the routed database
-of its power recovery (``HANDOFF_DB_DIR``, default ``build/power1/backend``,
-stage ``14_power1``, with the constraints of ``constraints/eco1``) into
-``HANDOFF_DIR`` (default ``build/handoff``) and then checks them. None of
-these files are committed.
+``make handoff`` builds the views of the three releases that ECO 3 mends,
+each from its routed database (stage ``17_eco3``) with ECO 3's
+constraints, into ``build/eco3/release_1_3/handoff``,
+``build/eco3/release_2_2/handoff`` and ``build/eco3/release_3_1/handoff``,
+and checks each set (ECO 3 below). None of these files are committed.
+The views of the older releases are built by their own targets: ``make
+handoff-views`` for 1.2 (``HANDOFF_DB_DIR``, default
+``build/power1/backend``, stage ``14_power1``, into ``build/handoff``),
+``make g1200-handoff``, ``make eco2-handoff`` and ``make
+portrait-handoff``. Those releases lack ECO 3 and are not handed over.
+
+Every setup and hold figure on this page that includes a path into or out
+of a RAM is an estimate. The RAM has one timing view, typical at 0.7 V and
+25 C, which the constraints derate by 10% in cell delay. Its
+clock-to-output, setup and hold at SS and FF are not known, and the
+derate does not reach its setup and hold times. The paths that set the
+block's worst figures include RAM paths: setup at SS in full mode lies
+within about 1 ps of the worst path into and out of the tag RAM, and the
+worst hold at FF in release 1.3 is a path into a codeword RAM's write
+data. The worst slacks into and out of the RAMs, by mode and corner, are
+given for each release of ECO 3 below.
 
 Release 1.2 differs from 1.1 only in the threshold voltage of 10,274
 cells: pins, outline, placement, wires and the clock tree are those of

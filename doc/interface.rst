@@ -274,9 +274,13 @@ reset. An access may start in the first pclk cycle after ``presetn`` ends
 answer ``apb_pslverr`` without performing the access until the bridge's
 synchronizers have seen the reset end: four to six pclk cycles after
 ``presetn`` (counted from the restart when pclk was stopped) and two to
-three after ``rst_n``. In releases 1.0 to 2.0 pclk must run for at least
+three after the core domain leaves reset, which is on the second clk_core
+edge after ``rst_n`` ends. While clk_core is stopped the core domain stays
+in reset, so after a power-on with clk_hbm stopped every core-domain
+access completes at once with ``apb_pslverr`` and CLOCK_STATUS[3] reads 1
+until clk_soc is selected and runs. In releases 1.x and 2.0 pclk must run for at least
 three cycles while ``rst_n`` alone is asserted and during the power-on
-reset. In release 2.1 pclk may stop during any reset: an access that
+reset. In releases 2.1 and later pclk may stop during any reset: an access that
 ``rst_n`` alone cuts off with pclk stopped (its request sent, its
 completion not yet seen in pclk) is not performed after the reset and
 completes with ``apb_pslverr`` once pclk runs, and after a power-on reset

@@ -347,9 +347,10 @@ pending. A select that is withdrawn after the target side has claimed
 cannot enable both sides. If the running side has already turned off,
 the target completes its switch, and the restored select is then served
 by a second switch back. If it has not, the claim is dropped. Both
-sources must keep running until CLOCK_STATUS shows a switch complete,
-because the old side turns off, and so grants, only on its own clock
-edges. With a plain
+sources of a switch must keep running until CLOCK_STATUS shows it
+complete, because the old side turns off, and so grants, only on its own
+clock edges. The first claim after power-on has no old side, so a
+stopped clk_hbm does not hold up a first select of clk_soc. With a plain
 "turn on when the other is off" rule this case produced a 0.14 ns low
 phase.
 
@@ -416,8 +417,14 @@ from it, so that they can be scan flops. A reset that crosses into the
 other domain's half of the bridge goes through a plain two-flop
 synchronizer (``rsd_sync``) instead, so that it asserts and releases on
 an edge of that clock and never changes bridge logic or APB outputs
-between edges. ``rst_n`` reaches the pclk half that way, through
-``u_core_reset_in_pclk``. The core half takes the APB reset through
+between edges. The pclk half takes the core domain's reset that way,
+through ``u_core_reset_in_pclk``, whose input is the output of the core
+reset synchronizer ``u_core_reset`` rather than ``rst_n`` itself. That
+output releases only on clk_core edges, so while clk_core is stopped
+(after a power-on with the memory PLL off, until software selects
+clk_soc) the pclk half holds the core domain in reset: a core-domain
+access completes at once with ``apb_pslverr`` and CLOCK_STATUS[3] reads 1.
+The core half takes the APB reset through
 ``u_apb_reset_in_core``, whose input is the output of the pclk reset
 synchronizer ``u_apb_reset`` rather than ``presetn`` itself, for the
 reason given under the bridge reset below.
@@ -458,19 +465,19 @@ must clear:
 - power-on: as ``rst_n``, which also covers the two-stage reset
   synchronizers in both source domains.
 
-In releases 1.0 to 2.0 pclk must run for at least three cycles while
-``rst_n`` alone is asserted, because the pclk half sees ``rst_n`` only
-through its pclk synchronizer. With pclk stopped for the whole of
+In releases 1.x and 2.0 pclk must run for at least three cycles while
+``rst_n`` alone is asserted, because the pclk half sees the core reset
+only through its pclk synchronizer. With pclk stopped for the whole of
 ``rst_n``, the pclk half keeps its last request toggle and the core half
-takes that request again when it leaves reset. Release 2.1 removes the
-rule (*ECO 2: pclk may stop during any reset*).
+takes that request again when it leaves reset. Releases 2.1 and later
+remove the rule (*ECO 2: pclk may stop during any reset*).
 
 Bridge reset
 ~~~~~~~~~~~~
 
 Both halves of the bridge are held in reset while either reset is
-asserted. The pclk half is reset by ``u_apb_reset`` and by ``rst_n``
-through ``u_core_reset_in_pclk``, the core half by ``u_core_reset`` and
+asserted. The pclk half is reset by ``u_apb_reset`` and by
+``u_core_reset`` through ``u_core_reset_in_pclk``, the core half by ``u_core_reset`` and
 by ``u_apb_reset`` through ``u_apb_reset_in_core``.
 
 ``u_apb_reset`` asserts at once when ``presetn`` falls, whether pclk runs
@@ -526,7 +533,7 @@ access after ``presetn`` is treated as any other. It may start in the
 first pclk cycle after ``presetn`` ends, and a core-domain access
 completes with ``apb_pslverr`` until ``u_core_reset_in_pclk`` has left
 reset, two pclk edges after ``u_apb_reset``, by which time the core half
-has left reset too. With pclk stopped, these pclk edges count from the
+has left reset too if clk_core runs. With pclk stopped, these pclk edges count from the
 restart.
 
 Release 1.0 took ``presetn`` itself into clk_core. With pclk stopped from
@@ -603,16 +610,18 @@ Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
 Every exception of release 1.0 sits in the common constraint file, and
-the one that release 1.1 adds in the ECO's own file beside the mode files
-that read it, each with its reason in the comment above it. Each
+those that ECO 1 and ECO 3 add in each ECO's own file, which the mode
+files of the ECO read, each with its reason in the comment above it. Each
 ``set_max_delay`` has a ``set_false_path -hold`` on the next line that
 reaches the same endpoints. The table gives the endpoints that each pair
-reaches in each mode, counted by the exceptions check on the routed layout
-of the ECO (run r12) at SS, each exception alone. The counts of release
-1.0 (run r11) are the same but for the last two rows. Synthesis reads the same crossings as bounds from clock to
-clock, which rebuild the netlist of the frozen RTL.
+reaches in each mode, counted by the exceptions check at SS, each
+exception alone, on the routed layout of release 1.3 (run r30). The
+counts of ECO 1 (run r12) differ in the two rows that ECO 3 changes, and
+those of release 1.0 (run r11) also in the last two rows. Synthesis reads
+the same crossings as bounds from clock to clock, which rebuild the
+netlist of the frozen RTL.
 
-.. list-table:: Path exceptions, r12
+.. list-table:: Path exceptions, r30
    :header-rows: 1
    :widths: 28 10 8 8 8 38
 
@@ -694,12 +703,22 @@ clock, which rebuild the netlist of the frozen RTL.
      - SI of two ``u_apb_bridge`` registers, as above
    * - ``rst_n`` and ``presetn``
      - all
-     - 11
-     - 11
-     - 11
-     - RESETN of the five reset synchronizers and the first stage of
-       ``u_core_reset_in_pclk``. Both resets are asynchronous. Release 1.0
-       also reached the first stage of ``u_apb_reset_in_core`` (12).
+     - 10
+     - 10
+     - 10
+     - RESETN of the five reset synchronizers. Both resets are
+       asynchronous. Releases 1.1 to 3.0 also reached the first stage of
+       ``u_core_reset_in_pclk`` (11), and release 1.0 that of
+       ``u_apb_reset_in_core`` as well (12).
+   * - ``u_core_reset`` to the pclk half of the bridge
+     - full, low
+     - 1
+     - 1
+     - 
+     - D of ``u_core_reset_in_pclk.stage1``, the first stage of its
+       two-flop synchronizer, from clk_core (ECO 3). In shift both ends are
+       on scan_clk and the link is timed (hold +123 to +158 ps in the
+       layouts of ECO 3, router's extraction).
    * - ``u_apb_reset`` to the core half of the bridge
      - full, low
      - 1
@@ -721,8 +740,9 @@ clock, which rebuild the netlist of the frozen RTL.
 
 Summed over the exception commands, so that each pair counts its
 endpoints twice, the path exceptions reach 2,332 endpoints in full, 2,332
-in low and 43 in shift, 4,707 in all against 30,924 timed endpoints
-(release 1.0: 44 in shift, 4,708). Two SI pins lie under both a bridge bound and a scan-link
+in low and 41 in shift in the releases of ECO 3 (project check of run
+r30), against 30,924 timed endpoints in release 1.0 (releases 1.1 to 3.0:
+43 in shift; release 1.0: 44). Two SI pins lie under both a bridge bound and a scan-link
 bound, with the same 888.9 ps. In r09 the scan-link bounds were written
 with ``-through`` the SI pins and ``-to`` the other clock; sign-off's
 exception check found that form matching no path, and a run without
@@ -1369,7 +1389,7 @@ of four threads. The tools' versions are compared with
 and ``tools/README.rst`` says which tool runs each step.
 
 ``make ci`` is the test command of continuous integration (``.ci/run``,
-which installs what it uses and runs with an empty HOME). Its 39 steps:
+which installs what it uses and runs with an empty HOME). Its 57 steps:
 
 - every sign-off configuration includes the locked limits and the shared
   ``[[retimed]]`` entry, and the check refuses one that does not
@@ -1386,22 +1406,37 @@ which installs what it uses and runs with an empty HOME). Its 39 steps:
   thirteen RTL runs with the bound assertions (the long random run among
   them), the two mutants that survive sign-off's draw, the four-state
   check, synthesis with its proof, placement with the placed netlist's
-  proof, the floorplan comparison with 1.x and the period check
+  proof, early sign-off on the placed DEF, the floorplan comparison with
+  1.x and the period check
 - for release 2.1: the spare-cell configuration's lock and design, the
   sign-off command on ECO 2's copy (lock, design, bench), its thirteen RTL
-  runs, its three surviving mutants, its four-state check, and ECO 2's
-  ``presetn_stopped`` on the grade's RTL, which must fail
+  runs, its three surviving mutants, its four-state check, the proof of
+  its synthesis, and ECO 2's ``presetn_stopped`` on the grade's RTL, which
+  must fail
 - for release 3.0: the derivative's configuration (lock, design), ECO 2's
   synthesis and placement in the portrait floorplan with its spare cells,
-  the floorplan check on the placed design, and the check's refusal of
-  the grade's landscape placement and of a grid with M5 straps over the
-  RAM pins
+  the placed netlist's proof, early sign-off on the placed DEF, the
+  floorplan check on the placed design, and the check's refusal of the
+  grade's landscape placement and of a grid with M5 straps over the RAM
+  pins
+- for ECO 3 on each source line: the patched copy with sign-off's lock,
+  design and bench (the configurations of 1.3 and 3.1; 2.2's lock and
+  design), the project's RTL runs, the switch-over run on the RTL without
+  ECO 3, which must fail, the three surviving mutants on ECO 2's line, the
+  four-state check, synthesis with its proof, and early sign-off of each
+  of the three configurations on its synthesized netlist
+
+ECO 3's layouts are metal-only changes of the routed databases of 1.2,
+2.1 and 3.0, which CI does not build, so CI proves no netlist of them and
+runs no early sign-off on their DEFs. Sign-off's equivalence checks in
+``make signoff`` compare their routed netlists with ECO 3's synthesized
+netlist and RTL.
 
 The clock trees, routing and sign-off runs of every layout run only in
-``make signoff``, which rebuilds all seven configurations from a clean
-checkout (about 190 minutes at four threads), and ``make handoff`` then
-builds and checks the hand-off views of releases 1.2, 2.0, 2.1 and 3.0
-(about 13 minutes). The targets by release:
+``make signoff``, which rebuilds all ten configurations from a clean
+checkout, and ``make handoff`` then builds and checks the hand-off views
+of releases 1.3, 2.2 and 3.1. ``make eco3-signoff`` rebuilds and signs
+off those three alone. The targets by release:
 
 .. list-table::
    :header-rows: 1
@@ -1501,10 +1536,32 @@ builds and checks the hand-off views of releases 1.2, 2.0, 2.1 and 3.0
      - ``make g1200-signoff``
      - ``make spare-signoff``, ``make eco2-signoff``
      - ``make portrait-signoff``
-   * - every stage from a clean checkout, the equivalence proofs, the sign-off runs and the project checks of all seven configurations (1.0, ECO 1, the recovery, the grade, the grade with spares, ECO 2, the portrait derivative)
+   * - every stage from a clean checkout, the equivalence proofs, the sign-off runs and the project checks of all ten configurations (1.0, ECO 1, the recovery, the grade, the grade with spares, ECO 2, the portrait derivative, ECO 3 on 1.2, 2.1 and 3.0)
      - ``make signoff``
      - (included)
      - (included)
      - (included)
+
+ECO 3 (releases 1.3, 2.2 and 3.1) has targets of its own in
+``eco/eco3.mk``. Those of ECO 1's line carry ``1x`` in their names, and
+those of a layout the release:
+
+- ``make eco3-src``, ``make eco3-1x-src``: the patched copies of ECO 2's
+  and ECO 1's sources
+- ``make eco3-bench``, ``make eco3-1x-bench``: every run of each line;
+  ``make eco3-bench-release-3-0`` and ``make eco3-1x-bench-release-1-2``
+  run the patched ``switchover`` on the RTL without ECO 3, where it must
+  fail; ``make eco3-mutants``
+- ``make eco3-xcheck``, ``make eco3-1x-xcheck``, ``make eco3-synth``,
+  ``make eco3-equiv``, ``make eco3-1x-synth``, ``make eco3-1x-equiv``
+- ``make eco3-layout-1-3``, ``-2-2``, ``-3-1``: the metal-only stage
+  ``flow/17_eco3.tcl`` on the routed database of 1.2, 2.1 or 3.0
+- ``make eco3-checks-1-3`` and the others: the project checks as for the
+  release that the layout starts from
+- ``make eco3-signoff`` (all three) and ``make eco3-signoff-1-3`` and the
+  others; ``make eco3-handoff`` and ``make eco3-handoff-1-3`` and the
+  others
+- ``make eco3-ram-slack``: the worst slack into and out of the RAMs by
+  mode and corner, with each release's sign-off parasitics
 
 The Murphi models need rumur. The pictures need KLayout's Python module.

@@ -196,12 +196,14 @@ Runs
        twelve in a row with ready high; 160 words with ready at random
      - specification: Re-read queue; DR5; ``pipeline_no_reservation``
    * - ``switchover``, seed 5
-     - power-on with clk_hbm stopped, select clk_soc, traffic, ``rst_n`` alone
+     - power-on with clk_hbm stopped, a STATUS read and a CONTROL write
+       refused before the select (ECO 3's bench), select clk_soc, traffic,
+       ``rst_n`` alone
        and an access in the first cycle after; two round trips between the
        sources under traffic; ``rst_n`` at 10 ps steps across a clk_soc high
        phase with clk_hbm running; a pending select withdrawn while the
        target clock starts, at 40 phases, toward each source
-     - specification: Clock mux; DR2, DR7, SR2
+     - specification: Clock mux, Resets; DR2, DR7, SR2, EC1
    * - ``resets``, seed 6
      - ``rst_n`` alone at about 1 ns steps across a core-domain access, in
        random traffic, with an access in the first pclk cycle after and the
@@ -883,6 +885,51 @@ and all ones. The four-state check passes on ECO 2's sources, and the
 placed netlist of the derivative is proved equal to ECO 2's RTL (``make
 portrait-equiv-placed``). Scan shift through every chain of the new
 chain order passes on the final netlist.
+
+ECO 3 (releases 1.3, 2.2 and 3.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 3's bench patches (``eco/eco3_tb.patch`` on ECO 2's copy,
+``eco/eco3_1x_tb.patch`` on ECO 1's, the same text) change the first part
+of ``switchover``, which powers on with clk_hbm stopped. Before it selects
+clk_soc, the run reads STATUS and writes CONTROL. Each access must
+complete in its first access-phase cycle with ``apb_pslverr``, and the
+read with data 0. A new task, ``apb_expect_refused``, cuts the bench's
+wait limit to two wait states for the access and pulses ``presetn`` if it
+never completes, so that the run goes on. CLOCK_STATUS must read 0xC
+before and after the two accesses, where the run had expected 0x4, the
+faulty value. The run then selects clk_soc and runs traffic as before.
+Its name, seed and random draws are unchanged, so sign-off's design file
+keeps its runs.
+
+On the RTL without ECO 3 (``make eco3-bench-release-3-0``, ``make
+eco3-1x-bench-release-1-2``) the run fails on both lines with six
+errors, the first three::
+
+   ERROR 536.700 ns switchover: CLOCK_STATUS with clk_hbm stopped (008) reads 00000004, expected 0000000c
+   ERROR 570.700 ns switchover: APB access to 104 never completes
+   ERROR 576.700 ns switchover: STATUS read with clk_core stopped at 104: no apb_pready in 3 pclk cycles
+
+With ECO 3 every run of both lines passes (``make eco3-bench``, thirteen
+runs, and ``make eco3-1x-bench``, ten runs), and so do both four-state
+checks. The task was seen to fail on copies of the mended RTL changed to
+answer the refused access without ``apb_pslverr`` and with data 1, and
+after one wait state. ``make eco3-mutants`` gives the results of ECO 2's
+sources: mutant 6 fails 2 of 13 runs on its assertion, mutants 13 and 100
+all 13.
+
+Weaknesses of the new checks:
+
+* Nothing shows whether the refused CONTROL write is performed later,
+  when the core leaves reset, because the counters are 0 then anyway.
+* The accesses are made at one point, about 300 ns after the power-on.
+  Accesses while clk_soc starts and the core reset releases, the change
+  of CLOCK_STATUS[3] during the switch, and a power-on with pclk and
+  clk_hbm both stopped are not run.
+* The ``presetn`` pulse that follows a hung access runs only when the
+  check fails.
+* The ``apb`` run's check of accesses while ``rst_n`` holds the core in
+  reset with clk_core running keeps the bench's limit of 200 wait states.
 
 Not checked
 -----------
