@@ -1389,7 +1389,7 @@ of four threads. The tools' versions are compared with
 and ``tools/README.rst`` says which tool runs each step.
 
 ``make ci`` is the test command of continuous integration (``.ci/run``,
-which installs what it uses and runs with an empty HOME). Its 57 steps:
+which installs what it uses and runs with an empty HOME). Its 58 steps:
 
 - every sign-off configuration includes the locked limits and the shared
   ``[[retimed]]`` entry, and the check refuses one that does not

@@ -61,12 +61,11 @@ step vt-twins bash -c "python3 scripts/check_vt_pairs.py --out $CI_DIR/vt_pairs.
 # four-state reset check
 step xcheck make --no-print-directory xcheck
 
-# synthesis and its proof, placement, the placed netlist's proof, early
-# sign-off on the placed DEF, floorplan and scan targets
+# synthesis and its proof, placement, the placed netlist's proof,
+# floorplan and scan targets
 step synthesis make --no-print-directory equiv
 step placement make --no-print-directory flow FLOW_DIR="$FLOW_DIR"
 step equivalence make --no-print-directory equiv-placed PLACED_DB="$FLOW_DIR/6_detail_place.odb"
-step early signoff run "$SIGNOFF_CONFIG" -j 4 --early "$FLOW_DIR/6_detail_place.def" --out "$CI_DIR/early"
 step floorplan make --no-print-directory check-floorplan FLOW_DIR="$FLOW_DIR"
 
 # speed grade 1200: its patched copy, lock, design, bench, mutants and
@@ -88,8 +87,6 @@ step g1200-xcheck make --no-print-directory g1200-xcheck
 step g1200-synthesis make --no-print-directory g1200-equiv
 step g1200-placement make --no-print-directory g1200-flow
 step g1200-equivalence make --no-print-directory g1200-equiv-placed
-step g1200-early signoff run signoff/bongora_rsd_1200.toml -j 4 --early build/g1200/flow/6_detail_place.def \
-  --out "$CI_DIR/g1200-early"
 step g1200-floorplan make --no-print-directory g1200-check-placed-floorplan
 step g1200-period make --no-print-directory g1200-check-period
 
@@ -117,8 +114,6 @@ step portrait-config bash -c "make --no-print-directory eco2-src && \
   signoff run signoff/bongora_rsd_1200_portrait.toml -j 4 --only lock,design --out $CI_DIR/portrait-config"
 step portrait-placement make --no-print-directory portrait-flow
 step portrait-equivalence make --no-print-directory portrait-equiv-placed
-step portrait-early signoff run signoff/bongora_rsd_1200_portrait.toml -j 4 --early build/portrait/flow/6_detail_place.def \
-  --out "$CI_DIR/portrait-early"
 step portrait-floorplan make --no-print-directory portrait-check-placed-floorplan
 step portrait-floorplan-refusals make --no-print-directory portrait-check-floorplan-refusals \
   PORTRAIT_LANDSCAPE_DB=build/g1200/flow/6_detail_place.odb
@@ -126,17 +121,15 @@ step portrait-floorplan-refusals make --no-print-directory portrait-check-floorp
 # ECO 3 (releases 1.3, 2.2 and 3.1) on both source lines: the patched
 # copies with lock, design and bench, the project's RTL runs, the switch-over
 # run on the RTL without the ECO, which must fail, the mutants that survive
-# sign-off's draw, the four-state check, synthesis with its proof and early
-# sign-off of each configuration on its synthesized netlist. The ECO's
-# layouts are metal-only changes of routed databases, which CI does not build.
+# sign-off's draw, the four-state check, and synthesis with its proof. The
+# ECO's layouts are metal-only changes of routed databases, which CI does
+# not build.
 step eco3-1x-function bash -c "make --no-print-directory eco3-1x-src && \
   signoff run signoff/bongora_rsd_eco3.toml -j 4 --only lock,design,bench --out $CI_DIR/eco3-1x-function"
 step eco3-1x-bench make --no-print-directory eco3-1x-bench
 step eco3-1x-bench-release-1-2 make --no-print-directory eco3-1x-bench-release-1-2
 step eco3-1x-xcheck make --no-print-directory eco3-1x-xcheck
 step eco3-1x-synthesis make --no-print-directory eco3-1x-equiv
-step eco3-1x-early signoff run signoff/bongora_rsd_eco3.toml -j 4 --early build/eco3/synth_1x/bongora_rsd.v \
-  --out "$CI_DIR/eco3-1x-early"
 step eco3-function bash -c "make --no-print-directory eco3-src && \
   signoff run signoff/bongora_rsd_1200_portrait_eco3.toml -j 4 --only lock,design,bench --out $CI_DIR/eco3-function"
 step eco3-config signoff run signoff/bongora_rsd_1200_eco3.toml -j 4 --only lock,design --out "$CI_DIR/eco3-config"
@@ -145,9 +138,29 @@ step eco3-bench-release-3-0 make --no-print-directory eco3-bench-release-3-0
 step eco3-mutants make --no-print-directory eco3-mutants
 step eco3-xcheck make --no-print-directory eco3-xcheck
 step eco3-synthesis make --no-print-directory eco3-equiv
-for config in bongora_rsd_1200_eco3 bongora_rsd_1200_portrait_eco3; do
-  step "early-$config" signoff run "signoff/$config.toml" -j 4 --early build/eco3/synth/bongora_rsd.v \
-    --out "$CI_DIR/early-$config"
+# Early sign-off of every configuration that CI places or synthesizes, on
+# its placed DEF or its synthesized netlist. The runs read only what the
+# steps above built, so they run side by side, two jobs each.
+early_step() {
+  step "$1" signoff run "signoff/$2.toml" -j 2 --early "$3" --out "$CI_DIR/$1"
+}
+early_step early bongora_rsd "$FLOW_DIR/6_detail_place.def" > "$CI_DIR/early.out" 2>&1 &
+early_step g1200-early bongora_rsd_1200 build/g1200/flow/6_detail_place.def > "$CI_DIR/g1200-early.out" 2>&1 &
+early_step portrait-early bongora_rsd_1200_portrait build/portrait/flow/6_detail_place.def \
+  > "$CI_DIR/portrait-early.out" 2>&1 &
+early_step eco3-1x-early bongora_rsd_eco3 build/eco3/synth_1x/bongora_rsd.v > "$CI_DIR/eco3-1x-early.out" 2>&1 &
+early_step eco3-early bongora_rsd_1200_eco3 build/eco3/synth/bongora_rsd.v > "$CI_DIR/eco3-early.out" 2>&1 &
+early_step eco3-portrait-early bongora_rsd_1200_portrait_eco3 build/eco3/synth/bongora_rsd.v \
+  > "$CI_DIR/eco3-portrait-early.out" 2>&1 &
+wait
+for name in early g1200-early portrait-early eco3-1x-early eco3-early eco3-portrait-early; do
+  cat "$CI_DIR/$name.out"
+  if grep -q "^== $name: pass in" "$CI_DIR/$name.out"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
 done
 
 if [ "$failed" -ne 0 ]; then
