@@ -121,6 +121,11 @@ the RAMs (3,090 um2).
 |     | assertions)             | from one clean    | full)     |         | full FF)  |          |           |           |
 |     |                         | checkout, PASS    |           |         |           |          |           |           |
 +-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
+| r30 | ECO 3 on 1.2, 2.1 and   | three sign-offs,  | +10.1     | 0       | +4.6      | 0        | 0         | 6,970     |
+|     | 3.0 at 329e56a          | three hand-offs   | (3.1,     |         | (3.1,     |          |           | (3.1)     |
+|     | (releases 1.3, 2.2,     | from one clean    | full)     |         | full FF)  |          |           |           |
+|     | 3.1)                    | checkout, PASS    |           |         |           |          |           |           |
++-----+-------------------------+-------------------+-----------+---------+-----------+----------+-----------+-----------+
 
 r01 and r04 figures are the tools' estimates before routing; r18's and
 r19's come from the flow's own timer, with OpenROAD's extraction where
@@ -131,11 +136,12 @@ not give TNS. r20's to r22's rows give the grade's figures; their 1.x figures ar
 r17's. r23 to r25 give ECO 2's (the spare-cell layout's differ by at most
 0.1 ps); r25's figures of the other four configurations are r22's.
 r26 to r29 give the portrait derivative's; r28's and r29's figures of the other six
-configurations are r25's.
+configurations are r25's. r30 gives release 3.1's; those of 1.3 and 2.2
+are in its record.
 ``runs/signoff.csv`` holds the main figures of the whole runs of all
-seven configurations, written by the sign-off command with ``--record``
-(r25 for the six released ones, r27 for the derivative; r28 and r29
-rewrote every row unchanged).
+ten configurations, written by the sign-off command with ``--record``
+(r25 for the six released ones, r27 for the derivative, r30 for the three
+of ECO 3; r28 and r29 rewrote every row unchanged).
 
 RTL freeze
 ----------
