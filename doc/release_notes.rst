@@ -1,24 +1,118 @@
 Release notes
 =============
 
-After release 3.0
------------------
+The setup and hold figures in these notes are estimates. Paths into and
+out of the RAMs lie among those that set the worst setup at SS and the
+worst hold at FF, and the RAM's only timing view is typical (0.7 V,
+25 C), derated by 10% in cell delay, so its clock-to-output, setup and
+hold at SS and FF are not known (*Integration notes*, Hand-off views and
+ECO 3, which give the RAM paths' slacks).
 
-The commits after tag v3.0 change no layout, and ``make signoff`` rebuilds
-every routed DEF of releases 1.0 to 3.0 byte for byte (run r29). They add:
+Releases 1.3, 2.2 and 3.1 (ECO 3)
+---------------------------------
 
-- Two assertions that the grade's bench patch binds into the RTL. The
-  dispatch walker stops at a classified entry only while it is slow and
-  the queue of slow entries is full, and each RAM macro's write clock is
-  in phase with its wrapper's clock. With ECO 2's acknowledge assertion,
-  the project's RTL runs now fail on mutants 6, 13 and 100, which still
-  survive sign-off's draw (*Verification plan*, Speed grade 1200). ``make
-  g1200-mutants`` and ``make eco2-mutants`` show it, and continuous
-  integration runs both with the grade's and ECO 2's thirteen RTL runs.
-- Paths in the hand-off check's output, relative to the checkout.
-- A shorter README. The pictures, sign-off runs and figures of each
-  release are in these notes, and the table of make targets is in the
-  specification (*Bongora-RSD specification*, Building and testing).
+ECO 3 mends one connection in every release that the hand-off carries.
+The pclk half of the APB bridge took its view of the core domain's reset
+from ``rst_n``, so after a power-on with clk_hbm stopped, while clk_core
+waits for software to select clk_soc, it sent a core-domain access to a
+core half that had no clock, and ``apb_pready`` stayed low until
+``presetn``. It now takes the output of the core reset synchronizer, which
+releases only on clk_core edges: the access completes at once with
+``apb_pslverr`` and CLOCK_STATUS reads 0xC (*Bongora-RSD specification*,
+Resets). Release 1.3 is ECO 3 on the routed layout of 1.2, release 2.2 on
+that of 2.1 and release 3.1 on that of 3.0. Each is a metal-only change:
+one D pin moves onto the nearest net of the core reset tree, and two nets
+are routed again. Their sign-off configurations are
+``signoff/bongora_rsd_eco3.toml``, ``signoff/bongora_rsd_1200_eco3.toml``
+and ``signoff/bongora_rsd_1200_portrait_eco3.toml``, with the limits of
+their base releases. Release 2.0 carries the fault and those that ECO 2
+mended in 2.1, so the hand-off no longer carries it (design review EC3).
+
+What changed
+~~~~~~~~~~~~
+
+- RTL (``eco/eco3_rtl.patch``, one line on ECO 1's and ECO 2's sources):
+  ``u_core_reset_in_pclk`` samples ``core_rst_n`` in place of ``rst_n``.
+  While clk_core is stopped the core domain stays in reset, core-domain
+  accesses fail at once and CLOCK_STATUS[3] reads 1.
+- Bench (``eco/eco3_tb.patch``, ``eco/eco3_1x_tb.patch``): the
+  ``switchover`` run reads STATUS and writes CONTROL with clk_hbm stopped
+  before it selects clk_soc, each of which must end with ``apb_pslverr``
+  and no wait state, and expects CLOCK_STATUS 0xC where it had expected
+  the faulty 0x4 (*Verification plan*, ECO 3). It fails on 1.2 and 3.0.
+- Layout (``flow/17_eco3.tcl``): the stage finds the synchronizer and the
+  nets of the core reset tree in true polarity by query and moves the D
+  pin onto the nearest. Cells, placement, pins and the clock tree are
+  those of the base release.
+- Constraints (``constraints/eco3/``): each mode file reads its release's
+  set and one bound on the new link from clk_core into the pclk
+  synchronizer, like every other crossing. ``rst_n`` no longer reaches it.
+- The exceptions check follows every file that a mode file sources.
+- The hand-off carries the views of 1.3, 2.2 and 3.1 (``make handoff``).
+- Continuous integration proves and early-checks every layout that it
+  places and the three configurations of ECO 3 (*Bongora-RSD
+  specification*, Building and testing).
+- Documents: every setup and hold figure that includes RAM arcs is marked
+  as an estimate, and the worst slacks into and out of the RAMs are given
+  by mode and corner (*Integration notes*, ECO 3). The interface gives
+  when an accepted read moves between the fields of STATUS, how soon an
+  owed credit and a re-read request appear, the wait state right after
+  ``presetn``, unmapped addresses, unlisted register bits and a
+  CLOCK_SELECT write cut by ``presetn``. The 1.x release rate at one slow
+  codeword in 16 is 67.8 GB/s at 1.125 GHz (the integration notes had
+  given 72.3 GB/s, the figure at 1.2 GHz), and both sources of a switch
+  must keep running until it completes.
+- Since tag v3.0 the grade's bench patch binds two assertions into the RTL
+  runs, which catch mutants 6 and 13 (``make g1200-mutants``, ``make
+  eco2-mutants``, ``make eco3-mutants``), and the hand-off check prints
+  paths relative to the checkout.
+
+Not changed
+~~~~~~~~~~~
+
+Ports, pins, outline, placement, clock tree, register map, port budgets
+and every limit are those of the base releases. ``rtl/``, ``tb/`` and the
+patches of ECO 1, the grade and ECO 2 are untouched, and ``make signoff``
+still rebuilds and signs off releases 1.0 to 3.0.
+
+What was not run, and what stays open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The setup and hold figures rest on the RAM's typical-only view. The
+  worst setup at SS lies within 1.6 ps of a RAM path in every release, and
+  the worst hold at FF of 1.3 and 2.2 is a path into a codeword RAM
+  (*Integration notes*, ECO 3, which give every RAM path's slack).
+- The open items of the base releases stand: setup margin at SS 8.8 ps
+  (1.3, 2.2) and 10.1 ps (3.1), the release and scheduler wires over the north RAM row
+  and the read inputs' distance to the RAMs in 3.1, the hold optimism of
+  the flow and the views on the APB and scan inputs, mutants 6, 13 and 100
+  (2.2, 3.1) and 14 (1.3) that survive sign-off's draw, bursts of 13 or
+  more slow codewords, and no crosstalk, neighbour timing or ATPG.
+- The new checks of the switch-over run do not show whether a refused
+  write is performed later, and they access the block at one point after
+  the power-on only (*Verification plan*, ECO 3).
+- CI builds no routed layout, so ECO 3's routed netlists are proved only
+  by sign-off's equivalence checks in ``make signoff`` and ``make
+  eco3-signoff``. CI takes about 37 minutes, above the 20 that it aims at.
+- ``make signoff`` over all ten configurations was not run for these
+  releases. Run r30 is ``make eco3-signoff``, which rebuilds the base
+  layouts of 1.2, 2.1 and 3.0 byte for byte as r29 did and signs off the
+  three configurations of ECO 3. The seven older configurations last
+  signed off in r29.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+Run r30, ``make eco3-signoff SIGNOFF_ARGS=--record`` and then ``make
+handoff`` from a clean checkout of 329e56a (tags v1.3, v2.2 and v3.1),
+ended **SIGNOFF PASS** for ``bongora_rsd_eco3``,
+``bongora_rsd_1200_eco3`` and ``bongora_rsd_1200_portrait_eco3`` (29
+passed each) with every project check passed, and the hand-off views of
+the three releases passed their check (``runs/r30_eco3.rst``). Each
+release signs off with the figures of its base release: the frozen check
+finds no change to base layers, pins, pin order or outline, no cell
+added, removed, moved or resized and two nets routed again. The
+layout pictures of 1.2, 2.1 and 3.0 below stand for them.
 
 Release 3.0 (portrait derivative)
 ---------------------------------
@@ -747,7 +841,8 @@ Figures by release
 
 Every release against its limits: 1.x against the locked limits of 1.x,
 2.0, 2.1 and 3.0 against the grade's, which for 3.0 add a die area of at
-most 19,210 um2.
+most 19,210 um2. The clock rows are estimates, as the paths that set them
+include RAM arcs of a typical-only view.
 
 .. list-table::
    :header-rows: 1
@@ -760,14 +855,14 @@ most 19,210 um2.
      - release 2.0 (r22)
      - release 2.1 (r25)
      - release 3.0 (r27)
-   * - clock, full rate
+   * - clock, full rate (estimates)
      - 888.9 ps at SS, 5% OCV, 27 ps uncertainty
      - setup +8.8 ps (SS), hold +3.7 ps (FF)
      - 833.3 ps, as 1.x otherwise
      - setup +10.1 ps (SS), hold +5.7 ps (FF)
      - setup +8.9 ps (SS), hold +5.8 ps (FF)
      - setup +10.1 ps (SS), hold +4.6 ps (FF)
-   * - clock, low and shift
+   * - clock, low and shift (estimates)
      - 1333.4 ps and 10 ns
      - setup +8.8 and +97.0 ps (SS), hold +3.7 ps (FF)
      - the same
@@ -896,5 +991,6 @@ the two fixes it led to), ``runs/r20_release_2_0.rst``,
 Release 1.2's column comes from run r17 at commit 011412a
 (``runs/r17_release_1_2.rst``), whose three routed DEFs r20 to r22, r25,
 r28 and r29 rebuilt byte for byte. ``runs/signoff.csv`` holds the
-figures that the sign-off runs recorded for all seven configurations, and
-every run is in ``runs/runs.rst``.
+figures that the sign-off runs recorded for all ten configurations, and
+every run is in ``runs/runs.rst``. Releases 1.3, 2.2 and 3.1 sign off
+with the figures of 1.2, 2.1 and 3.0 (run r30, ``runs/r30_eco3.rst``).
