@@ -35,9 +35,10 @@ pictures of every release are in the *Release notes*.
 | 1.1 | 1fb98e8 (tag v1.1) | ECO 1 (APB reset order into the core half) | r29, r28, r13 |
 | 1.0 | b5dd972 (tag v1.0) | first release, clk_hbm at 1.125 GHz | r29, r28, r11 |
 
-Releases 1.0 to 3.0 hang a core-domain APB access after a power-on with
-clk_hbm stopped until software selects clk_soc (*Release notes*, ECO 3),
-so only 1.3, 2.2 and 3.1 are handed over.
+In releases 1.0 to 3.0 a core-domain APB access made after a power-on
+with clk_hbm stopped, before software selects clk_soc, hangs until
+`presetn` (*Release notes*, ECO 3), so only 1.3, 2.2 and 3.1 are handed
+over.
 
 **Run r30**, `make eco3-signoff SIGNOFF_ARGS=--record` and then `make
 handoff` from a clean checkout of 329e56a, ended **SIGNOFF PASS** for
@@ -114,6 +115,9 @@ Open, and listed in the *Release notes* with their causes:
   14 cycles of occupancy (2.x and 3.x), and the bench's weaknesses,
   ECO 3's among them, are listed in the *Verification plan*.
 - CI takes about 37 minutes, above the 20 that it aims at (below).
+- `make signoff` over all ten configurations was not run at 329e56a: r30
+  ran `make eco3-signoff`, and the seven older configurations last signed
+  off in r29.
 - Not run: timing with the neighbours, crosstalk and ATPG.
 
 ## Using the repository
