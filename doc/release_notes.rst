@@ -93,7 +93,8 @@ What was not run, and what stays open
   the power-on only (*Verification plan*, ECO 3).
 - CI builds no routed layout, so ECO 3's routed netlists are proved only
   by sign-off's equivalence checks in ``make signoff`` and ``make
-  eco3-signoff``. CI takes about 37 minutes, above the 20 that it aims at.
+  eco3-signoff``. CI takes 2,129 s on a fresh clone with nothing else
+  running, above the 20 minutes that it aims at.
 - ``make signoff`` over all ten configurations was not run for these
   releases. Run r30 is ``make eco3-signoff``, which rebuilds the base
   layouts of 1.2, 2.1 and 3.0 byte for byte as r29 did and signs off the

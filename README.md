@@ -114,7 +114,7 @@ Open, and listed in the *Release notes* with their causes:
 - Bursts of 13 or more slow codewords in a row at full load each add about
   14 cycles of occupancy (2.x and 3.x), and the bench's weaknesses,
   ECO 3's among them, are listed in the *Verification plan*.
-- CI takes about 37 minutes, above the 20 that it aims at (below).
+- CI takes about 36 minutes, above the 20 that it aims at (below).
 - `make signoff` over all ten configurations was not run at 329e56a: r30
   ran `make eco3-signoff`, and the seven older configurations last signed
   off in r29.
@@ -136,10 +136,10 @@ placed netlist and its floorplan checks, and early sign-off of six
 configurations on their placed DEFs or, for ECO 3, on the synthesized
 netlists. CI builds no routed layout, so the routed netlists of ECO 3's
 metal-only change are proved only in `make signoff` and `make
-eco3-signoff`. On a fresh clone of d3917a3 with an empty HOME it passed
-58 of 58 steps in 2,240 s with r30's sign-off and hand-off running beside
-it, above the 20 minutes that CI aims at: the early runs, the function
-checks and the proofs take most of it.
+eco3-signoff`. On a fresh clone of 31da16d with an empty HOME and
+nothing else running it passed 58 of 58 steps in 2,129 s, and on one of
+d3917a3 with r30 beside it in 2,240 s, above the 20 minutes that CI aims
+at: the early runs, the function checks and the proofs take most of it.
 
 | target | what it does |
 |---|---|
